@@ -19,9 +19,9 @@ n+1.
 After ``dsp_rst_n`` rises, the logic leaves reset at the third rising edge of
 ``dsp_clk``. Cycle 0 is the cycle that begins there. In cycle 0 every register
 holds its reset value. Port inputs present in cycle 0 are captured at edge 0,
-so a marker in the first cycle after reset is accepted like any other. The
-partitions leave reset at the same edge, because their ``rst_n`` comes from the
-same synchronizer through one register.
+so a marker in the first cycle after reset is accepted like any other. The top's
+own logic and the partitions leave reset at the same edge, because each group's
+reset comes from the same synchronizer through one register of its own.
 
 Latency bounds are counted from the edge that captures the input in the
 block's edge register (edge 0 of that count). A count from port to port is one
@@ -255,7 +255,8 @@ At edge e the front end captures ``smp_data`` and ``smp_valid`` (stage S0).
 The ``ctx_`` command that belongs to the same cycle's marker arrives one cycle
 later and is registered at edge e+1 (stage 1), where it meets the sample's
 products. The input-side leaf register ``in_leaf`` and flag ``in_live`` are
-updated at stage 1:
+worked out from the registered command during cycle e+2, and the registers
+themselves update at edge e+2:
 
 =========== ====================================== ===========================
 ctx_cmd     ``in_live``, ``in_leaf`` after         tag of the sample at stage 1
@@ -267,7 +268,7 @@ none (0)    unchanged                              ``in_leaf``, ``in_live``
 =========== ====================================== ===========================
 
 The sample is valid at stage 1 (``v1``) when it was valid at S0 and its tag is
-live. ``sts_symbols`` adds 4 at each edge at which ``v1`` is 1. The tag, the
+live. ``sts_symbols`` adds 4 at edge e+2 when ``v1`` is 1. The tag, the
 command and ``v1`` travel with the sample's results to stage 5.
 
 History registers ``h6`` and ``h7`` (per polarization) hold samples 6 and 7 of
@@ -332,19 +333,20 @@ Bits      Field      Meaning
 
 The default word, used for a leaf whose valid flag is clear, is zero.
 
-At the loop stage (during cycle e+5, registered at edge e+6) the partition
+At the loop stage (from the stage 5 registers, updating at edge e+6) the partition
 first works out the effective leaf:
 
 * ``newer`` is 1 when any of stages 1 to 4 holds a start or flush command.
-* A start at stage 5 with ``newer`` at 0 is a swap. If the loaded leaf is
-  live and equals ``tag5``, the live word is kept (no save, no load).
+* A start at stage 5 with ``newer`` at 0 is a swap. If a leaf is
+  loaded (``dif_valid``) and it equals ``tag5``, the live word is kept (no save, no load).
   Otherwise the live word, if a leaf is loaded, is saved to the SRAM at the
   loaded leaf's address and its valid flag is set, and the staged word is
   loaded with ``tag5`` as the loaded leaf.
 * A start at stage 5 with ``newer`` at 1 is superseded: nothing is saved or
   loaded.
 * A flush at stage 5 saves the loaded word, if any, and leaves no leaf
-  loaded. It is never superseded.
+  loaded. It is never superseded. The word and ``dif_leaf`` keep their
+  values, so ``dif_delay`` and ``dif_freq`` keep showing the last word.
 * An end at stage 5 does nothing here; the leaf stays loaded.
 
 Then, on the effective word, when ``v5`` is 1 and ``tag5`` equals the
@@ -353,8 +355,8 @@ effective loaded leaf:
 * ``dt = sat20(dt + asr(t_err, kt))``, ``df = sat20(df + asr(f_err, kf))``,
   with ``kt = cfg_dif_kt`` and ``kf = cfg_dif_kf`` (t_err and f_err
   sign-extended to 20 bits).
-* ``lock = min(lock + 1, 255)`` when ``|t_err|`` and ``|f_err|`` are both below
-  ``cfg_lock_thresh``, else 0.
+* ``lock = min(lock + 1, 255)`` when ``|t_err|`` and ``|f_err|`` (17-bit
+  magnitudes) are both below ``cfg_lock_thresh``, else 0.
 
 Errors of any other leaf (superseded bursts, the tail of an earlier leaf) are
 dropped here and leave with ``err_valid`` at 0.
@@ -399,7 +401,10 @@ earlier saves, or the live word itself when the leaf never left. A burst one
 cycle long followed by an end marker is restored, updated once and saved at
 the next swap or flush. A burst shorter than five cycles that is followed at
 once by another start is superseded: its samples are counted but update no
-state, partition or master, other than the master NCO advancing in its slots.
+state in the partition. In the top the superseded leaf still holds a slot
+until its subcarrier is taken over, and each service in that time runs the
+master update with zero errors (the NCO and the gear count advance, the word
+is written and its valid flag set).
 
 Top datapath
 ------------
@@ -434,7 +439,8 @@ markers:
 1. The subcarrier state after the markers is worked out (``sc_live'``,
    ``sc_leaf'``).
 2. A busy slot is kept if its leaf is live in ``sc_live'``/``sc_leaf'``, else
-   it is freed at edge m.
+   it is freed at edge m. A slot freed here is free to the requests of the
+   same cycle.
 3. A start marker requests a slot when its leaf holds no kept slot and no
    lower subcarrier has a start marker for the same leaf in this cycle.
 4. Requests, in subcarrier order, take the free slots in order of their next
@@ -598,25 +604,69 @@ Every register lives in the dsp domain and is reached from AHB through the
 handshake below. Addresses are byte offsets; only word accesses are allowed.
 Unlisted addresses read as zero and ignore writes.
 
-======= ============ ==== ============================================= =========
-Offset  Name         Acc  Fields                                        Reset
-======= ============ ==== ============================================= =========
-0x000   ID           RO   31:0 block identifier                         0x59545201
-0x004   CTRL         WO   0 SNAP: write 1 to copy the cycle counter and 0
-                          the eight symbol counters into the snapshot
-                          registers in one cycle; reads 0
-0x008   SC_ENABLE    RW   7:0 subcarrier enable                         0xFF
-0x00C   SC_STATE     RO   7:0 gate enables, 15:8 state ON,               0x0000FFFF
-                          23:16 ``sc_live``
-0x010   MST_LOOP     RW   4:0 kp, 12:8 ki, 20:16 ratio, 27:24 gear_max  0x04060804
-0x014   MST_GEAR     RW   11:0 len                                      0x040
-0x018   DIF_LOOP     RW   3:0 kp, 7:4 kt, 11:8 kf, 15:12 skew_shift     0x4886
-0x01C   LOCK         RW   11:0 thresh, 23:16 count                      0x200100
-0x020   CYCLE_SNAP   RO   cycle counter snapshot                        0
-0x040+4s SYM_SNAP[s] RO   ``sts_symbols`` snapshot of subcarrier s      0
-0x060+4s SC_STATUS[s] RO  15:0 ``sts_skew``, 22:16 ``dif_leaf``,        0
-                          23 ``dif_valid``, 24 ``sts_lock``
-======= ============ ==== ============================================= =========
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - 31:0 block identifier
+     - 0x59545201
+   * - 0x004
+     - CTRL
+     - WO
+     - 0 SNAP: writing 1 copies the cycle counter and the eight symbol counters into the snapshot registers in one cycle; reads 0
+     - 0
+   * - 0x008
+     - SC_ENABLE
+     - RW
+     - 7:0 subcarrier enable
+     - 0x000000FF
+   * - 0x00C
+     - SC_STATE
+     - RO
+     - 7:0 gate enables, 15:8 state ON, 23:16 ``sc_live``
+     - 0x0000FFFF
+   * - 0x010
+     - MST_LOOP
+     - RW
+     - 4:0 kp, 12:8 ki, 20:16 ratio, 27:24 gear_max
+     - 0x04060804
+   * - 0x014
+     - MST_GEAR
+     - RW
+     - 11:0 len
+     - 0x00000040
+   * - 0x018
+     - DIF_LOOP
+     - RW
+     - 3:0 kp, 7:4 kt, 11:8 kf, 15:12 skew_shift
+     - 0x00004886
+   * - 0x01C
+     - LOCK
+     - RW
+     - 11:0 thresh, 23:16 count
+     - 0x00200100
+   * - 0x020
+     - CYCLE_SNAP
+     - RO
+     - cycle counter snapshot
+     - 0
+   * - 0x040 + 4s
+     - SYM_SNAP[s]
+     - RO
+     - ``sts_symbols`` snapshot of subcarrier s
+     - 0
+   * - 0x060 + 4s
+     - SC_STATUS[s]
+     - RO
+     - 15:0 ``sts_skew``, 22:16 ``dif_leaf``, 23 ``dif_valid``, 24 ``sts_lock``
+     - 0
 
 The cycle counter is a 32-bit count of ``dsp_clk`` cycles since reset (0 in
 cycle 0). A write takes effect, and a read samples, in one dsp cycle during
@@ -652,8 +702,10 @@ handshake idle while it is active:
 
 * A reset of the dsp domain alone returns every register to its reset value,
   ignores samples and markers, holds commands and east outputs at zero, and
-  makes the slave answer every non-IDLE transfer with an ERROR response until
-  it ends. A transfer already waiting ends with ERROR.
+  makes the slave answer every NONSEQ or SEQ transfer with an ERROR response
+  until it ends. The slave sees the dsp reset through a two-flop synchronizer,
+  so the ERROR responses begin and end within three ``hclk`` cycles of the
+  dsp domain entering reset and leaving it (cycle 0). A transfer already waiting ends with ERROR.
 * A reset of the hclk domain alone restarts the slave and its handshake. The
   configuration is kept. A request in flight is either performed once or not
   at all, and never replayed or invented after the reset.
@@ -672,8 +724,13 @@ Reset               Effect
                     included, return to reset values; SRAM contents are kept
                     but every valid flag clears, so each leaf restarts from
                     its default word
-``hclk_rst_n`` alone the AHB slave and its handshake only
+``hclk_rst_n``      the AHB slave and its handshake only (alone)
 =================== ==========================================================
+
+Each reset must be held low for at least four cycles of its clock, with the
+clocks running. The AHB slave leaves reset at the third rising edge of
+``hclk`` after ``hclk_rst_n`` rises, and serves a transfer whose address phase
+is in that cycle or later. The bus master must start no transfer before then.
 
 No port accepts a transfer while the logic behind it is in reset: markers and
 samples are ignored until cycle 0, and AHB transfers get ERROR while the dsp

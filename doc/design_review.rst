@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it step by step: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the hazards of the design. Only faults that could be shown
+with a failing case were kept. DR-1 to DR-12 came from that review, and DR-13
+to DR-16 from a second reading of the fixed plan. Each fix is now part of the
+plan or the interface specification.
+
+Tests are runs of the top testbench (``+test=workload``, ``markers``,
+``multi``, ``backtoback``, ``latency``, ``gating``, ``resets``, ``ahb``), runs
+of the partition testbench (``+test=stream``, ``context``, ``reset``), or
+flow checks. The skew script comes with the clock tree at the next
+milestone. None of these has been run yet, and the status column will name
+the run that shows each fix once it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Leaf 3 on subcarriers 0 to 3 and leaf 9 on subcarrier 5 drift by the
+       same amount. Leaf 3 was updated in all four of its slots, so its NCO
+       stepped four times per frame at four times the loop gain and settled at
+       a quarter of leaf 9's frequency word.
+     - serious
+     - A leaf is served once per frame in one slot. The errors of all its
+       subcarriers are summed and scaled by 1/N, and the result is copied to
+       all subcarriers of the leaf.
+     - top ``multi``: one offset tracked by a leaf on 1, 2, 4 and 8
+       subcarriers gives one frequency word and the model's commands
+     - not yet run
+   * - DR-2
+     - Subcarrier 4 is idle with its gate closed. A marker and the first
+       sample arrive in one cycle, and the gate's first edge comes two cycles
+       later, so 8 symbols per polarization are lost and the throughput falls
+       below 4 symbols per clock.
+     - serious
+     - A gate closes only for a subcarrier that the configuration disables,
+       after a flush and drain, and opens before markers are accepted again.
+     - top ``markers`` (marker with the first sample on all subcarriers at
+       once), ``gating``, and ``workload`` (symbol counters show no loss)
+     - not yet run
+   * - DR-3
+     - Leaf 10's burst is followed directly by leaf 11's on subcarrier 2. Up
+       to 8 cycles of leaf 10's errors still in the partition pipeline update
+       leaf 11's master state, and leaf 10 loses its last differential
+       updates.
+     - serious
+     - Errors carry the leaf tag through the pipeline and the combiner takes
+       only matching tags. The partition swaps differential state when the
+       tag changes at the loop stage, from a word read ahead into a staging
+       register.
+     - top ``backtoback`` and partition ``context``: each leaf's saved
+       master and differential words match the model
+     - not yet run
+   * - DR-4
+     - With a toggle handshake, a reset of ``hclk`` alone after one write
+       made the dsp side perform a phantom write, a one-cycle ``hclk`` reset
+       was missed and lost the next write, and a dsp reset alone replayed the
+       last write.
+     - serious
+     - Four-phase request and acknowledge, idle in reset at both ends. Each
+       side holds its handshake idle while the other domain's synchronized
+       reset is active, and a transfer cut off by a reset ends with ERROR.
+     - top ``resets`` and ``ahb``: each reset alone in mid-transfer, after an
+       odd and an even number of transfers, then a write and a read in the
+       first cycle after it ends
+     - not yet run
+   * - DR-5
+     - Enable flops clocked at the trunk tap (about 230 ps) against sinks at
+       440 to 520 ps made a skew window of 210 to 290 ps against 100 ps, and
+       the path into them still lost 290 ps.
+     - serious
+     - No register hangs on the trunk. Each gate's enable comes from a
+       register on ``gclk_top`` beside the gate, which leaves about 460 ps
+       for its clock-to-output and wire.
+     - skew script over all sinks at both levels, and the gating checks at
+       SS and FF with no exception
+     - not yet run
+   * - DR-6
+     - Markers for B at edge 0 and C at edge 1 on one subcarrier needed an
+       SRAM read and write in one cycle. With C at edge 2, A's state was
+       written under B's address.
+     - serious
+     - Saves follow the leaf tag at the loop stage, the SRAM takes one access
+       per cycle in a fixed order, and a start followed within four cycles by
+       another start or flush is superseded.
+     - partition ``context`` (markers 1 to 6 cycles apart, a burst one cycle
+       long) and top ``backtoback``
+     - not yet run
+   * - DR-7
+     - A 128-cycle sweep of the SRAMs after a dsp reset swallowed the marker
+       that arrives in the first cycle after reset, so its burst was never
+       restored.
+     - serious
+     - A valid flag per leaf and SRAM (1,152 in all), cleared by reset, and
+       the default word for a leaf whose flag is clear. No sweep.
+     - top ``resets`` (marker in cycle 0 after a dsp reset), partition
+       ``reset``, and gate-level runs from random SRAM contents
+     - not yet run
+   * - DR-8
+     - 25 ps of spread at the gates plus 80 ps inside a partition is 105 ps
+       before derates and about 144 ps with 5% OCV on the 390 ps of unshared
+       clock path, against 100 ps.
+     - serious
+     - The 100 ps is split as 15 ps of spread at the gates, 45 ps within a
+       partition and 40 ps of OCV.
+     - skew script with derates on the routed design, at both levels
+     - not yet run
+   * - DR-9
+     - The scan netlist's 3,721 um2 in 89 x 71 um was already 58.9% full, and
+       the usual 8 to 24% growth to the routed design gives 63 to 72%.
+     - serious
+     - Size from routed area, about 7,340 um2 (94 x 78 um), which makes the
+       die about 208 x 312 um.
+     - utilization script on the routed partition, and the measured size at
+       first synthesis
+     - not yet run
+   * - DR-10
+     - The top's cells, SRAM and repeaters filled 81 to 91% of a 12 x 291 um
+       spine, with a 3.6 um sliver beside the SRAM.
+     - serious
+     - The top takes the spine plus a 4 um strip along each long edge, with
+       the port registers and buffers in the strips and the rows abutted. The
+       spine is then about 64% full locally.
+     - top placement density and congestion maps, the floorplan check and
+       the utilization script
+     - not yet run
+   * - DR-11
+     - Restore and latency were counted from different points.
+     - minor
+     - Every cycle bound counts from the capture edge in the block's edge
+       register (edge 0), and the latency is also stated port to port.
+     - top ``latency`` and ``markers`` assert both bounds as the interface
+       specification states them
+     - not yet run
+   * - DR-12
+     - 36 chains were given 36 scan ports.
+     - minor
+     - 72 scan ports, one in and one out per chain.
+     - the floorplan check (pins per face)
+     - not yet run
+   * - DR-13
+     - The ``gclk_top`` gate's enable register is clocked by ``gclk_top``.
+       If it comes up at 0 after power-up, the gate closes and the register
+       never sees its synchronous reset. The top then stays unclocked, and
+       the eight partition enables keep whatever value they came up with.
+     - serious
+     - The ``gclk_top`` gate's enable is tied to 1 and the gate is preserved
+       for its delay. The other eight enable registers then always see their
+       reset to 1.
+     - top ``resets`` from a random register state, and ``gating``
+     - not yet run
+   * - DR-14
+     - Port budgets taken from an ideal clock at the pins ignore the
+       insertion delay of about 520 ps. The 612 ps command outputs are then
+       left 941 - 612 - 30 - 520 = -221 ps and cannot close.
+     - serious
+     - Ports are constrained from the mean clock arrival at the port
+       registers, through a virtual neighbour clock aligned to them. The
+       alignment is an integration requirement.
+     - port budget check of the timing sign-off, and the skew script, which
+       reports the mean arrival and spread at the port registers
+     - not yet run
+   * - DR-15
+     - A leaf's serving slot moved when the burst on its lowest subcarrier
+       ended. The new slot could just have passed, so an error waited up to
+       14 cycles for its service and the frequency path broke the 22-cycle
+       bound.
+     - serious
+     - A leaf takes a free slot at its first marker and holds it until the
+       burst on its last subcarrier ends. Free slots are given in service
+       order, beginning with the current slot, which is served at once by a
+       bypass from the marker register.
+     - top ``latency`` at the worst slot alignment, with a leaf whose first
+       subcarrier ends while another goes on, and ``multi``
+     - not yet run
+   * - DR-16
+     - Leaf A is loaded, leaf B starts at edge 0 and A starts again at
+       edge 2. A's read ahead ran before B's swap saved A, so A was restored
+       from a stale word and lost its updates since its last save.
+     - serious
+     - A start followed within four cycles by another start or flush is
+       superseded and saves nothing. A restart of the leaf that is still
+       loaded keeps the live word. A read ahead then always follows the
+       leaf's last save.
+     - partition ``context`` (restart gaps of 1 to 6 cycles, a leaf
+       returning after another leaf's short burst) and top ``backtoback``
+     - not yet run

@@ -1,0 +1,716 @@
+Plan of the upstream tracker
+============================
+
+The tracker follows the timing and frequency of the upstream bursts on eight
+subcarriers of the point-to-multipoint coherent hub. Up to 128 leaves send
+bursts, and a leaf may use one subcarrier or several at once. For each burst
+the block measures timing and frequency errors, runs them through nested
+loops and sends a delay and frequency command back to the subcarrier
+demultiplexer on the west edge, with lock and frequency to carrier recovery on
+the east edge. The chip carries two of these blocks.
+
+The block is built in ASAP7 at 1.0625 GHz (a 941 ps cycle) in two levels. The
+partition ``tracker_sc`` tracks one subcarrier in both polarizations. It is
+hardened once and placed eight times (``u_sc0`` to ``u_sc7``). The top
+``tracker_top`` holds the shared logic, the master-state SRAM and the eight
+partitions. We estimate about 208,000 cells in all (8 x 24,000 + 16,000) and
+nine SRAMs. What is seen at the ports and registers is stated cycle by cycle
+in the interface specification. This plan says how the block is built to do
+it.
+
+Operation
+---------
+
+Each partition captures 256 bits of samples per cycle (8 samples per
+polarization, two per symbol, 8-bit I and Q). Every cycle it computes a
+Gardner timing error and a differential-phase frequency error, the latter
+through a vectoring CORDIC. The errors drive the partition's differential
+timing and frequency loops, whose state is kept per leaf in the partition's
+single-port SRAM. They also leave for the top tagged with the leaf whose
+samples made them.
+
+In the top, the error combiner sums each leaf's errors over the subcarriers
+that the leaf uses. One master loop (PI filter and NCO) is time-shared by the
+live leaves in a fixed schedule of eight slots. A live leaf holds one slot and
+is served once every eight cycles, with its summed errors scaled by 1/N for N
+subcarriers, so its loop gain does not depend on how many subcarriers it uses.
+The master state of all 128 leaves (phase, frequency and gain) is kept in the
+two-port SRAM. The command builder adds a leaf's master state to the
+partition's differential state and drives the command of each subcarrier.
+
+A burst marker arrives with the first sample of its burst. The context
+manager gives a new leaf a free slot, and the partition reads the leaf's
+differential word ahead into a staging register and swaps it in when the new
+leaf's first sample reaches the loop stage. For example, a marker for leaf 9
+on subcarrier 5 captured at edge 0 has leaf 9's differential word staged at
+edge 3 and loaded at edge 6, and its master word is read from the SRAM at
+edge 8 at the latest.
+
+Units
+-----
+
+.. list-table:: Partition ``tracker_sc``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``sample_frontend``
+     - edge register for the 256 sample bits and valid, the leaf tag and live
+       flag, the symbol counter
+   * - ``gardner_ted``
+     - Gardner detector over ``TED_SYMBOLS`` symbols per polarization per
+       clock (planned 4, accepted 2 to 4, decimating below 4)
+   * - ``freq_detector``
+     - products of consecutive symbols summed per clock, then a vectoring
+       CORDIC over three stages
+   * - ``diff_loops``
+     - differential delay and frequency integrators and the lock counter
+   * - ``skew_estimator``
+     - dispersion skew of the leaf against its master timing
+   * - ``sc_context``
+     - read ahead, staging register, swap and save, 128 valid flags and the
+       single-port SRAM
+
+.. list-table:: Top ``tracker_top``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``ctx_manager``
+     - marker capture, subcarrier state, slot allocation, context commands,
+       the eight gate state machines and their enable registers
+   * - ``err_combiner``
+     - per-subcarrier accumulators with the tag check, sums per service
+   * - ``master_loop``
+     - scaling (M1), PI filter and NCO with forwarding (M2), write stage, the
+       two-port SRAM and its 128 valid flags
+   * - ``cmd_builder``
+     - command sums and the west and east output registers
+   * - ``ahb_regs``
+     - AHB-Lite slave, the four-phase crossing and the register file
+   * - ``clock_trunk``
+     - test muxes, trunk buffers, the nine regional gates and the reset
+       synchronizers
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers:
+``sram_sp_128x64`` (fakeram7_128x64), ``sram_tp_128x64``
+(fakeregfile_128x64), ``clock_gate``, ``clock_mux``, ``sync_cell`` and
+``reset_sync``. The kit ships no usable behavioural model for either SRAM, so
+the project writes behavioural models with the Liberty's pin names. The SRAMs'
+timing and power come from the kit's abstract models, and any figure that
+rests on them is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``dsp_clk``
+     - port, centre of the south edge
+     - 941 ps
+     - main
+   * - ``gclk_sc0`` to ``gclk_sc7``
+     - regional gates on the trunk, one per partition
+     - 941 ps
+     - generated from ``dsp_clk``, divide by 1
+   * - ``gclk_top``
+     - regional gate on the trunk, always enabled
+     - 941 ps
+     - generated from ``dsp_clk``, divide by 1
+   * - ``hclk``
+     - port, north edge
+     - 2.5 ns
+     - asynchronous to ``dsp_clk``
+   * - ``scan_clk``
+     - port, south edge
+     - 10 ns
+     - shift mode only, through the test muxes at the ``dsp_clk`` and
+       ``hclk`` roots
+
+The block has two modes. In ``func`` the clocks above other than
+``scan_clk`` run, ``test_mode`` is 0 and the constraints carry the port
+budgets below. In ``shift`` ``test_mode`` and ``scan_en`` are 1, ``scan_clk``
+drives both roots and the clock gates are held open by their test enable. The
+partition sees one clock at its ``clk`` port, named ``gclk_sc`` in ``func``
+and ``scan_clk`` in ``shift``.
+
+Clock trunk and regional gates
+------------------------------
+
+The trunk carries ``dsp_clk`` from its pin at the centre of the south edge up
+the spine to the die centre. From there it splits twice along the spine,
+first to the quarter points of the height (78 um either way) and then to the
+centres of the four partition rows (39 um either way). Each row tap therefore
+lies 273 um of trunk wire from the pin (156 + 78 + 39 um). The branches run
+side by side on M7 in the spine with a double-width, double-space rule, and
+the taps reach the gates on M6. Trunk buffers are placed by script at the same
+positions along every branch, so that each gate sees the same wire and buffer
+count. No register hangs on the trunk.
+
+.. list-table:: Regional gates
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Gate
+     - Placement
+     - Enable
+   * - ``gclk_sc0`` to ``gclk_sc7``
+     - in the spine at the row tap, beside the clock pin of its partition
+     - a ``ctx_manager`` register on ``gclk_top`` placed beside the gate,
+       with no logic after it, reset to 1
+   * - ``gclk_top``
+     - in the spine at the die centre, at the end of a ninth branch folded
+       to the same length and buffer count as the others
+     - tied to 1, and the gate is preserved through synthesis and layout
+
+The ``gclk_top`` gate has its enable tied to 1 because a register for it
+would be clocked by ``gclk_top`` itself. If that register came up at 0 after
+power-up, the gate would close and the register would never see its
+synchronous reset. The gate stays in the netlist because its delay keeps the
+top's clock matched to the partitions'. With ``gclk_top`` always running, the
+other eight enable registers always see their reset, and their reset value
+of 1 opens the partition gates so that the partitions see theirs.
+
+Each enable register is clocked at the end of the top's tree at about 520 ps,
+while its gate's clock arrives at about 230 ps, 290 ps earlier. The enable
+must settle before the gate's next rising edge at 230 + 941 = 1,171 ps, which
+is 651 ps after the register's edge. We budget about 460 ps of this for the
+register's clock-to-output and the short wire to the gate, and keep about
+190 ps for the 30 ps uncertainty, the gate's setup and OCV. Hold is easy
+because the register launches 290 ps after the gate's edge. The gating checks
+must pass at both corners with no exception.
+
+A partition gate closes only when the configuration disables its subcarrier,
+never between bursts, because a marker can arrive together with the first
+sample of its burst. The sequences for disabling (save the loaded leaf, drain
+the pipeline, then close) and enabling (open, then accept markers) are given
+in the interface specification, section Clock gating and configuration of
+subcarriers. The gates' test enable pins take ``scan_en``, and so do any local
+clock gates that synthesis adds inside either level.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion delay budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ``dsp_clk`` pin through the test mux and trunk to the gate inputs
+     - 230 ps
+   * - regional gate
+     - 30 ps
+   * - partition clock pin to its sinks, or ``gclk_top`` gate to the top's
+       sinks
+     - 260 ps
+   * - total to any flop or SRAM
+     - 520 ps
+   * - limit (the requirements)
+     - 595 ps
+
+The top's tree is tuned to land its sinks inside the partitions' window, so
+all sinks of the block are budgeted at 520 ps and the port registers share
+that arrival.
+
+.. list-table:: Skew budget across the hierarchy
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Requirement
+   * - arrival spread at the nine gates
+     - 15 ps
+     - 25 ps
+   * - skew within a partition, and within the top's tree
+     - 45 ps
+     - 80 ps
+   * - 5% OCV on the unshared clock path
+     - 40 ps
+     -
+   * - total
+     - 100 ps
+     - 100 ps
+
+The shared part of the clock paths runs from the pin to the die centre,
+about 130 ps. The remaining 390 ps is not shared between two partitions, and
+5% of it on both the launch and the capture side comes to 39 ps, which we
+round to 40 ps. The arrival at the nine gates and the insertion delay of each
+sink are measured on the routed design and recorded with the trunk plan, in
+the run record of the clock tree, after that run.
+
+Port budgets
+------------
+
+The requirements give the budget outside the block at each top port. We
+constrain each port from the mean clock arrival at its port registers,
+through a virtual clock with that latency, which stands for the neighbour's
+clock. A budget taken from an ideal clock at the pin would lose the 520 ps
+insertion delay, which would leave the 612 ps command outputs
+941 - 612 - 30 - 520 = -221 ps. The chip must align the neighbours' clocks to
+that mean arrival, as the integration notes state in section Clocks. The
+inside share below is the cycle less the outside budget and the setup
+uncertainty.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Group
+     - Side
+     - Outside
+     - Inside
+     - Inside path
+   * - ``smp_`` in
+     - west
+     - 425 ps
+     - 486 ps
+     - pin, strip buffer, and for the east column the crossing on M6, to the
+       partition's edge register
+   * - ``mrk_`` in
+     - west
+     - 612 ps
+     - 299 ps
+     - pin to the marker register in the west strip
+   * - ``cmd_`` out
+     - west
+     - 612 ps
+     - 299 ps
+     - output register in the west strip to the pin
+   * - ``crx_`` out
+     - east
+     - 470 ps
+     - 441 ps
+     - output register in the east strip to the pin
+   * - ``ahb_`` in and out
+     - north
+     - 1.0 ns
+     - 1.425 ns
+     - pins to the slave's registers at the north end of the spine, on
+       ``hclk``
+
+The minimum outside delay is 0 at all ports. The marker inputs have the
+shortest inside path, so hold at FF is fixed in the west strip.
+
+Partition port budgets split each path between the top and the partition.
+The partition's constraints use the same rule as the top's, from a virtual
+clock aligned to the mean arrival at the partition's registers. Each delay
+below is 911 ps (the cycle less 30 ps) minus the partition's share.
+
+.. list-table:: Partition ports (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Other end in the top
+     - Partition share
+     - Delay in the partition's constraints
+   * - ``smp_`` in
+     - top ports (425 ps outside, 150 ps of buffers and wire in the top)
+     - 336 ps
+     - input 575 ps
+   * - ``ctx_``, ``mst_`` in
+     - marker register and acceptance logic, master write stage
+     - 311 ps
+     - input 600 ps
+   * - ``cfg_``, ``rst_n`` in
+     - configuration registers and the reset register beside the partition,
+       used directly in the partition's logic
+     - 611 ps
+     - input 300 ps
+   * - ``err_``, ``dif_``, ``sts_`` out
+     - combiner, command builder and status registers
+     - 311 ps
+     - output 600 ps
+
+These shares are budgets. Flat timing of the whole hierarchy in both modes and
+corners checks them on the routed design.
+
+Resets
+------
+
+``dsp_rst_n`` and ``hclk_rst_n`` are asynchronous at the pins. Each goes
+through a ``reset_sync`` on its own clock (``gclk_top`` for dsp, ``hclk`` for
+the AHB slave), which asserts at once and releases after two edges. The dsp
+synchronizer's output is registered once more, in one copy for the top's
+logic and one beside each partition, so the top and the partitions leave reset
+together at the third rising edge after the pin rises. That edge begins cycle
+0 of the interface specification, section Cycle numbering.
+
+Functional flops use synchronous reset because the kit's scan flops have no
+asynchronous reset. Only the synchronizers use flops with an asynchronous
+clear, and ``test_mode`` holds that clear inactive in the shift mode. The
+reset copies drive ordinary single-cycle paths and are timed like any other.
+
+SRAM contents survive a dsp reset. A valid flag per leaf and SRAM (128 in the
+top and 128 in each partition, 1,152 in all) is cleared by reset, and a leaf
+whose flag is clear loads its default word. No sweep is needed, so a marker in
+cycle 0 is served like any other.
+
+The AHB slave reaches the register file, which lives in the dsp domain,
+through a four-phase request and acknowledge, each side synchronized by a
+``sync_cell``. Each side also sees the other domain's reset through a
+synchronizer and holds its handshake idle while it is active, so a reset of
+one domain alone neither replays, loses nor invents a transfer. The outcome
+of each reset alone is stated in the interface specification, sections
+AHB-Lite slave and crossings, and Resets.
+
+Scan
+----
+
+Both levels have full scan. Each partition has four chains and the top four
+more, one of which carries the ``hclk``-domain flops alone. All 36 chains come out
+at top ports, which makes 72 scan ports (``scan_in[35:0]`` and
+``scan_out[35:0]``), with ``scan_en``, ``test_mode`` and ``scan_clk`` beside
+them on the south edge. Chains 4s to 4s+3 belong to partition s and chains 32
+to 35 to the top.
+
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after a first global placement. A chain that passes
+from one clock tree to another gets a lockup latch. ``scan_en`` is driven
+through a buffer tree. The nine SRAMs are outside the chains, and the block
+has no memory self-test. Chain lengths will be recorded after scan
+insertion.
+
+Floorplan
+---------
+
+The die is 208 um wide and 312 um tall, with its long edge west. The eight
+partitions stand in two columns of four abutted rows, with the spine between
+the columns and a strip along each long edge.
+
+.. list-table:: Columns, from west to east
+   :header-rows: 1
+
+   * - Area
+     - x (um)
+     - Contents
+   * - west strip
+     - 0 to 4
+     - marker capture and command output registers at their pins, sample
+       input buffers
+   * - west column
+     - 4 to 98
+     - partitions in MY, sample face west
+   * - spine
+     - 98 to 110
+     - trunk, gates and the rest of the top, in data-flow order
+   * - east column
+     - 110 to 204
+     - partitions in R0, sample face east
+   * - east strip
+     - 204 to 208
+     - east output registers, last buffers of the east column's samples
+
+.. list-table:: Rows, from south to north
+   :header-rows: 1
+
+   * - Row
+     - y (um)
+     - West column
+     - East column
+   * - 0
+     - 0 to 78
+     - ``u_sc0``
+     - ``u_sc4``
+   * - 1
+     - 78 to 156
+     - ``u_sc1``
+     - ``u_sc5``
+   * - 2
+     - 156 to 234
+     - ``u_sc2``
+     - ``u_sc6``
+   * - 3
+     - 234 to 312
+     - ``u_sc3``
+     - ``u_sc7``
+
+The partition is drawn with its control face west and its sample face east.
+Placed as drawn in the east column, it faces the spine with its control pins.
+The west column is mirrored (MY), so its partitions face the spine as well,
+and each partition takes its samples on the outer side. The spine is the only
+channel between partitions and is 12 um wide, the requirements' limit. The
+rows abut.
+
+.. list-table:: Partition pin faces (as drawn)
+   :header-rows: 1
+
+   * - Face
+     - Ports
+   * - west (control)
+     - ``clk`` at the middle of the face, ``rst_n``, ``ctx_``, ``mst_``,
+       ``err_``, ``dif_``, ``cfg_``, ``sts_``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+   * - east (samples)
+     - ``smp_data``, ``smp_valid`` (257 pins)
+   * - north, south
+     - none
+
+Partition pins are on M4, the horizontal layer below the partition's top
+layer.
+
+.. list-table:: Top pin faces
+   :header-rows: 1
+
+   * - Face
+     - Ports
+     - Pins
+   * - west
+     - ``smp_data``, ``smp_valid``, ``mrk_valid``, ``mrk_start``,
+       ``mrk_leaf``, ``cmd_delay``, ``cmd_freq``
+     - 2,512
+   * - east
+     - ``crx_lock``, ``crx_freq``
+     - 160
+   * - north
+     - ``ahb_*``, ``hclk``, ``hclk_rst_n``
+     - 88
+   * - south
+     - ``dsp_clk`` (at the centre), ``dsp_rst_n``, ``scan_clk``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 77
+
+The west pins are spread along the whole edge on M4 and M6, about 0.12 um
+apart on average, and pin placement puts each group near the logic it
+serves. West-column samples
+reach their partitions from the west strip in a few microns. East-column
+samples cross on M6 over the west partition and the spine, with a repeater in
+the spine, to the east strip and into their partition. Commands, markers, AHB
+and the east outputs run on M6 and M7 over the partitions, which route on M1
+to M5 only.
+
+The spine holds the rest of the top in data-flow order. The clock roots,
+reset synchronizers and scan ports sit at the south end, the two-port SRAM
+with the master loop and combiner at the centre, and the AHB slave with its
+end of the crossing at the north end, below the AHB pins. The context manager and
+command builder are spread over the rows they serve.
+
+Macros
+~~~~~~
+
+The partition's SRAM (fakeram7_128x64, 16.72 x 21.6 um, all pins on its
+west side on M4) stands against the north edge in R0, with its west side at
+35% of the partition's width. It sits between the loops and context logic to
+the west and the detectors to the east, and its pins face the loops and the
+control face. Its halo is 2.16 um (eight rows).
+
+The two-port SRAM (fakeregfile_128x64, 8.36 x 33.6 um, all pins on its west
+side on M4) stands upright in R0 at the centre of the spine, both ways, with
+its pins toward the west. It fills most of the spine's width, so the master
+loop and the combiner sit directly north and south of it, and its halo is
+1.08 um (four rows).
+
+Power grid and IR drop
+----------------------
+
+The partitions have M1 and M2 rails along the rows, M3 straps over the
+rails, and M5 straps joined to the rails by via stacks. The M5 straps are the
+partition's supply pins, and they also reach the SRAM's M4 supply pins. The top has
+its own rails and M5 straps in the spine and strips, M6 straps across the die
+that join the partitions' M5, and M7 straps that carry the block's supply
+pins.
+
+The requirements allow a static drop of 3% per rail. Because the drops of the
+two levels add, we share it out as 1.0% to the partition, from its M5 pins to
+its cells and SRAM, and 2.0% to the top, from its M7 pins to the partitions'
+M5 pins and to the top's cells. The top gets the larger share because its grid
+carries the current of all eight partitions across the die. Each SRAM is
+taken at 1.2 mW. The cells' power comes from the activity of the workload
+run, and the figures will be recorded after the first power analysis.
+
+Latency budget
+--------------
+
+A west-edge sample must reach the command it causes within 22 cycles. We
+count from edge 0, at which the partition's edge register captures the
+sample, to the edge that launches the command. The command appears at the
+west edge one cycle later, so the count from port to port is one more, and
+the testbench asserts that count against 22. The cycle-exact stages are in
+the interface specification, section Latency and restore bounds.
+
+.. list-table:: Frequency path
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Edge at worst
+   * - products, sums and CORDIC (stages 1 to 5)
+     - 5
+     - 5
+   * - differential loop stage
+     - 1
+     - 6
+   * - partition output register, read directly by the combiner
+     - 1
+     - 7
+   * - combiner accumulators
+     - 1
+     - 8
+   * - slot wait (up to 7) and the service's read cycle
+     - 8
+     - 16
+   * - M1 scaling
+     - 1
+     - 17
+   * - M2 PI and NCO with its context select
+     - 1
+     - 18
+   * - command builder sums
+     - 1
+     - 19
+   * - command output register
+     - 1
+     - 20
+   * - port to port
+     - 1
+     - 21
+
+The frequency path launches at edge 20 at worst and reaches the port in cycle
+21, one cycle inside the bound. The differential path skips the combiner and
+the slot wait and launches at edge 9 (10 port to port). The slot wait cannot
+shrink with one shared master loop, and M2 is fixed at one cycle by the
+requirements, so no more than one stage can be added between the combiner and
+the command. Restore stays within 8 cycles of the marker, because the
+differential word is staged at edge 3 and loaded at edge 6, and the master
+word is read at edge 8 at the latest.
+
+Sizes and margins
+-----------------
+
+Cell area grows by 8 to 24% from the scan netlist to the routed design on
+ASAP7, so we size from routed area, taking 16%. A cell after scan is taken at
+0.14 um2.
+
+.. list-table:: Partition (estimates)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells after scan
+     - 24,000
+   * - cell area after scan
+     - 3,360 um2
+   * - routed cell area (+16%)
+     - 3,898 um2
+   * - SRAM
+     - 361 um2
+   * - area needed at 58%
+     - 7,343 um2
+   * - outline 94 x 78 um
+     - 7,332 um2, 58.1% full
+
+.. list-table:: Top (estimates)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells of its own after scan
+     - 16,000
+   * - cell area after scan
+     - 2,240 um2
+   * - routed cell area (+16%)
+     - 2,598 um2
+   * - SRAM
+     - 281 um2
+   * - port buffers and repeaters
+     - 300 um2
+   * - area needed at 52%
+     - 6,113 um2
+   * - area outside the partitions
+     - 6,240 um2, 50.9% full
+
+The die follows from the partitions. Its width is 4 + 94 + 12 + 94 + 4 =
+208 um and its height 4 x 78 = 312 um, 1.5 times the width. The floorplan
+snaps these to the placement grid, which gives a partition of 93.96 by
+77.76 um and a die of 208.01 by 311.04 um. The top
+needs about 6,150 um2 at 52%, and the outline leaves it the spine
+(12 x 312 = 3,744 um2) and the strips (2 x 4 x 312 = 2,496 um2), 6,240 um2
+in all. Top utilization is measured as the top's cells and SRAM over the core
+area outside the partition footprints. We expect about 2,400 um2 in the spine
+(64% locally) and about 780 um2 in the strips (31%), both estimates.
+
+.. list-table:: Margins
+   :header-rows: 1
+
+   * - Quantity
+     - Budget
+     - Limit
+     - Margin
+   * - insertion delay
+     - 520 ps
+     - 595 ps
+     - 75 ps
+   * - arrival spread at the gates
+     - 15 ps
+     - 25 ps
+     - 10 ps
+   * - skew within a partition
+     - 45 ps
+     - 80 ps
+     - 35 ps
+   * - latency, port to port
+     - 21 cycles
+     - 22 cycles
+     - 1 cycle
+   * - restore
+     - 8 cycles
+     - 8 cycles
+     - none
+   * - spine width
+     - 12 um
+     - 12 um
+     - none
+   * - partition utilization
+     - 58.1%
+     - 58%
+     - 0.1 point over, within the estimate's accuracy
+
+The partition outline sits on its utilization target, and the spine on its
+width limit, so neither has room to spare. The outline is re-derived from measured areas at RTL freeze and
+then joins the limits as a die-area goal.
+
+Size at first synthesis
+-----------------------
+
+The figures below are the estimates that the floorplan rests on. The
+measured counts and the choice of ``TED_SYMBOLS`` are recorded here after the
+first synthesis, each with the run that made it. ``TED_SYMBOLS`` stays at 4
+unless the partition at 4 exceeds its cell limit or cannot meet timing. It
+then goes to 3, then 2, and the loss of timing-loop bandwidth, in proportion
+to the symbols used, is recorded with the choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - Measured
+   * - partition cells after scan
+     - 24,000
+     -
+   * - partition cell area after scan
+     - 3,360 um2
+     -
+   * - top cells of its own after scan
+     - 16,000
+     -
+   * - top cell area after scan
+     - 2,240 um2
+     -
+   * - block cells
+     - 208,000
+     -
+   * - ``TED_SYMBOLS``
+     - 4
+     -
+   * - partition outline at 58%
+     - 94 x 78 um
+     -
+   * - die
+     - 208 x 312 um
+     -
