@@ -703,9 +703,12 @@ handshake idle while it is active:
 * A reset of the dsp domain alone returns every register to its reset value,
   ignores samples and markers, holds commands and east outputs at zero, and
   makes the slave answer every NONSEQ or SEQ transfer with an ERROR response
-  until it ends. The slave sees the dsp reset through a two-flop synchronizer,
-  so the ERROR responses begin and end within three ``hclk`` cycles of the
-  dsp domain entering reset and leaving it (cycle 0). A transfer already waiting ends with ERROR.
+  until it ends. The slave sees the dsp side's ready flag through a two-flop
+  synchronizer. The flag falls as ``dsp_rst_n`` falls and rises eight dsp
+  cycles after cycle 0, so ERROR responses begin within three ``hclk`` cycles
+  of the reset and end within three ``hclk`` cycles after the flag rises. A
+  transfer in flight when the dsp reset begins may end with ERROR even though
+  its write was performed, since the reset clears the register anyway. A transfer already waiting ends with ERROR.
 * A reset of the hclk domain alone restarts the slave and its handshake. The
   configuration is kept. A request in flight is either performed once or not
   at all, and never replayed or invented after the reset.
@@ -728,9 +731,9 @@ Reset               Effect
 =================== ==========================================================
 
 Each reset must be held low for at least four cycles of its clock, with the
-clocks running. The AHB slave leaves reset at the third rising edge of
+clocks running. The AHB slave leaves reset at the second rising edge of
 ``hclk`` after ``hclk_rst_n`` rises, and serves a transfer whose address phase
-is in that cycle or later. The bus master must start no transfer before then.
+is in the cycle that begins there or later. The bus master must start no transfer before then.
 
 No port accepts a transfer while the logic behind it is in reset: markers and
 samples are ignored until cycle 0, and AHB transfers get ERROR while the dsp
