@@ -1,0 +1,137 @@
+# Layout flow of the tracker, through placement for both levels
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+export PLATFORM_DIR
+
+include tools/tools.mk
+
+SC := tracker_sc
+TOP := tracker_top
+SC_DIR := $(BUILD)/$(SC)
+TOP_DIR := $(BUILD)/$(TOP)
+
+PKG_RTL = $(wildcard rtl/pkg/*.sv)
+LIB_RTL = $(wildcard rtl/lib/*.sv)
+SC_RTL ?= $(PKG_RTL) $(LIB_RTL) $(wildcard rtl/sc/*.sv)
+TOP_RTL ?= $(PKG_RTL) $(LIB_RTL) $(wildcard rtl/top/*.sv) $(wildcard rtl/sc/*.sv)
+INCLUDE_DIRS ?= rtl/pkg
+SC_SDC ?= constraints/$(SC).sdc
+TOP_SDC ?= constraints/$(TOP).sdc
+
+# Slow-corner Liberty for synthesis, cells first and macros last
+VTS := RVT LVT
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBERTY := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SC_LIBERTY := $(CELL_LIBERTY) $(NLDM)/fakeram7_128x64.lib
+TOP_LIBERTY := $(CELL_LIBERTY) $(NLDM)/fakeregfile_128x64.lib
+
+FLOW_COMMON := flow/common.tcl
+SC_SETUP := $(FLOW_COMMON) $(wildcard flow/$(SC)/*.tcl)
+TOP_SETUP := $(FLOW_COMMON) $(wildcard flow/$(TOP)/*.tcl)
+
+.PHONY: all synth-sc floorplan-sc global-sc place-sc abstract-sc equiv-sc \
+        synth-top floorplan-top global-top place-top check-floorplan ci-flow clean FORCE
+
+all: place-sc abstract-sc place-top check-floorplan
+
+# Content stamps
+# A stage's stamp is rewritten only when the hash of its inputs and settings
+# changes, so make redoes exactly the stages whose inputs changed.
+# $(1) stamp file, $(2) settings text, $(3) input files
+define stamp_rule
+$(1): $(3) tools/tools.mk FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(2)'; sha256sum $(3) tools/tools.mk; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Partition synthesis
+$(eval $(call stamp_rule,$(SC_DIR)/synth.stamp,$(SC) $(SYNTH_DONT_USE) $(SC_LIBERTY),$(SC_RTL) $(SC_SDC) tools/synth.tcl))
+$(SC_DIR)/synth/$(SC).v: $(SC_DIR)/synth.stamp
+	rm -rf $(SC_DIR)/synth && mkdir -p $(SC_DIR)/synth
+	DESIGN=$(SC) OUT_DIR=$(SC_DIR)/synth THREADS=$(THREADS) LIBERTY="$(SC_LIBERTY)" \
+	DONT_USE="$(SYNTH_DONT_USE)" INCLUDE_DIRS="$(INCLUDE_DIRS)" BLACKBOXES="" RESETS=rst_n \
+	RTL_FILES="$(SC_RTL)" SDC=$(SC_SDC) SDC_DIR=$(SIGNOFF_DIR) \
+	$(call SYNTH_RUN,$(SC_DIR)/synth) > $(SC_DIR)/synth/synth.log 2>&1 || { tail -30 $(SC_DIR)/synth/synth.log; exit 1; }
+synth-sc: $(SC_DIR)/synth/$(SC).v
+
+# Layout stages of one level
+# $(1) level, $(2) stage, $(3) script, $(4) inputs, $(5) settings files,
+# $(6) environment, $(7) outputs beside the database
+define layout_stage
+$(eval $(call stamp_rule,$(BUILD)/$(1)/$(2).stamp,$(1) $(2) $(6),$(4) $(3) $(5)))
+$(BUILD)/$(1)/$(2)/done: $(BUILD)/$(1)/$(2).stamp
+	rm -rf $(BUILD)/$(1)/$(2) && mkdir -p $(BUILD)/$(1)/$(2)
+	LEVEL=$(1) OUT=$(BUILD)/$(1)/$(2)/$(1) $(6) \
+	$$(call PNR_RUN,$(3),$(BUILD)/$(1)/$(2)/$(2)) > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|FLW-' $(BUILD)/$(1)/$(2)/$(2).log | head -20; tail -5 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+	touch $$@
+$(addprefix $(BUILD)/$(1)/$(2)/$(1),$(or $(7),.odb .def .v)): $(BUILD)/$(1)/$(2)/done
+	@test -f $$@
+endef
+
+SC_ENV = SDC=$(SC_SDC)
+$(eval $(call layout_stage,$(SC),floorplan,flow/floorplan_stage.tcl,$(SC_DIR)/synth/$(SC).v $(SC_SDC),$(SC_SETUP),$(SC_ENV) NETLIST=$(SC_DIR)/synth/$(SC).v))
+$(eval $(call layout_stage,$(SC),global,flow/global_place_stage.tcl,$(SC_DIR)/floorplan/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/floorplan/$(SC)))
+$(eval $(call layout_stage,$(SC),place,flow/detail_place_stage.tcl,$(SC_DIR)/global/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/global/$(SC)))
+floorplan-sc: $(SC_DIR)/floorplan/$(SC).odb
+global-sc: $(SC_DIR)/global/$(SC).odb
+place-sc: $(SC_DIR)/place/$(SC).odb
+
+# Early abstract of the placed partition, one session a corner
+$(eval $(call layout_stage,$(SC),abstract,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=slow,.lef _slow.lib))
+$(eval $(call layout_stage,$(SC),abstract_fast,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=fast,_fast.lib))
+SC_ABSTRACT := $(SC_DIR)/abstract/$(SC)
+abstract-sc: $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(SC_DIR)/abstract_fast/$(SC)_fast.lib
+
+# Equivalence of the globally placed netlist, the last of the CI flow
+$(eval $(call stamp_rule,$(SC_DIR)/equiv.stamp,$(SC) $(SC_LIBERTY),$(SC_RTL) $(SC_DIR)/global/$(SC).odb tools/equivalence.sh))
+$(SC_DIR)/equiv/result.txt: $(SC_DIR)/equiv.stamp
+	LIBERTY="$(SC_LIBERTY)" RTL_FILES="$(SC_RTL)" INCLUDE_DIRS="$(INCLUDE_DIRS)" THREADS=$(THREADS) \
+	$(EQUIV_RUN) $(SC) $(SC_DIR)/global/$(SC).v $(SC_DIR)/synth/stages $(SC_DIR)/equiv
+equiv-sc: $(SC_DIR)/equiv/result.txt
+
+# Top synthesis, with the partition as a black box
+$(eval $(call stamp_rule,$(TOP_DIR)/synth.stamp,$(TOP) $(SYNTH_DONT_USE) $(TOP_LIBERTY),$(TOP_RTL) $(TOP_SDC) tools/synth.tcl))
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth.stamp
+	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
+	DESIGN=$(TOP) OUT_DIR=$(TOP_DIR)/synth THREADS=$(THREADS) LIBERTY="$(TOP_LIBERTY)" \
+	DONT_USE="$(SYNTH_DONT_USE)" INCLUDE_DIRS="$(INCLUDE_DIRS)" BLACKBOXES="$(SC)" RESETS="dsp_rst_n hclk_rst_n" \
+	RTL_FILES="$(TOP_RTL)" SDC=$(TOP_SDC) SDC_DIR=$(SIGNOFF_DIR) \
+	$(call SYNTH_RUN,$(TOP_DIR)/synth) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth/synth.log; exit 1; }
+synth-top: $(TOP_DIR)/synth/$(TOP).v
+
+# Top layout on the partition's early abstract
+TOP_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(SC_ABSTRACT).lef PARTITION_LIB=$(SC_ABSTRACT)_slow.lib
+TOP_ABSTRACT_FILES = $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(TOP_SDC)
+$(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_stage.tcl,$(TOP_DIR)/synth/$(TOP).v $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) NETLIST=$(TOP_DIR)/synth/$(TOP).v))
+$(eval $(call layout_stage,$(TOP),global,flow/global_place_stage.tcl,$(TOP_DIR)/floorplan/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/floorplan/$(TOP)))
+$(eval $(call layout_stage,$(TOP),place,flow/detail_place_stage.tcl,$(TOP_DIR)/global/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/global/$(TOP)))
+floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
+global-top: $(TOP_DIR)/global/$(TOP).odb
+place-top: $(TOP_DIR)/place/$(TOP).odb
+
+# Floorplan and scan targets on the placed levels
+check-floorplan: $(SC_DIR)/place/$(SC).odb $(TOP_DIR)/place/$(TOP).odb
+	failed=0; \
+	for level in $(SC) $(TOP); do \
+	  LEVEL=$$level IN=$(BUILD)/$$level/place/$$level $(TOP_ENV) \
+	  $(call PNR_RUN,flow/check_floorplan.tcl,$(BUILD)/$$level/check_floorplan) > /dev/null 2>&1 || failed=1; \
+	  grep -E '^check:|ERROR' $(BUILD)/$$level/check_floorplan.log | sed "s/^/$$level /"; \
+	done; \
+	exit $$failed
+
+# CI: the partition through global placement, whose checks stop the run, then its proof
+ci-flow: global-sc equiv-sc
+
+clean:
+	rm -rf $(BUILD)/$(SC) $(BUILD)/$(TOP)
+
+FORCE:

@@ -1,0 +1,161 @@
+# Shared procs of the layout scripts
+
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+
+proc liberty_files {corner} {
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
+  foreach vt $::flow_vts {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      lappend files [lindex $found 0]
+    }
+  }
+  foreach macro $::flow_macros {
+    lappend files $::platform/lib/NLDM/$macro.lib
+  }
+  return [concat $files $::flow_extra_liberty]
+}
+
+proc read_libraries {corner} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::flow_vts {
+    read_lef $::platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+  }
+  foreach macro $::flow_macros {
+    read_lef $::platform/lef/$macro.lef
+  }
+  foreach lef $::flow_extra_lef {
+    read_lef $lef
+  }
+  foreach lib [liberty_files $corner] {
+    read_liberty $lib
+  }
+}
+
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Instances whose master is a block, found by master name
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Swap each DFFHQN for the SDFH of the same drive. Both hold QN, so the data
+# path keeps its polarity. SE takes scan_en, and SI takes the flop's own QN
+# until the chains are stitched, which loads QN as a chain will.
+proc swap_scan_flops {scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach pin {D CLK QN} {
+      [$scan_inst findITerm $pin] connect [dict get $nets $pin]
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    [$scan_inst findITerm SI] connect [dict get $nets QN]
+    incr count
+  }
+  utl::report "Scan flops swapped: $count"
+  return $count
+}
+
+# A check that fails the stage
+proc require {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    utl::error FLW 1 $message
+  }
+}
+
+# Constraints that name nothing stop the run
+proc read_constraints {sdc} {
+  tee -variable log [list read_sdc $sdc]
+  set misses [regexp -all -line {not found|matches nothing|no match} $log]
+  require {$misses == 0} "$misses constraint objects in $sdc match nothing"
+}
+
+# Unconstrained endpoints and unclocked registers stop the run, but for
+# endpoints named by the level's settings with their reason
+proc check_endpoints {{allowed {}}} {
+  tee -variable log {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set misses {}
+  set counted 0
+  foreach line [split $log \n] {
+    if {[regexp {There (are|is) \d+} $line]} {
+      set counted 1
+    } elseif {$counted && [regexp {^\s+(\S+)$} $line -> name]} {
+      set matched 0
+      foreach pattern $allowed {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        lappend misses $name
+      }
+    }
+  }
+  set headers [regexp -all -line {unconstrained|unclocked|no clock} $log]
+  require {[llength $misses] == 0 && ($headers == 0 || [llength $allowed] > 0)} \
+    "unconstrained endpoints or unclocked registers:\n$log"
+}
+
+# Every block is fixed, inside the core, on the site grid, turned as allowed and clear of the others
+proc check_macros {orients} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set macros [lmap inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set inst
+  }]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    require {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} "$name is not fixed"
+    require {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "$name lies outside the core"
+    require {([$box xMin] - [$core xMin]) % $site_width == 0} "$name is off the site grid"
+    require {[$inst getOrient] in $orients} "$name is turned [$inst getOrient]"
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      set width [expr {min([$box xMax], [$other_box xMax]) - max([$box xMin], [$other_box xMin])}]
+      set height [expr {min([$box yMax], [$other_box yMax]) - max([$box yMin], [$other_box yMin])}]
+      require {$width <= 0 || $height <= 0} "$name overlaps [$other getName]"
+    }
+  }
+  return [llength $macros]
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        require {[$iterm getNet] ne "NULL"} "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}

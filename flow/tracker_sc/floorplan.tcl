@@ -1,0 +1,47 @@
+# Partition floorplan
+
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set die_width [expr {$die_sites * $site_width}]
+set die_height [expr {$die_rows * $row_height}]
+set margin_x [expr {$core_margin_sites * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# SRAM
+# It stands against the north edge, left edge at 35% of the width, between
+# the loops and context logic (west) and the detectors (east). Its pins, all
+# on the left edge, face the loops and the control face.
+set sram [lindex [instances_of fakeram7_*] 0]
+set core [ord::get_db_core]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
+set sram_x [expr {$core_left + round(0.35 * $die_sites) * $site_width}]
+# Step right off an M5 strap pair that the left edge would cut, or its M4 pins lose vias
+set strap_phase [expr {fmod($sram_x - $core_left - 0.3, 5.4)}]
+if {$strap_phase < 0.312} {
+  set sram_x [expr {$sram_x + ceil((0.312 - $strap_phase) / $site_width) * $site_width}]
+}
+set sram_rows [expr {int(ceil($sram_height / $row_height))}]
+set sram_y [expr {$core_top - $sram_rows * $row_height}]
+place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
+$sram setPlacementStatus FIRM
+
+# Taps, and rows cut around the SRAM by its halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Pins
+foreach {prefix side} $pin_sides {
+  set ports [get_ports -quiet ${prefix}*]
+  if {[llength $ports] == 0} continue
+  set edge [dict get {west left east right} $side]
+  set_io_pin_constraint -region ${edge}:* -pin_names $ports
+}
+place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 0.192
