@@ -37,7 +37,7 @@ SC_SETUP := $(FLOW_COMMON) $(wildcard flow/$(SC)/*.tcl)
 TOP_SETUP := $(FLOW_COMMON) $(wildcard flow/$(TOP)/*.tcl)
 
 .PHONY: all synth-sc floorplan-sc global-sc place-sc abstract-sc equiv-sc \
-        synth-top floorplan-top global-top place-top check-floorplan ci-flow clean FORCE
+        synth-top floorplan-top global-top place-top check-floorplan images ci-flow clean FORCE
 
 all: place-sc abstract-sc place-top check-floorplan
 
@@ -127,6 +127,15 @@ check-floorplan: $(SC_DIR)/place/$(SC).odb $(TOP_DIR)/place/$(TOP).odb
 	  grep -E '^check:|ERROR' $(BUILD)/$$level/check_floorplan.log | sed "s/^/$$level /"; \
 	done; \
 	exit $$failed
+
+# Pictures of the placed levels for the run records, drawn by OpenROAD
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > /dev/null 2>&1
+RUN ?= latest
+images: $(SC_DIR)/place/$(SC).def $(TOP_DIR)/place/$(TOP).def
+	LEVEL=$(SC) IN=$(SC_DIR)/place/$(SC) RESOLUTION=0.24 OUT=runs/$(RUN)_sc_placed.png $(IMAGE)
+	LEVEL=$(TOP) IN=$(TOP_DIR)/place/$(TOP) $(TOP_ENV) RESOLUTION=0.3 OUT=runs/$(RUN)_top_placed.png $(IMAGE)
+	LEVEL=$(TOP) IN=$(TOP_DIR)/place/$(TOP) $(TOP_ENV) RESOLUTION=0.08 AREA="75 60 118 230" \
+	  OUT=runs/$(RUN)_top_spine.png $(IMAGE)
 
 # CI: the partition through global placement, whose checks stop the run, then its proof
 ci-flow: global-sc equiv-sc

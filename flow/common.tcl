@@ -36,6 +36,9 @@ proc read_libraries {corner} {
 
 proc set_wire_values {} {
   source $::platform/setRC.tcl
+  if {[llength $::signal_wire_layers] > 0} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
   set_wire_rc -clock -layer M5
 }
 
@@ -80,6 +83,31 @@ proc swap_scan_flops {scan_enable} {
   }
   utl::report "Scan flops swapped: $count"
   return $count
+}
+
+# Marks the buffer tree of a port's net as not to be touched. Setup repair
+# otherwise strings buffers onto the constant scan enable, whose tree the
+# electrical repair has already built.
+proc hold_port_tree {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set count 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    incr count
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  utl::report "Held $count nets of the $port tree"
 }
 
 # A check that fails the stage

@@ -17,6 +17,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair on the legal placement, before the tree, so that the tree
+# starts from paths that meet with ideal clocks
+estimate_parasitics -placement
+hold_port_tree $scan_enable
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

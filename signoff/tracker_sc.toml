@@ -26,7 +26,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[timing.port]]
 name = "smp_*"
 modes = ["func"]
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.725]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -9,13 +9,15 @@ set partition_masters {}
 set scan_enable scan_en
 
 # Floorplan
-# 1,740 sites by 288 rows, 93.96 by 77.76 um. The plan sizes the partition
-# from routed area: 24,000 cells at 0.14 um2 grown 16%, plus the 361 um2
-# SRAM, is 4,260 um2, which at 58% needs 7,340 um2. Four copies stack to the
-# top's 311 um core height, and two columns with the spine and strips give
-# its 208 um width.
-set die_sites 1740
-set die_rows 288
+# 1,467 sites by 268 rows, 79.22 by 72.36 um, sized from the partition
+# placed at 941 ps on the last outline: 2,473 um2 of cells (taps and repair
+# buffers included) grown 16% for the tree, hold and routing repair is
+# 2,869 um2, and with the 361 um2 SRAM 3,230 um2, which at 58% needs
+# 5,569 um2. The core inside the margin of 10 sites and 2 rows is 78.14 by
+# 71.28 um, 5,570 um2. The height is what makes four rows of partitions, the
+# spine and the strips a 1.5:1 die.
+set die_sites 1467
+set die_rows 268
 set core_margin_sites 10
 set core_margin_rows 2
 set sram_halo 2.16
@@ -25,6 +27,12 @@ set signal_layers M2-M5
 set top_layer M5
 set supply_pin_layer M5
 set pin_layer M4
+
+# Wire estimates
+# The partition's nets are short and route on M2 to M5 like those of the
+# blocks that the platform's signal figure was fitted on, so that figure
+# stands.
+set signal_wire_layers {}
 
 # Control face west, toward the spine, and samples east
 set pin_sides {

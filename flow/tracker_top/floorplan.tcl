@@ -55,7 +55,29 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # dsp_clk enters at the centre of the south edge, below the spine.
 set clock_x [expr {round($die_width / 2 / 0.048) * 0.048}]
 place_pin -pin_name dsp_clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.4}
+
+# Each subcarrier's west and east ports face the row of its partition,
+# where its logic meets the spine, so no port wire runs along the die.
+proc bits {name first count} {
+  set names {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend names "${name}\[$bit\]"
+  }
+  return $names
+}
+for {set s 0} {$s < 2 * $partition_rows} {incr s} {
+  set row [expr {$s % $partition_rows}]
+  set low [expr {$margin_y + $row * $partition_height}]
+  set span "[format %.3f $low]-[format %.3f [expr {$low + $partition_height}]]"
+  set west [concat [bits smp_data [expr {256 * $s}] 256] [bits smp_valid $s 1] \
+    [bits mrk_valid $s 1] [bits mrk_start $s 1] [bits mrk_leaf [expr {7 * $s}] 7] \
+    [bits cmd_delay [expr {24 * $s}] 24] [bits cmd_freq [expr {24 * $s}] 24]]
+  set_io_pin_constraint -region left:$span -pin_names [get_ports $west]
+  set east [concat [bits crx_lock $s 1] [bits crx_freq [expr {19 * $s}] 19]]
+  set_io_pin_constraint -region right:$span -pin_names [get_ports $east]
+}
 foreach {prefix side} $pin_sides {
+  if {$prefix in {smp_ mrk_ cmd_ crx_}} continue
   set ports [get_ports -quiet ${prefix}*]
   set ports [lsearch -all -inline -not -exact [lmap port $ports {get_full_name $port}] dsp_clk]
   if {[llength $ports] == 0} continue
@@ -63,3 +85,55 @@ foreach {prefix side} $pin_sides {
   set_io_pin_constraint -region ${edge}:* -pin_names $ports
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
+
+# Placement regions
+# The placer closes a region's boxes to every cell outside it, so only the
+# registers are held, in narrow boxes, and their logic finds room beside
+# them. Port registers stand in a band of the strip on the partition side of
+# the row that their pins face. The combiner's accumulators and sums stand
+# in the spine directly south of the master-state SRAM, where the eight-way
+# sum is taken: left free, they drift toward their partitions and the sum
+# runs along the spine. Each rule is a register name, the bits per
+# subcarrier and the subcarriers.
+proc region {name box rules} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(u_\w+\.\w+)\[(\d+)\]} $inst_name -> register bit]} continue
+    foreach {pattern width subcarriers} $rules {
+      if {[string match $pattern $register] && ($bit / $width) in $subcarriers} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  require {$count > 0} "region $name holds no register"
+  utl::report "Region $name: $count registers"
+}
+
+set all [lsearch -all [lrepeat 8 x] x]
+set spine_right [expr {$spine_left + $spine}]
+set combiner_high [expr {$sram_y - $sram_halo}]
+set combiner_low [expr {$combiner_high - $combiner_rows * $row_height}]
+region combiner [list $spine_left $combiner_low $spine_right $combiner_high] \
+  [list u_err_combiner.acc_* 20 $all u_err_combiner.sum_* 1000 0]
+
+set west_band [expr {$strip - $west_band_sites * $site_width}]
+set east_band [expr {$margin_x + $core_width - $strip}]
+for {set row 0} {$row < $partition_rows} {incr row} {
+  set pair [list $row [expr {$row + $partition_rows}]]
+  set low [expr {$margin_y + $row * $partition_height}]
+  set high [expr {$low + $partition_height}]
+  region west$row [list [expr {$margin_x + $west_band}] $low [expr {$margin_x + $strip}] $high] \
+    [list u_ctx_manager.mark_valid 1 $pair u_ctx_manager.mark_start 1 $pair \
+      u_ctx_manager.mark_leaf 7 $pair u_cmd_builder.cmd_* 24 $pair]
+  region east$row [list $east_band $low [expr {$east_band + $east_band_sites * $site_width}] $high] \
+    [list u_cmd_builder.crx_lock 1 $pair u_cmd_builder.crx_freq 19 $pair]
+}

@@ -9,22 +9,44 @@ set partition_masters {tracker_sc}
 set scan_enable scan_en
 
 # Floorplan
-# Two columns of four abutting partitions, a spine of 222 sites (11.99 um)
-# between them and a strip of 75 sites (4.05 um) on each long edge. With the
-# 93.96 by 77.76 um partition the core is 208.01 by 311.04 um. A margin of
-# 10 sites and 2 rows keeps the grid's rails off the die edge, where they
-# would become supply pins, and gives a die of 209.09 by 312.12 um (1.49:1).
-set strip_sites 75
+# Two columns of four abutting partitions of 79.22 by 72.36 um, a spine of
+# 222 sites (11.99 um, the channel limit) between them and a strip of 202
+# sites (10.91 um) on each long edge. The top's placed cells measured
+# 4,744 um2 (1,483 um2 of them repair buffers) and its SRAM 281 um2, which
+# at 52% need 9,663 um2 outside the partitions. The core is 4 x 72.36 =
+# 289.44 um tall, so the spine and strips together must be 33.39 um wide and
+# each strip at least 10.70 um. Two more sites than that bring the die to
+# 1.5:1. The core is then 192.24 by 289.44 um with 9,784 um2 for the top. A
+# margin of 10 sites and 2 rows keeps the grid's rails off the die edge,
+# where they would become supply pins, and gives a die of 193.32 by
+# 290.52 um.
+set strip_sites 202
 set spine_sites 222
 set core_margin_sites 10
 set core_margin_rows 2
 set partition_rows 4
+
+
+# Register regions. The combiner's 370 registers (135 um2) take 72 rows
+# (19.4 um) of the spine, 58% full. A row's 114 west port registers take a
+# band of 40 sites (2.16 um, 27% full) and its 40 east ones 20 sites.
+set combiner_rows 72
+set west_band_sites 40
+set east_band_sites 20
 set sram_halo 1.08
 set macro_orients {R0 MY}
 set utilization_limit 0.52
 set signal_layers M2-M7
 set top_layer M7
 set supply_pin_layer M7
+
+# Wire estimates
+# The top's timed nets are long (spine to strips, across partitions and up
+# the spine) and can only route over the partitions on M6 and M7, so their
+# resistance is estimated on those layers. The platform's average is 2.7
+# times M6's and would buffer every crossing. Short nets in the spine differ
+# little, since capacitance per micron is about the same on all layers.
+set signal_wire_layers {M6 M7}
 
 # Samples, markers and commands west, carrier recovery east, AHB north,
 # clocks, resets and test south

@@ -1,0 +1,26 @@
+# Picture of a placed level from its DEF, drawn by OpenROAD without a window
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $flow_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+}
+foreach macro $flow_macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef $flow_extra_lef {
+  read_lef $lef
+}
+read_def $::env(IN).def
+
+# Cells and blocks only: the supply grid and the taps would hide the placement
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+save_image -resolution $::env(RESOLUTION) {*}$area \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Tracks/* false} \
+  $::env(OUT)
