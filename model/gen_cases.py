@@ -197,8 +197,8 @@ def case_backtoback(table):
 def case_latency(table):
     scenario = TopScenario(table, 900)
     # integrators insensitive to small positive errors, so commands stay flat until the step
-    scenario.write(2, 0x018, 0x4FFF)
-    scenario.write(50, 0x010, 0x04061F1F)
+    scenario.write(24, 0x018, 0x4FFF)
+    scenario.write(64, 0x010, 0x04061F1F)
     step = LATENCY_STEP
     scenario.marker(1, 96, True, 70)
     scenario.marker(2, 96, True, 70)
@@ -300,8 +300,8 @@ def case_gating(table):
 def case_reset(table):
     scenario = TopScenario(table, 700)
     # non-default configuration before traffic, lost at the reset
-    scenario.write(1, 0x018, 0x3775)
-    scenario.write(45, 0x01C, 0x000C0FFF)
+    scenario.write(24, 0x018, 0x3775)
+    scenario.write(64, 0x01C, 0x000C0FFF)
     for s in range(SUBCARRIERS):
         scenario.samples(s, 0, 700, NAMES[s], phase=5 * s)
     for s in range(SUBCARRIERS):

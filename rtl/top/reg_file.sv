@@ -1,7 +1,8 @@
 // Register file on the dsp clock, at the far end of the AHB handshake. We take
-// the held request through a synchronizer, perform it in one cycle (a write, or
-// a read into the read data register) and raise the acknowledge, which falls
-// again once the request is seen low. No request is served while the AHB side
+// the held request through a synchronizer, copy its fields into dsp registers,
+// perform it in the next cycle (a write, or a read into the read data
+// register) and raise the acknowledge, which falls again once the request is
+// seen low. No request is served while the AHB side
 // is in reset or catching up after a reset of either domain.
 module reg_file (
   input  logic         clk,
@@ -62,9 +63,14 @@ module reg_file (
   logic [7:0] ready_delay;
   logic armed;
   logic access;
+  logic pending;
+  logic [9:0] addr_held;
+  logic write_held;
+  logic [27:0] wdata_held;
   logic write_enable;
   logic read_enable;
   logic snap;
+  logic snap_delayed;
   logic [31:0] cycle_count;
   logic [31:0] cycle_snap;
   logic [255:0] sym_snap;
@@ -111,16 +117,36 @@ module reg_file (
   end
 
   // Handshake
-  assign access = armed && peer_ok && req_sync && !ack;
-  assign write_enable = access && req_write;
-  assign read_enable = access && !req_write;
+  // The request fields are copied once, when the synchronized request is
+  // first seen, so that no path from the AHB registers reaches past this copy.
+  assign access = armed && peer_ok && req_sync && !ack && !pending;
+  assign write_enable = pending && write_held;
+  assign read_enable = pending && !write_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (!peer_ok) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      addr_held <= req_addr;
+      write_held <= req_write;
+      wdata_held <= req_wdata;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else if (!peer_ok) begin
       ack <= 1'b0;
-    end else if (access) begin
+    end else if (pending) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
       ack <= 1'b0;
@@ -143,28 +169,28 @@ module reg_file (
       cfg_lock_thresh <= 12'h100;
       cfg_lock_count <= 8'h20;
     end else if (write_enable) begin
-      case (req_addr)
+      case (addr_held)
         ADDR_SC_ENABLE: begin
-          sc_enable <= req_wdata[7:0];
+          sc_enable <= wdata_held[7:0];
         end
         ADDR_MST_LOOP: begin
-          cfg_mst_kp <= req_wdata[4:0];
-          cfg_mst_ki <= req_wdata[12:8];
-          cfg_mst_ratio <= req_wdata[20:16];
-          cfg_mst_gear_max <= req_wdata[27:24];
+          cfg_mst_kp <= wdata_held[4:0];
+          cfg_mst_ki <= wdata_held[12:8];
+          cfg_mst_ratio <= wdata_held[20:16];
+          cfg_mst_gear_max <= wdata_held[27:24];
         end
         ADDR_MST_GEAR: begin
-          cfg_mst_gear_len <= req_wdata[11:0];
+          cfg_mst_gear_len <= wdata_held[11:0];
         end
         ADDR_DIF_LOOP: begin
-          cfg_dif_kp <= req_wdata[3:0];
-          cfg_dif_kt <= req_wdata[7:4];
-          cfg_dif_kf <= req_wdata[11:8];
-          cfg_skew_shift <= req_wdata[15:12];
+          cfg_dif_kp <= wdata_held[3:0];
+          cfg_dif_kt <= wdata_held[7:4];
+          cfg_dif_kf <= wdata_held[11:8];
+          cfg_skew_shift <= wdata_held[15:12];
         end
         ADDR_LOCK: begin
-          cfg_lock_thresh <= req_wdata[11:0];
-          cfg_lock_count <= req_wdata[23:16];
+          cfg_lock_thresh <= wdata_held[11:0];
+          cfg_lock_count <= wdata_held[23:16];
         end
         default: begin
         end
@@ -173,7 +199,7 @@ module reg_file (
   end
 
   // Cycle counter and snapshots
-  assign snap = write_enable && (req_addr == ADDR_CTRL) && req_wdata[0];
+  assign snap = write_enable && (addr_held == ADDR_CTRL) && wdata_held[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,11 +209,22 @@ module reg_file (
     end
   end
 
+  // The snapshot strobe is registered once more because it loads 288 flops
+  // spread along the partitions. The cycle count is taken in the same cycle
+  // as the symbol counters, so the two stay consistent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_delayed <= 1'b0;
+    end else begin
+      snap_delayed <= snap;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_snap <= '0;
       sym_snap <= '0;
-    end else if (snap) begin
+    end else if (snap_delayed) begin
       cycle_snap <= cycle_count;
       sym_snap <= sts_symbols;
     end
@@ -196,15 +233,15 @@ module reg_file (
   // Read multiplexer
   always_comb begin
     read_word = '0;
-    if (req_addr[9:3] == PAGE_SYM_SNAP) begin
-      read_word = sym_snap[32 * req_addr[2:0] +: 32];
-    end else if (req_addr[9:3] == PAGE_SC_STATUS) begin
-      read_word[15:0] = sts_skew[16 * req_addr[2:0] +: 16];
-      read_word[22:16] = dif_leaf[7 * req_addr[2:0] +: 7];
-      read_word[23] = dif_valid[req_addr[2:0]];
-      read_word[24] = sts_lock[req_addr[2:0]];
+    if (addr_held[9:3] == PAGE_SYM_SNAP) begin
+      read_word = sym_snap[32 * addr_held[2:0] +: 32];
+    end else if (addr_held[9:3] == PAGE_SC_STATUS) begin
+      read_word[15:0] = sts_skew[16 * addr_held[2:0] +: 16];
+      read_word[22:16] = dif_leaf[7 * addr_held[2:0] +: 7];
+      read_word[23] = dif_valid[addr_held[2:0]];
+      read_word[24] = sts_lock[addr_held[2:0]];
     end else begin
-      case (req_addr)
+      case (addr_held)
         ADDR_ID: begin
           read_word = ID_VALUE;
         end
