@@ -1,4 +1,4 @@
-# Layout flow of the tracker, through placement for both levels
+# Layout flow of the tracker, through global routing for both levels
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -36,8 +36,9 @@ FLOW_COMMON := flow/common.tcl
 SC_SETUP := $(FLOW_COMMON) $(wildcard flow/$(SC)/*.tcl)
 TOP_SETUP := $(FLOW_COMMON) $(wildcard flow/$(TOP)/*.tcl)
 
-.PHONY: all synth-sc floorplan-sc global-sc place-sc abstract-sc equiv-sc \
-        synth-top floorplan-top global-top place-top check-floorplan images ci-flow clean FORCE
+.PHONY: all synth-sc floorplan-sc global-sc place-sc abstract-sc equiv-sc early-sc \
+        synth-top floorplan-top global-top place-top early-top grt-sc grt-top \
+        check-floorplan images maps ci-flow clean FORCE
 
 all: place-sc abstract-sc place-top check-floorplan
 
@@ -88,8 +89,18 @@ place-sc: $(SC_DIR)/place/$(SC).odb
 # Early abstract of the placed partition, one session a corner
 $(eval $(call layout_stage,$(SC),abstract,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=slow,.lef _slow.lib))
 $(eval $(call layout_stage,$(SC),abstract_fast,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=fast,_fast.lib))
+$(eval $(call layout_stage,$(SC),abstract_typical,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=typical,_typical.lib))
 SC_ABSTRACT := $(SC_DIR)/abstract/$(SC)
-abstract-sc: $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(SC_DIR)/abstract_fast/$(SC)_fast.lib
+SC_VIEWS := $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(SC_DIR)/abstract_typical/$(SC)_typical.lib $(SC_DIR)/abstract_fast/$(SC)_fast.lib
+abstract-sc: $(SC_VIEWS)
+
+# Early constraint checks, on the globally placed partition and the top's netlist
+# The top's check reads the partition's views through its configuration.
+EARLY = signoff run -j $(THREADS) --early
+early-sc: $(SC_DIR)/global/$(SC).def
+	$(EARLY) $< --out $(BUILD)/signoff/early_sc signoff/$(SC).toml
+early-top: $(TOP_DIR)/synth/$(TOP).v $(SC_VIEWS)
+	$(EARLY) $< --out $(BUILD)/signoff/early_top signoff/$(TOP).toml
 
 # Equivalence of the globally placed netlist, the last of the CI flow
 $(eval $(call stamp_rule,$(SC_DIR)/equiv.stamp,$(SC) $(SC_LIBERTY),$(SC_RTL) $(SC_DIR)/global/$(SC).odb tools/equivalence.sh))
@@ -118,6 +129,30 @@ floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
 global-top: $(TOP_DIR)/global/$(TOP).odb
 place-top: $(TOP_DIR)/place/$(TOP).odb
 
+# Global routing of the placed levels, to judge their fit
+$(eval $(call layout_stage,$(SC),global_route,flow/global_route_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC),.odb .def .gcells))
+$(eval $(call layout_stage,$(TOP),global_route,flow/global_route_stage.tcl,$(TOP_DIR)/place/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/place/$(TOP),.odb .def .gcells))
+
+# Density and congestion maps of a routed level
+# The heat maps are filled only in a GUI session, which runs without a screen here.
+MAPS = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/heatmap_image.tcl
+# $(1) level, $(2) microns a pixel, $(3) layer groups, $(4) environment
+define map_rule
+$(BUILD)/$(1)/global_route/$(1)_density.png: $(BUILD)/$(1)/global_route/done flow/heatmap_image.tcl
+	rm -f $(BUILD)/$(1)/global_route/$(1)_*.png
+	LEVEL=$(1) IN=$(BUILD)/$(1)/global_route/$(1) OUT=$(BUILD)/$(1)/global_route/$(1) RESOLUTION=$(2) LAYER_GROUPS="$(3)" $(4) \
+	$$(MAPS) > $(BUILD)/$(1)/global_route/maps.log 2>&1 || { tail -5 $(BUILD)/$(1)/global_route/maps.log; exit 1; }
+	@for group in $(3); do test -s $(BUILD)/$(1)/global_route/$(1)_congestion_$$$$group.png; done
+	@test -s $$@
+endef
+$(eval $(call map_rule,$(SC),0.2,M2-M5,))
+$(eval $(call map_rule,$(TOP),0.55,M2-M5 M6-M7,$(TOP_ENV)))
+OVERFLOW = sed -n '/Final congestion report/,/^Total/p'
+grt-sc: $(SC_DIR)/global_route/$(SC)_density.png
+	@$(OVERFLOW) $(SC_DIR)/global_route/$(SC).route.rpt
+grt-top: $(TOP_DIR)/global_route/$(TOP)_density.png
+	@$(OVERFLOW) $(TOP_DIR)/global_route/$(TOP).route.rpt
+
 # Floorplan and scan targets on the placed levels
 check-floorplan: $(SC_DIR)/place/$(SC).odb $(TOP_DIR)/place/$(TOP).odb
 	failed=0; \
@@ -136,6 +171,11 @@ images: $(SC_DIR)/place/$(SC).def $(TOP_DIR)/place/$(TOP).def
 	LEVEL=$(TOP) IN=$(TOP_DIR)/place/$(TOP) $(TOP_ENV) RESOLUTION=0.3 OUT=runs/$(RUN)_top_placed.png $(IMAGE)
 	LEVEL=$(TOP) IN=$(TOP_DIR)/place/$(TOP) $(TOP_ENV) RESOLUTION=0.08 AREA="75 60 118 230" \
 	  OUT=runs/$(RUN)_top_spine.png $(IMAGE)
+
+# Maps of the globally routed levels for the run records
+maps: $(SC_DIR)/global_route/$(SC)_density.png $(TOP_DIR)/global_route/$(TOP)_density.png
+	for map in density congestion_M2-M5; do cp $(SC_DIR)/global_route/$(SC)_$$map.png runs/$(RUN)_sc_$$map.png; done
+	for map in density congestion_M2-M5 congestion_M6-M7; do cp $(TOP_DIR)/global_route/$(TOP)_$$map.png runs/$(RUN)_top_$$map.png; done
 
 # CI: the partition through global placement, whose checks stop the run, then its proof
 ci-flow: global-sc equiv-sc

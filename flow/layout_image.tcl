@@ -15,7 +15,9 @@ foreach lef $flow_extra_lef {
 }
 read_def $::env(IN).def
 
-# Cells and blocks only: the supply grid and the taps would hide the placement
+# Cells and blocks only: the supply grid and the taps would hide the placement.
+# Below about a pixel a row the cells are left out unless the detailed view
+# is on, which draws each as a filled box.
 set area {}
 if {[info exists ::env(AREA)]} {
   set area [list -area $::env(AREA)]
@@ -23,4 +25,5 @@ if {[info exists ::env(AREA)]} {
 save_image -resolution $::env(RESOLUTION) {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} -display_option {Tracks/* false} \
+  -display_option {{Misc/Detailed view} true} \
   $::env(OUT)

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Layout runs through detailed placement, with the partition's early abstract
-at the top. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
-ideal clocks, on wires estimated from the placement. Hold with ideal clocks
-says little before the tree. Congestion is the placer's routing estimate
-(the fullest 1% of bins against the target), since no level is routed yet,
+Layout runs through global routing, with the partition's early abstract at
+the top. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+ideal clocks, on wires estimated from the placement or, for a global route,
+from its routes. Hold with ideal clocks says little before the tree. For a
+placed level the congestion column gives the placer's routing estimate (the
+fullest 1% of bins against the target), and for a globally routed level the
+tracks that overflow, summed over all layers. No level is detail-routed yet,
 so there is no DRC count. Area is the level's own cells, taps and repair
 included, without its blocks and SRAM.
 
@@ -82,7 +84,29 @@ included, without its blocks and SRAM.
      - not routed
      - 4,697
      - 50.9%, all checks pass
+   * - run3
+     - partition
+     - global route
+     - +23.8
+     - 0
+     - +11.2
+     - 0 overflow
+     - not routed
+     - 2,457
+     - 50.6%, run2's placement
+   * - run3
+     - top
+     - global route
+     - -49.9
+     - -2,861.5
+     - +31.4
+     - 2,552 overflow
+     - not routed
+     - 4,697
+     - 50.9%, run2's placement
 
 The records of the runs that decided something are ``placement_closure.rst``
-(baseline, run1 and run2). The pictures ``run2_*.png`` are drawn from the
-placed DEFs by ``make images RUN=run2``.
+(baseline, run1 and run2) and ``density_congestion.rst`` (run3). The
+pictures ``run2_*.png`` are drawn from the placed DEFs by
+``make images RUN=run2``, and the maps ``run3_*.png`` from the global routes
+by ``make maps RUN=run3``.

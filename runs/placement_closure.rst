@@ -143,3 +143,9 @@ bins, in the spine. The router has no layer assignment for the long nets
 yet, so they may not stay on M6 and M7 as the estimate assumes. The top's
 outline has no allowance for growth after placement, because its area was
 measured with repair already in.
+
+The placement regions described above held no cells in run2,
+because the scan flop swap after the floorplan drops every flop from its
+group. Their empty boxes kept other cells out all the same. Run3's record
+(``density_congestion.rst``) gives the finding and what it does to the
+spine.
