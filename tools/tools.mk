@@ -9,3 +9,6 @@ EQUIV_RUN = tools/equivalence.sh
 # Cells that synthesis must not map to
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
 
+
+# Simulator: one bench run; $(1) top module, $(2) file list, $(3) plusargs, $(4) start state of the design
+SIM_RUN = poppy sim $(2) +incdir+rtl/pkg --top $(1) $(3) --threads 4 --build-threads 4 --two-state=$(4) --two-state-module tracker_top
