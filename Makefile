@@ -184,3 +184,31 @@ clean:
 	rm -rf $(BUILD)/$(SC) $(BUILD)/$(TOP)
 
 FORCE:
+
+# Power-up from any state: the top bench's reset run from all-zero, all-one
+# and random register contents (kit cells from the platform's models)
+SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TOP_SIM_FILES = $(PKG_RTL) $(LIB_RTL) $(wildcard rtl/models/*.sv) $(wildcard rtl/sc/*.sv) $(wildcard rtl/top/*.sv) $(SIM_CELLS) tb/tracker_top_tb.sv
+POWERUP_STARTS := 0 1 random:1 random:2
+powerup:
+	@failed=0; for start in $(POWERUP_STARTS); do \
+	  log=$(BUILD)/powerup/$${start/:/_}.log; mkdir -p $(BUILD)/powerup; \
+	  if $(call SIM_RUN,tracker_top_tb,$(TOP_SIM_FILES),+test=resets +period_ns=0.941,$$start) > $$log 2>&1 \
+	     && tail -1 $$log | grep -qx 'BENCH PASS'; then echo "powerup $$start: pass"; \
+	  else echo "powerup $$start: FAIL (see $$log)"; failed=1; fi; \
+	done; exit $$failed
+.PHONY: powerup
+
+# Floorplan and scan targets on the placed partition alone, for CI
+check-floorplan-sc: $(SC_DIR)/place/$(SC).odb
+	failed=0; \
+	LEVEL=$(SC) IN=$(SC_DIR)/place/$(SC) $(TOP_ENV) \
+	$(call PNR_RUN,flow/check_floorplan.tcl,$(SC_DIR)/check_floorplan) > /dev/null 2>&1 || failed=1; \
+	grep -E '^check:|ERROR' $(SC_DIR)/check_floorplan.log | sed "s/^/$(SC) /"; \
+	exit $$failed
+.PHONY: check-floorplan-sc
+
+# Everything that CI runs; the README names this as the test command
+ci:
+	bash tests/ci.sh
+.PHONY: ci

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Checks run on every landing: sign-off's function groups at both levels, the
+# power-up runs, the partition's flow through placement with its equivalence
+# check, the early constraint checks of both levels and the floorplan check.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAIL"
+  fi
+}
+
+# Sign-off's verdict must not be FAIL; OPEN and PARTIAL leave listed items open.
+signoff_step() {
+  local config=$1 out=$2
+  shift 2
+  signoff run "$config" --out "$out" -j "$jobs" "$@"
+}
+
+step function-sc signoff_step signoff/tracker_sc.toml build/signoff/ci_sc --only lock,design,bench,coverage,mutants
+step function-top signoff_step signoff/tracker_top.toml build/signoff/ci_top --only lock,design,bench,mutants
+step powerup make powerup
+step flow-sc make ci-flow
+step floorplan-sc make check-floorplan-sc
+step early-sc make early-sc
+step early-top make early-top
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps:$failures"
+  exit 1
+fi
