@@ -12,13 +12,19 @@ plan or the interface specification.
 Tests are runs of the top testbench (``+test=workload``, ``markers``,
 ``multi``, ``backtoback``, ``latency``, ``gating``, ``resets``, ``ahb``), runs
 of the partition testbench (``+test=stream``, ``context``, ``reset``), or
-flow checks. The skew script comes with the clock tree at the next
-milestone. None of these has been run yet, and the status column will name
-the run that shows each fix once it has passed.
+flow checks. Every run of both testbenches passes in the simulator (commit
+3bf0139), and the status column names the runs that show each fix. Layout
+runs are named as in the run table. The top testbench does not yet build
+under the simulator options that sign-off uses, so the top's coverage and
+mutant checks are open. For the partition, sign-off's lock, design, bench,
+coverage and mutant checks pass. The mutant check passes with survivors,
+which the sign-off command lists and which no new test answers yet. The skew
+script comes with the clock tree, and no gate-level run has been made, so the
+items that rest on them are not yet run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 18 8
+   :widths: 6 26 8 26 17 17
 
    * - ID
      - Failing case
@@ -37,7 +43,7 @@ the run that shows each fix once it has passed.
        all subcarriers of the leaf.
      - top ``multi``: one offset tracked by a leaf on 1, 2, 4 and 8
        subcarriers gives one frequency word and the model's commands
-     - not yet run
+     - Passes (commit 3bf0139).
    * - DR-2
      - Subcarrier 4 is idle with its gate closed. A marker and the first
        sample arrive in one cycle, and the gate's first edge comes two cycles
@@ -48,7 +54,8 @@ the run that shows each fix once it has passed.
        after a flush and drain, and opens before markers are accepted again.
      - top ``markers`` (marker with the first sample on all subcarriers at
        once), ``gating``, and ``workload`` (symbol counters show no loss)
-     - not yet run
+     - All three pass (commit 3bf0139), and ``workload`` reports 4.0 symbols
+       per clock.
    * - DR-3
      - Leaf 10's burst is followed directly by leaf 11's on subcarrier 2. Up
        to 8 cycles of leaf 10's errors still in the partition pipeline update
@@ -61,7 +68,7 @@ the run that shows each fix once it has passed.
        register.
      - top ``backtoback`` and partition ``context``: each leaf's saved
        master and differential words match the model
-     - not yet run
+     - Both pass (commit 3bf0139).
    * - DR-4
      - With a toggle handshake, a reset of ``hclk`` alone after one write
        made the dsp side perform a phantom write, a one-cycle ``hclk`` reset
@@ -74,7 +81,7 @@ the run that shows each fix once it has passed.
      - top ``resets`` and ``ahb``: each reset alone in mid-transfer, after an
        odd and an even number of transfers, then a write and a read in the
        first cycle after it ends
-     - not yet run
+     - Both pass (commit 3bf0139).
    * - DR-5
      - Enable flops clocked at the trunk tap (about 230 ps) against sinks at
        440 to 520 ps made a skew window of 210 to 290 ps against 100 ps, and
@@ -96,7 +103,7 @@ the run that shows each fix once it has passed.
        another start or flush is superseded.
      - partition ``context`` (markers 1 to 6 cycles apart, a burst one cycle
        long) and top ``backtoback``
-     - not yet run
+     - Both pass (commit 3bf0139).
    * - DR-7
      - A 128-cycle sweep of the SRAMs after a dsp reset swallowed the marker
        that arrives in the first cycle after reset, so its burst was never
@@ -106,7 +113,8 @@ the run that shows each fix once it has passed.
        the default word for a leaf whose flag is clear. No sweep.
      - top ``resets`` (marker in cycle 0 after a dsp reset), partition
        ``reset``, and gate-level runs from random SRAM contents
-     - not yet run
+     - ``resets`` and ``reset`` pass (commit 3bf0139). The gate-level runs from
+       random SRAM contents are not yet run.
    * - DR-8
      - 25 ps of spread at the gates plus 80 ps inside a partition is 105 ps
        before derates and about 144 ps with 5% OCV on the 390 ps of unshared
@@ -124,7 +132,10 @@ the run that shows each fix once it has passed.
        die about 208 x 312 um.
      - utilization script on the routed partition, and the measured size at
        first synthesis
-     - not yet run
+     - The partition has 16,475 cells at synthesis (baseline, commit
+       2f5467d). The outline was re-derived from run1 as 79.22 x 72.36 um
+       and placed at 50.6% in run2 (commit 0a32c8c). The routed utilization
+       is not yet run.
    * - DR-10
      - The top's cells, SRAM and repeaters filled 81 to 91% of a 12 x 291 um
        spine, with a 3.6 um sliver beside the SRAM.
@@ -134,7 +145,10 @@ the run that shows each fix once it has passed.
        spine is then about 64% full locally.
      - top placement density and congestion maps, the floorplan check and
        the utilization script
-     - not yet run
+     - Open. The top placed at 50.9% with every floorplan check passing (run2,
+       commit 0a32c8c). At global route it overflows by 2,552 tracks in the
+       spine south of the SRAM, and setup is -49.9 ps (run3, commit df89b30).
+       The routed utilization is not yet run.
    * - DR-11
      - Restore and latency were counted from different points.
      - minor
@@ -142,13 +156,17 @@ the run that shows each fix once it has passed.
        register (edge 0), and the latency is also stated port to port.
      - top ``latency`` and ``markers`` assert both bounds as the interface
        specification states them
-     - not yet run
+     - Both pass (commit 3bf0139). Latency is 21 cycles port to port on the
+       frequency path at the worst slot alignment and 10 on the differential
+       path. Restore is served 8 cycles after its marker at the worst slot
+       wait.
    * - DR-12
      - 36 chains were given 36 scan ports.
      - minor
      - 72 scan ports, one in and one out per chain.
      - the floorplan check (pins per face)
-     - not yet run
+     - The top's floorplan check, which finds every pin on its face, passes in
+       run2 (commit 0a32c8c).
    * - DR-13
      - The ``gclk_top`` gate's enable register is clocked by ``gclk_top``.
        If it comes up at 0 after power-up, the gate closes and the register
@@ -159,7 +177,11 @@ the run that shows each fix once it has passed.
        for its delay. The other eight enable registers then always see their
        reset to 1.
      - top ``resets`` from a random register state, and ``gating``
-     - not yet run
+     - ``resets`` and ``gating`` pass (commit 3bf0139). ``make powerup`` runs
+       the reset run from all-zero, all-one and two random starts and passes
+       (commit 45763e5). A variant whose ``gclk_top`` gate takes its enable
+       from a register on ``gclk_top`` fails from the all-zero start with
+       14,378 errors, which shows the case.
    * - DR-14
      - Port budgets taken from an ideal clock at the pins ignore the
        insertion delay of about 520 ps. The 612 ps command outputs are then
@@ -183,7 +205,8 @@ the run that shows each fix once it has passed.
        bypass from the marker register.
      - top ``latency`` at the worst slot alignment, with a leaf whose first
        subcarrier ends while another goes on, and ``multi``
-     - not yet run
+     - Both pass (commit 3bf0139), with 21 cycles port to port on the frequency
+       path at the worst slot alignment.
    * - DR-16
      - Leaf A is loaded, leaf B starts at edge 0 and A starts again at
        edge 2. A's read ahead ran before B's swap saved A, so A was restored
@@ -195,4 +218,4 @@ the run that shows each fix once it has passed.
        leaf's last save.
      - partition ``context`` (restart gaps of 1 to 6 cycles, a leaf
        returning after another leaf's short burst) and top ``backtoback``
-     - not yet run
+     - Both pass (commit 3bf0139).

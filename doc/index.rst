@@ -11,6 +11,8 @@ a shared top (``tracker_top``).
   units, clocking, floorplan, power grid and budgets.
 * `Interface and behaviour <interface.rst>`_ specifies the ports and
   registers cycle by cycle, and is what the testbenches check.
+* `Timing constraints <constraints.rst>`_ give the clocks, modes and port
+  budgets of both levels, and the exceptions with their reasons.
 * `Integration notes <integration.rst>`_ tell the chip team how to place,
   clock, reset and test the block, and which views it delivers.
 * `Design review <design_review.rst>`_ lists the faults found in the plan,

@@ -13,10 +13,10 @@ The block is built in ASAP7 at 1.0625 GHz (a 941 ps cycle) in two levels. The
 partition ``tracker_sc`` tracks one subcarrier in both polarizations. It is
 hardened once and placed eight times (``u_sc0`` to ``u_sc7``). The top
 ``tracker_top`` holds the shared logic, the master-state SRAM and the eight
-partitions. We estimate about 208,000 cells in all (8 x 24,000 + 16,000) and
-nine SRAMs. What is seen at the ports and registers is stated cycle by cycle
-in the interface specification. This plan says how the block is built to do
-it.
+partitions. At first synthesis the block has about 150,700 cells
+(8 x 16,475 + 18,922) and nine SRAMs. What is seen at the ports and
+registers is stated cycle by cycle in the interface specification. This plan
+says how the block is built to do it.
 
 Operation
 ---------
@@ -146,9 +146,10 @@ Clock trunk and regional gates
 
 The trunk carries ``dsp_clk`` from its pin at the centre of the south edge up
 the spine to the die centre. From there it splits twice along the spine,
-first to the quarter points of the height (78 um either way) and then to the
-centres of the four partition rows (39 um either way). Each row tap therefore
-lies 273 um of trunk wire from the pin (156 + 78 + 39 um). The branches run
+first to the quarter points of the height (72.36 um either way) and then to
+the centres of the four partition rows (36.18 um either way). Each row tap
+therefore lies about 254 um of trunk wire from the pin
+(145.26 + 72.36 + 36.18 um). The branches run
 side by side on M7 in the spine with a double-width, double-space rule, and
 the taps reach the gates on M6. Trunk buffers are placed by script at the same
 positions along every branch, so that each gate sees the same wire and buffer
@@ -310,9 +311,10 @@ below is 911 ps (the cycle less 30 ps) minus the partition's share.
      - Partition share
      - Delay in the partition's constraints
    * - ``smp_`` in
-     - top ports (425 ps outside, 150 ps of buffers and wire in the top)
-     - 336 ps
-     - input 575 ps
+     - top ports (425 ps outside, up to 300 ps of buffers and wire in the
+       top)
+     - 186 ps
+     - input 725 ps
    * - ``ctx_``, ``mst_`` in
      - marker register and acceptance logic, master write stage
      - 311 ps
@@ -326,6 +328,11 @@ below is 911 ps (the cycle less 30 ps) minus the partition's share.
      - combiner, command builder and status registers
      - 311 ps
      - output 600 ps
+
+The sample input delay was first set to 575 ps, which left the top only
+150 ps for samples that cross about 190 um to the east column. It is now
+725 ps, and the document Timing constraints, section Port budgets of the
+partition, gives the reason in full.
 
 These shares are budgets. Flat timing of the whole hierarchy in both modes and
 corners checks them on the routed design.
@@ -379,9 +386,12 @@ insertion.
 Floorplan
 ---------
 
-The die is 208 um wide and 312 um tall, with its long edge west. The eight
-partitions stand in two columns of four abutted rows, with the spine between
-the columns and a strip along each long edge.
+The die is 193.32 um wide and 290.52 um tall (1.50:1), with its long edge
+west. The eight partitions stand in two columns of four abutted rows, with the
+spine between the columns and a strip along each long edge. The outline was
+re-derived from the measured areas of run1 and first placed in run2 (commit
+0a32c8c), as shown under Sizes and margins. Coordinates below are from the
+die's south-west corner, and the core starts 0.54 um in from each edge.
 
 .. list-table:: Columns, from west to east
    :header-rows: 1
@@ -390,20 +400,20 @@ the columns and a strip along each long edge.
      - x (um)
      - Contents
    * - west strip
-     - 0 to 4
+     - 0.54 to 11.45
      - marker capture and command output registers at their pins, sample
        input buffers
    * - west column
-     - 4 to 98
+     - 11.45 to 90.67
      - partitions in MY, sample face west
    * - spine
-     - 98 to 110
+     - 90.67 to 102.65
      - trunk, gates and the rest of the top, in data-flow order
    * - east column
-     - 110 to 204
+     - 102.65 to 181.87
      - partitions in R0, sample face east
    * - east strip
-     - 204 to 208
+     - 181.87 to 192.78
      - east output registers, last buffers of the east column's samples
 
 .. list-table:: Rows, from south to north
@@ -414,19 +424,19 @@ the columns and a strip along each long edge.
      - West column
      - East column
    * - 0
-     - 0 to 78
+     - 0.54 to 72.90
      - ``u_sc0``
      - ``u_sc4``
    * - 1
-     - 78 to 156
+     - 72.90 to 145.26
      - ``u_sc1``
      - ``u_sc5``
    * - 2
-     - 156 to 234
+     - 145.26 to 217.62
      - ``u_sc2``
      - ``u_sc6``
    * - 3
-     - 234 to 312
+     - 217.62 to 289.98
      - ``u_sc3``
      - ``u_sc7``
 
@@ -434,8 +444,9 @@ The partition is drawn with its control face west and its sample face east.
 Placed as drawn in the east column, it faces the spine with its control pins.
 The west column is mirrored (MY), so its partitions face the spine as well,
 and each partition takes its samples on the outer side. The spine is the only
-channel between partitions and is 12 um wide, the requirements' limit. The
-rows abut.
+channel between partitions. It is 222 sites (11.99 um) wide, just inside the
+specification's 12 um limit. The strips are 202 sites (10.91 um) wide, and
+the rows abut.
 
 .. list-table:: Partition pin faces (as drawn)
    :header-rows: 1
@@ -579,110 +590,155 @@ the command. Restore stays within 8 cycles of the marker, because the
 differential word is staged at edge 3 and loaded at edge 6, and the master
 word is read at edge 8 at the latest.
 
+The top testbench measures these counts at the worst slot alignment (commit
+3bf0139). The frequency path takes 21 cycles port to port and the
+differential path 10, and a restore is served 8 cycles after its marker at
+the worst slot wait.
+
 Sizes and margins
 -----------------
 
-Cell area grows by 8 to 24% from the scan netlist to the routed design on
-ASAP7, so we size from routed area, taking 16%. A cell after scan is taken at
-0.14 um2.
+Both levels are sized from the placed areas of run1 (commit 0a32c8c), taps
+and repair buffers included. Cell area grows by 8 to 24% on the way to the
+routed design on ASAP7, so the partition's cells are grown by 16% for the
+clock tree, hold and routing repair. That growth stays an estimate until the
+partition is routed. The top's area was measured with its setup repair
+already in and is not grown, so the top has no allowance for the tree or for
+routing repair.
 
-.. list-table:: Partition (estimates)
+.. list-table:: Partition (sized from run1)
    :header-rows: 1
 
    * - Item
      - Value
-   * - cells after scan
-     - 24,000
-   * - cell area after scan
-     - 3,360 um2
-   * - routed cell area (+16%)
-     - 3,898 um2
+   * - placed cell area, taps and repair included
+     - 2,473 um2
+   * - grown by 16% (estimate)
+     - 2,869 um2
    * - SRAM
      - 361 um2
+   * - cells and SRAM
+     - 3,230 um2
    * - area needed at 58%
-     - 7,343 um2
-   * - outline 94 x 78 um
-     - 7,332 um2, 58.1% full
+     - 5,569 um2
+   * - core, 78.14 x 71.28 um
+     - 5,570 um2
+   * - outline with a margin of 10 sites and 2 rows
+     - 79.22 x 72.36 um (1,467 sites by 268 rows)
 
-.. list-table:: Top (estimates)
+.. list-table:: Top (sized from run1)
    :header-rows: 1
 
    * - Item
      - Value
-   * - cells of its own after scan
-     - 16,000
-   * - cell area after scan
-     - 2,240 um2
-   * - routed cell area (+16%)
-     - 2,598 um2
+   * - placed cells of its own, repair included
+     - 4,744 um2
    * - SRAM
      - 281 um2
-   * - port buffers and repeaters
-     - 300 um2
+   * - cells and SRAM
+     - 5,025 um2
    * - area needed at 52%
-     - 6,113 um2
+     - 9,663 um2
    * - area outside the partitions
-     - 6,240 um2, 50.9% full
+     - 9,784 um2
 
-The die follows from the partitions. Its width is 4 + 94 + 12 + 94 + 4 =
-208 um and its height 4 x 78 = 312 um, 1.5 times the width. The floorplan
-snaps these to the placement grid, which gives a partition of 93.96 by
-77.76 um and a die of 208.01 by 311.04 um. The top
-needs about 6,150 um2 at 52%, and the outline leaves it the spine
-(12 x 312 = 3,744 um2) and the strips (2 x 4 x 312 = 2,496 um2), 6,240 um2
-in all. Top utilization is measured as the top's cells and SRAM over the core
-area outside the partition footprints. We expect about 2,400 um2 in the spine
-(64% locally) and about 780 um2 in the strips (31%), both estimates.
+The die follows from the partitions. The core is four partition rows tall,
+4 x 72.36 = 289.44 um, so the top's 9,663 um2 needs 33.39 um of width for
+the spine and both strips together. The spine is held at 222 sites
+(11.99 um), the widest that the 12 um channel limit allows, which leaves each
+strip at least 10.70 um. The strips are made 202 sites (10.91 um) wide, which
+brings the die to 1.50:1. The core is then 192.24 by 289.44 um with
+9,784 um2 outside the partitions, and the margin gives a die of 193.32 by
+290.52 um.
+
+Top utilization is measured as the top's cells and SRAM over the core area
+outside the partition footprints. Placed in run2, the partition is 50.6%
+full and the top 50.9%, and setup at SS (ideal clocks, 5% OCV) closes with
++23.8 ps in the partition and +9.3 ps at the top. In run2's placement the
+west strip is 49% full and the east strip 39%, and the spine is 66% full
+south of the SRAM and 59% north of it (run3's record, commit df89b30).
 
 .. list-table:: Margins
    :header-rows: 1
 
    * - Quantity
-     - Budget
+     - Figure
      - Limit
      - Margin
+     - Basis
    * - insertion delay
      - 520 ps
      - 595 ps
      - 75 ps
+     - budget, no clock tree yet
    * - arrival spread at the gates
      - 15 ps
      - 25 ps
      - 10 ps
+     - budget, no clock tree yet
    * - skew within a partition
      - 45 ps
      - 80 ps
      - 35 ps
+     - budget, no clock tree yet
    * - latency, port to port
      - 21 cycles
      - 22 cycles
      - 1 cycle
+     - top testbench, commit 3bf0139
    * - restore
      - 8 cycles
      - 8 cycles
      - none
+     - top testbench, commit 3bf0139
    * - spine width
+     - 11.99 um
      - 12 um
-     - 12 um
-     - none
+     - 0.01 um
+     - run2
    * - partition utilization
-     - 58.1%
+     - 58.0% as sized, 50.6% placed
      - 58%
-     - 0.1 point over, within the estimate's accuracy
+     - none as sized
+     - run1 and run2, routed figure not yet measured
+   * - top utilization
+     - 51.4% as sized, 50.9% placed
+     - 52%
+     - 0.6 point as sized
+     - run1 and run2, routed figure not yet measured
 
-The partition outline sits on its utilization target, and the spine on its
-width limit, so neither has room to spare. The outline is re-derived from measured areas at RTL freeze and
-then joins the limits as a die-area goal.
+The partition is sized to its utilization target with its growth counted in,
+and the spine sits on its width limit, so neither has room to spare. At
+global route (run3, commit df89b30) the partition has no overflow and keeps
++23.8 ps of setup slack. The top overflows by 2,552 tracks in the spine south
+of the SRAM and misses setup by 49.9 ps, so the spine does not fit yet. The
+run record Density and congestion at global route gives the cause and a
+proposed fix, and the design review keeps the item open as DR-10.
 
 Size at first synthesis
 -----------------------
 
-The figures below are the estimates that the floorplan rests on. The
-measured counts and the choice of ``TED_SYMBOLS`` are recorded here after the
-first synthesis, each with the run that made it. ``TED_SYMBOLS`` stays at 4
-unless the partition at 4 exceeds its cell limit or cannot meet timing. It
-then goes to 3, then 2, and the loss of timing-loop bandwidth, in proportion
-to the symbols used, is recorded with the choice.
+``TED_SYMBOLS`` stays at 4 unless the partition at 4 exceeds its cell limit
+or cannot meet timing. It then goes to 3, then 2, and the loss of
+timing-loop bandwidth, in proportion to the symbols used, is recorded with
+the choice.
+
+The partition was first synthesized at ``TED_SYMBOLS`` = 4, the largest
+accepted setting, for the baseline run (commit 2f5467d). The flow's
+synthesis uses the RVT and LVT libraries and keeps registers by name for the
+equivalence and RTL checks. It gives 16,475 cells, 1,845 of them registers,
+and 2,535 um2 with the SRAM. A synthesis of the same RTL with the SLVT
+library as well gives 14,595 cells (1,807 registers, 2,132 um2 with the
+SRAM). Placed, the partition has 18,605 cells, 1,131 of them taps.
+
+Against the estimate of 24,000 cells the partition is about 31% smaller.
+``TED_SYMBOLS`` stays at 4 because it is the setting nearest the estimate,
+and the partition at 4 is inside its cell limit and meets placed timing in
+run2, so the timing loops keep their full bandwidth. No function was added
+to make up the difference. The top's own logic comes to 18,922 cells at
+synthesis against an estimate of 16,000. Both levels are well inside the
+specification's cell limits of 48,000 for the partition and 32,000 for the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -690,27 +746,40 @@ to the symbols used, is recorded with the choice.
    * - Quantity
      - Estimate
      - Measured
-   * - partition cells after scan
-     - 24,000
+     - Run
+   * - partition cells
+     - 24,000 after scan
+     - 16,475 at synthesis, 18,605 placed
+     - baseline
+   * - partition registers
      -
-   * - partition cell area after scan
-     - 3,360 um2
-     -
-   * - top cells of its own after scan
-     - 16,000
-     -
-   * - top cell area after scan
-     - 2,240 um2
-     -
+     - 1,845
+     - baseline
+   * - partition cell area
+     - 3,360 um2 after scan
+     - 2,535 um2 at synthesis with the SRAM
+     - baseline
+   * - top cells of its own
+     - 16,000 after scan
+     - 18,922 at synthesis
+     - baseline
+   * - top cell area
+     - 2,240 um2 after scan
+     - 4,744 um2 placed, repair included
+     - run1
    * - block cells
      - 208,000
-     -
+     - about 150,700 at synthesis (8 x 16,475 + 18,922)
+     - baseline
    * - ``TED_SYMBOLS``
      - 4
-     -
+     - 4
+     - baseline to run3
    * - partition outline at 58%
      - 94 x 78 um
-     -
+     - 79.22 x 72.36 um
+     - sized from run1, placed in run2
    * - die
      - 208 x 312 um
-     -
+     - 193.32 x 290.52 um
+     - sized from run1, placed in run2
