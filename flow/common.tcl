@@ -55,7 +55,8 @@ proc instances_of {pattern} {
 
 # Swap each DFFHQN for the SDFH of the same drive. Both hold QN, so the data
 # path keeps its polarity. SE takes scan_en, and SI takes the flop's own QN
-# until the chains are stitched, which loads QN as a chain will.
+# until the chains are stitched, which loads QN as a chain will. The new
+# instance joins the old one's group, or it would leave its region.
 proc swap_scan_flops {scan_enable} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -68,12 +69,16 @@ proc swap_scan_flops {scan_enable} {
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     foreach pin {D CLK QN} {
       [$scan_inst findITerm $pin] connect [dict get $nets $pin]
     }
@@ -83,6 +88,34 @@ proc swap_scan_flops {scan_enable} {
   }
   utl::report "Scan flops swapped: $count"
   return $count
+}
+
+# Every region holds cells, and once legalized they stand inside its boxes
+proc check_regions {legal} {
+  foreach region [[ord::get_db_block] getRegions] {
+    set boxes [$region getBoundaries]
+    set count 0
+    set outside 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        incr count
+        if {!$legal} continue
+        set cell [$inst getBBox]
+        set inside 0
+        foreach box $boxes {
+          if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          incr outside
+        }
+      }
+    }
+    require {$count > 0} "region [$region getName] holds no cell"
+    require {$outside == 0} "$outside cells of region [$region getName] stand outside it"
+    utl::report "Region [$region getName]: $count cells"
+  }
 }
 
 # Marks the buffer tree of a port's net as not to be touched. Setup repair

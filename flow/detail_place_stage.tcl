@@ -26,6 +26,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_regions 1
 estimate_parasitics -placement
 
 set summary $::env(OUT).summary.rpt

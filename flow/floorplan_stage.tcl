@@ -11,6 +11,7 @@ set_wire_values
 
 source flow/$level/floorplan.tcl
 swap_scan_flops $scan_enable
+check_regions 0
 source flow/$level/pdn.tcl
 
 # Supplies and blocks

@@ -17,6 +17,7 @@ repair_design
 
 # Checks
 check_endpoints $unconstrained_allowed
+check_regions 0
 check_macros $macro_orients
 check_supplies
 report_design_area

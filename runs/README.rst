@@ -105,8 +105,40 @@ included, without its blocks and SRAM.
      - 4,697
      - 50.9%, run2's placement
 
+   * - run4
+     - partition
+     - placed
+     - +23.8
+     - 0
+     - not read
+     - not read
+     - not routed
+     - 2,457
+     - 50.6%, as run2
+   * - run4
+     - top
+     - placed
+     - -29.2
+     - -524.9
+     - not read
+     - not read
+     - not routed
+     - 4,392
+     - 47.8%, all checks pass
+   * - run4
+     - top
+     - global route
+     - -105.8
+     - -10,277
+     - not read
+     - 394 overflow
+     - not routed
+     - 4,392
+     - 47.8%, run4's placement
+
 The records of the runs that decided something are ``placement_closure.rst``
-(baseline, run1 and run2) and ``density_congestion.rst`` (run3). The
+(baseline, run1 and run2), ``density_congestion.rst`` (run3) and
+``spine_congestion.rst`` (run4). The
 pictures ``run2_*.png`` are drawn from the placed DEFs by
 ``make images RUN=run2``, and the maps ``run3_*.png`` from the global routes
-by ``make maps RUN=run3``.
+by ``make maps RUN=run3``, and ``run4_top_*.png`` by ``make maps RUN=run4``.

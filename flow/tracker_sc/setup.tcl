@@ -34,6 +34,10 @@ set pin_layer M4
 # stands.
 set signal_wire_layers {}
 
+# Global routing
+set long_net_layers {}
+set long_net_span 0
+
 # Control face west, toward the spine, and samples east
 set pin_sides {
   clk west rst_n west test_mode west scan_ west

@@ -56,8 +56,29 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set clock_x [expr {round($die_width / 2 / 0.048) * 0.048}]
 place_pin -pin_name dsp_clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.4}
 
-# Each subcarrier's west and east ports face the row of its partition,
-# where its logic meets the spine, so no port wire runs along the die.
+# Samples
+# Each sample bit enters at the height of its partition pin, so that its
+# wire runs straight across with no vertical leg. West-column samples come in
+# on M4, the partition's pin layer, and east-column samples on M6, which
+# crosses the west partition and the spine.
+set sample_bits 256
+set index 0
+foreach partition $partitions {
+  set layer [expr {$index < $partition_rows ? "M4" : "M6"}]
+  set pairs [list smp_valid "smp_valid\[$index\]"]
+  for {set bit 0} {$bit < $sample_bits} {incr bit} {
+    lappend pairs "smp_data\[$bit\]" "smp_data\[[expr {$sample_bits * $index + $bit}]\]"
+  }
+  foreach {pin port} $pairs {
+    set box [[$partition findITerm $pin] getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    place_pin -pin_name $port -layer $layer -location [list 0 $y] -force_to_die_boundary
+  }
+  incr index
+}
+
+# Markers and commands face the row of their partition, where the
+# subcarrier's logic meets the spine, and so do the east outputs.
 proc bits {name first count} {
   set names {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
@@ -69,8 +90,7 @@ for {set s 0} {$s < 2 * $partition_rows} {incr s} {
   set row [expr {$s % $partition_rows}]
   set low [expr {$margin_y + $row * $partition_height}]
   set span "[format %.3f $low]-[format %.3f [expr {$low + $partition_height}]]"
-  set west [concat [bits smp_data [expr {256 * $s}] 256] [bits smp_valid $s 1] \
-    [bits mrk_valid $s 1] [bits mrk_start $s 1] [bits mrk_leaf [expr {7 * $s}] 7] \
+  set west [concat [bits mrk_valid $s 1] [bits mrk_start $s 1] [bits mrk_leaf [expr {7 * $s}] 7] \
     [bits cmd_delay [expr {24 * $s}] 24] [bits cmd_freq [expr {24 * $s}] 24]]
   set_io_pin_constraint -region left:$span -pin_names [get_ports $west]
   set east [concat [bits crx_lock $s 1] [bits crx_freq [expr {19 * $s}] 19]]
@@ -90,11 +110,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
 # The placer closes a region's boxes to every cell outside it, so only the
 # registers are held, in narrow boxes, and their logic finds room beside
 # them. Port registers stand in a band of the strip on the partition side of
-# the row that their pins face. The combiner's accumulators and sums stand
-# in the spine directly south of the master-state SRAM, where the eight-way
-# sum is taken: left free, they drift toward their partitions and the sum
-# runs along the spine. Each rule is a register name, the bits per
-# subcarrier and the subcarriers.
+# the row that their pins face. The combiner has no region: held in one box
+# south of the SRAM it missed the clock by 900 ps and drew the error buses of
+# all eight partitions into the crowded spine. Each rule is a register name,
+# the bits per subcarrier and the subcarriers.
 proc region {name box rules} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -118,22 +137,76 @@ proc region {name box rules} {
   utl::report "Region $name: $count registers"
 }
 
-set all [lsearch -all [lrepeat 8 x] x]
-set spine_right [expr {$spine_left + $spine}]
-set combiner_high [expr {$sram_y - $sram_halo}]
-set combiner_low [expr {$combiner_high - $combiner_rows * $row_height}]
-region combiner [list $spine_left $combiner_low $spine_right $combiner_high] \
-  [list u_err_combiner.acc_* 20 $all u_err_combiner.sum_* 1000 0]
-
-set west_band [expr {$strip - $west_band_sites * $site_width}]
-set east_band [expr {$margin_x + $core_width - $strip}]
+# The tap step cuts the rows back by the halo from every block, the
+# partitions included, so each band starts where the rows of its strip end.
+set west_band_high [expr {$margin_x + $strip - $sram_halo}]
+set west_band_low [expr {$west_band_high - $west_band_sites * $site_width}]
+set east_band_low [expr {$margin_x + $core_width - $strip + $sram_halo}]
+set east_band_high [expr {$east_band_low + $east_band_sites * $site_width}]
 for {set row 0} {$row < $partition_rows} {incr row} {
   set pair [list $row [expr {$row + $partition_rows}]]
   set low [expr {$margin_y + $row * $partition_height}]
   set high [expr {$low + $partition_height}]
-  region west$row [list [expr {$margin_x + $west_band}] $low [expr {$margin_x + $strip}] $high] \
+  region west$row [list $west_band_low $low $west_band_high $high] \
     [list u_ctx_manager.mark_valid 1 $pair u_ctx_manager.mark_start 1 $pair \
       u_ctx_manager.mark_leaf 7 $pair u_cmd_builder.cmd_* 24 $pair]
-  region east$row [list $east_band $low [expr {$east_band + $east_band_sites * $site_width}] $high] \
+  region east$row [list $east_band_low $low $east_band_high $high] \
     [list u_cmd_builder.crx_lock 1 $pair u_cmd_builder.crx_freq 19 $pair]
 }
+
+# East-column sample drivers
+# Each east-column sample bit gets one strong driver in the west strip, at the
+# height of its pins, which crosses the west partition, the spine and the east
+# partition on M6 unbuffered. Driver and wire are fixed and kept from repair,
+# which would otherwise put a repeater into the full spine, rows away from the
+# bit's height, and add a vertical leg to the wire.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set driver_sites [expr {[$driver_master getWidth] / [$site getWidth] + 1}]
+set strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [ord::microns_to_dbu [expr {$margin_x + $strip}]]} {
+    dict set strip_rows [$box yMin] $row
+  }
+}
+set row_low [lsort -integer [dict keys $strip_rows]]
+set slots [dict create]
+set drivers 0
+for {set index $partition_rows} {$index < 2 * $partition_rows} {incr index} {
+  set partition [lindex $partitions $index]
+  set pairs [list smp_valid "smp_valid\[$index\]"]
+  for {set bit 0} {$bit < $sample_bits} {incr bit} {
+    lappend pairs "smp_data\[$bit\]" "smp_data\[[expr {$sample_bits * $index + $bit}]\]"
+  }
+  foreach {pin port} $pairs {
+    set iterm [$partition findITerm $pin]
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y [lindex $row_low 0]
+    foreach low $row_low {
+      if {$low <= $y} {
+        set row_y $low
+      }
+    }
+    set row [dict get $strip_rows $row_y]
+    set slot [expr {[dict exists $slots $row_y] ? [dict get $slots $row_y] + 1 : 1}]
+    dict set slots $row_y $slot
+    set x [expr {[ord::microns_to_dbu $west_band_low] - $slot * $driver_sites * [$site getWidth]}]
+    require {$x > [[$row getBBox] xMin] + 4 * [$site getWidth]} "no room for the driver of $port"
+    set name "smp_drive_[string map {[ _ ] {}} $port]"
+    set net [[$block findBTerm $port] getNet]
+    set driven [odb::dbNet_create $block $name]
+    set driver [odb::dbInst_create $block $driver_master $name]
+    $iterm disconnect
+    $iterm connect $driven
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $driven
+    $driver setOrient [$row getOrient]
+    $driver setLocation $x $row_y
+    $driver setPlacementStatus FIRM
+    $driver setDoNotTouch 1
+    $driven setDoNotTouch 1
+    incr drivers
+  }
+}
+utl::report "Sample drivers: $drivers"

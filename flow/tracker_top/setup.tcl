@@ -27,12 +27,11 @@ set core_margin_rows 2
 set partition_rows 4
 
 
-# Register regions. The combiner's 370 registers (135 um2) take 72 rows
-# (19.4 um) of the spine, 58% full. A row's 114 west port registers take a
-# band of 40 sites (2.16 um, 27% full) and its 40 east ones 20 sites.
-set combiner_rows 72
+# Register bands. A row's 114 west port registers take a band of 40 sites
+# (2.16 um, 27% full) and its 40 east ones another 40 sites (9% full), since
+# the scan flop (1.35 um) is wider than 20 sites.
 set west_band_sites 40
-set east_band_sites 20
+set east_band_sites 40
 set sram_halo 1.08
 set macro_orients {R0 MY}
 set utilization_limit 0.52
@@ -47,6 +46,12 @@ set supply_pin_layer M7
 # times M6's and would buffer every crossing. Short nets in the spine differ
 # little, since capacitance per micron is about the same on all layers.
 set signal_wire_layers {M6 M7}
+
+# Global routing
+# Nets that span more than 30 um in y route on M5 to M7. Over the partitions
+# only M7 runs north, and M5 still serves the spine and strips.
+set long_net_layers M5-M7
+set long_net_span 30
 
 # Samples, markers and commands west, carrier recovery east, AHB north,
 # clocks, resets and test south
