@@ -457,9 +457,9 @@ def case_stream(table):
 
 
 def case_context(table):
-    scenario = PartitionScenario(table, 900)
+    scenario = PartitionScenario(table, 1200)
     scenario.reset(0, 3)
-    scenario.samples(3, 897, "c")
+    scenario.samples(3, 1197, "c")
     masters(scenario, 3, 897, 1, phase=1)
     masters(scenario, 3, 897, 2, phase=5)
     masters(scenario, 3, 897, 3, period=16, phase=2)
@@ -500,6 +500,22 @@ def case_context(table):
     start(scenario, 652, 3)
     start(scenario, 700, 1)
     end(scenario, 850)
+
+    # a flush one to four cycles after a start supersedes it; the leaf loaded
+    # meanwhile is 1, 20, 20, 21, 22 and then none, and fine gains make the few
+    # updates of a wrongly loaded leaf show when it is restored
+    scenario.configure(860, dif_kt=1, dif_kf=1)
+    masters(scenario, 860, 1197, 20, phase=3)
+    for first, leaf, distance, restore in ((880, 20, 1, 20), (940, 21, 2, 20), (1000, 22, 3, 21),
+                                           (1060, 23, 4, 22), (1100, 24, 1, None),
+                                           (1118, 25, 3, None)):
+        scenario.command(first, CMD_START, leaf)
+        scenario.command(first + distance, CMD_FLUSH)
+        if restore is not None:
+            scenario.command(first + distance + 16, CMD_START, restore)
+    for cycle, leaf in ((1140, 23), (1150, 24), (1160, 25), (1170, 1)):
+        scenario.command(cycle, CMD_START, leaf)
+    scenario.command(1190, CMD_END)
     return scenario
 
 
@@ -525,7 +541,7 @@ def case_sc_reset(table):
 SC_CASES = [
     ("stream", case_stream, {"skew": 100}),
     ("context", case_context, {"swap": 6, "supersede": 3, "keep": 3, "flush": 3, "save": 5,
-                               "dropped": 1}),
+                               "dropped": 1, "supersede_flush": 6}),
     ("reset", case_sc_reset, {"swap": 4, "save": 3}),
 ]
 

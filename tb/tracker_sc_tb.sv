@@ -161,9 +161,9 @@ module tracker_sc_tb;
     cfg_lock_count = stim_token(r, 13)[7:0];
   endtask
 
-  // The specification leaves the error fields free while err_valid is low,
-  // and the loaded word free once a flush has left no leaf loaded.
-  bit flushed = 1'b0;
+  // The specification leaves the error fields free while err_valid is low.
+  // After a flush the word and dif_leaf keep their values, so they are
+  // compared in every cycle.
 
   task automatic check_field(int r, string name, logic [31:0] seen, logic [31:0] want);
     if (seen !== want)
@@ -184,13 +184,10 @@ module tracker_sc_tb;
       check_field(r, "err_freq", 32'(err_freq), exp_token(r, 5));
     end
     check_field(r, "dif_valid", 32'(dif_valid), 32'(want_dif_valid));
-    if (want_dif_valid || !flushed) begin
-      check_field(r, "dif_leaf", 32'(dif_leaf), exp_token(r, 7));
-      check_field(r, "dif_delay", 32'(dif_delay), exp_token(r, 8));
-      check_field(r, "dif_freq", 32'(dif_freq), exp_token(r, 9));
-      check_field(r, "sts_skew", 32'(sts_skew), exp_token(r, 12));
-    end
-    if (want_dif_valid) flushed = 1'b0;
+    check_field(r, "dif_leaf", 32'(dif_leaf), exp_token(r, 7));
+    check_field(r, "dif_delay", 32'(dif_delay), exp_token(r, 8));
+    check_field(r, "dif_freq", 32'(dif_freq), exp_token(r, 9));
+    check_field(r, "sts_skew", 32'(sts_skew), exp_token(r, 12));
     check_field(r, "sts_symbols", sts_symbols, exp_token(r, 10));
     check_field(r, "sts_lock", 32'(sts_lock), exp_token(r, 11));
     check_field(r, "scan_out", 32'(scan_out), 32'h0);
@@ -210,8 +207,6 @@ module tracker_sc_tb;
       @(negedge clk);
       compare_record(r);
       apply_record(r);
-      if (stim_token(r, 1)[0]) flushed = 1'b0;
-      if (stim_token(r, 4)[1:0] == 2'd3) flushed = 1'b1;
     end
     @(negedge clk);
     smp_valid = 1'b0;

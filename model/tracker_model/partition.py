@@ -155,6 +155,8 @@ class Partition:
                 self.count("swap")
         elif last.cmd == CMD_START:
             self.count("supersede")
+            if all(stage.cmd != CMD_START for stage in stages[1:5]):
+                self.count("supersede_flush")
         elif last.cmd == CMD_FLUSH:
             if loaded:
                 save = (leaf, word)
