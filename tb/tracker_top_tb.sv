@@ -595,22 +595,28 @@ module tracker_top_tb;
     end
   endtask
 
-  // Configuration write of a record, started at the first hclk cycle of its cycle
+  // Configuration write of a record, started at the first hclk cycle of its
+  // cycle by a process of its own, so the vector loop runs on meanwhile
+  logic [11:0] config_addr_queue [$];
+  logic [31:0] config_data_queue [$];
+
   task automatic start_config_write(input logic [11:0] addr, input logic [31:0] data, input int record);
-    fork
-      begin
-        logic [11:0] write_addr;
-        logic [31:0] write_data;
-        int write_record;
-        write_addr = addr;
-        write_data = data;
-        write_record = record;
-        if (ahb_busy)
-          fail($sformatf("record %0d: bus still busy when the configuration write is due", write_record));
-        reg_write(write_addr, write_data);
-      end
-    join_none
+    if (ahb_busy)
+      fail($sformatf("record %0d: bus still busy when the configuration write is due", record));
+    config_addr_queue.push_back(addr);
+    config_data_queue.push_back(data);
   endtask
+
+  initial begin
+    forever begin
+      logic [11:0] addr;
+      logic [31:0] data;
+      wait (config_addr_queue.size() > 0);
+      addr = config_addr_queue.pop_front();
+      data = config_data_queue.pop_front();
+      reg_write(addr, data);
+    end
+  end
 
   // Snapshot, checked against the cycle window and the symbols of the stimulus
   int snap_cycle;
@@ -663,6 +669,19 @@ module tracker_top_tb;
     if (resp != RESP_ERROR) fail($sformatf("write of LOCK during dsp reset gave response %0d, expected ERROR", resp));
   endtask
 
+  // Bus work during a long dsp reset, from its second falling edge on
+  bit reset_probe_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (reset_probe_busy);
+      @(negedge dsp_clk);
+      @(negedge dsp_clk);
+      probe_during_dsp_reset();
+      reset_probe_busy = 1'b0;
+    end
+  end
+
   int current_record = -1;
 
   task automatic run_vectors(input bit with_reset_probes);
@@ -673,16 +692,9 @@ module tracker_top_tb;
         if (r == 0) begin
           dsp_reset(6, 1'b1);
         end else if (with_reset_probes) begin
-          fork
-            begin
-              dsp_reset(64, 1'b1);
-            end
-            begin
-              @(negedge dsp_clk);
-              @(negedge dsp_clk);
-              probe_during_dsp_reset();
-            end
-          join
+          reset_probe_busy = 1'b1;
+          dsp_reset(64, 1'b1);
+          wait (!reset_probe_busy);
         end else begin
           dsp_reset(6, 1'b1);
         end
@@ -741,7 +753,7 @@ module tracker_top_tb;
       end
     end
     if (target < 0) return;
-    wait (current_record >= target);
+    while (current_record < target) @(current_record);
     snapshot(symbols_known, "snapshot in mid-traffic");
   endtask
 
@@ -792,6 +804,7 @@ module tracker_top_tb;
   bit traffic_accepts [8];
   bit traffic_live [8];
   bit traffic_force_start [8];
+  bit traffic_unmarked [8];
   logic [6:0] traffic_leaf [8];
   logic [6:0] traffic_next_leaf = 7'd10;
 
@@ -814,7 +827,7 @@ module tracker_top_tb;
       bit valid;
       valid = traffic_on && !traffic_quiet[s] && ($urandom_range(3, 0) != 0);
       smp_valid[s] = valid;
-      if (traffic_on && !traffic_quiet[s] && (c % 23 == s || traffic_force_start[s])) begin
+      if (traffic_on && !traffic_quiet[s] && ((c % 23 == s && !traffic_unmarked[s]) || traffic_force_start[s])) begin
         mrk_valid[s] = 1'b1;
         mrk_start[s] = traffic_force_start[s] || ($urandom_range(2, 0) != 0);
         traffic_force_start[s] = 1'b0;
@@ -832,12 +845,16 @@ module tracker_top_tb;
     end
   endtask
 
-  task automatic traffic_process();
+  // Started once by the runs that use it
+  bit traffic_started = 1'b0;
+
+  initial begin
+    wait (traffic_started);
     forever begin
       @(negedge dsp_clk);
       if (dsp_rst_n && seg_cycle >= 0) traffic_cycle();
     end
-  endtask
+  end
 
   task automatic wait_dsp_cycles(int count);
     repeat (count) @(negedge dsp_clk);
@@ -1057,9 +1074,7 @@ module tracker_top_tb;
       for (int c = 0; c <= seg_cycle + 1; c++) symbol_total[s][c] = 0;
     end
     traffic_on = 1'b1;
-    fork
-      traffic_process();
-    join_none
+    traffic_started = 1'b1;
     wait_dsp_cycles(150);
     snapshot(1'b1, "snapshot of own traffic");
     first_snap = snap_cycle;
@@ -1165,6 +1180,37 @@ module tracker_top_tb;
     end
   endtask
 
+  // hclk reset two falling edges after the request, or after the next
+  // transfer has begun, applied beside the bus work of the caller
+  bit hclk_cut_busy = 1'b0;
+  bit hclk_cut_after_transfer = 1'b0;
+  int hclk_cut_hold = 0;
+
+  initial begin
+    forever begin
+      wait (hclk_cut_busy);
+      if (hclk_cut_after_transfer) wait (ahb_hsel && ahb_htrans[1]);
+      @(negedge hclk);
+      @(negedge hclk);
+      hclk_reset(hclk_cut_hold);
+      hclk_cut_busy = 1'b0;
+    end
+  end
+
+  // dsp reset at the falling edge after the next transfer has begun
+  bit dsp_cut_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (dsp_cut_busy);
+      wait (ahb_hsel && ahb_htrans[1]);
+      @(negedge dsp_clk);
+      dsp_rst_n = 1'b0;
+      seg_cycle = -1;
+      dsp_cut_busy = 1'b0;
+    end
+  end
+
   // hclk reset while a read is in flight, in the middle of the vector stream
   task automatic hclk_reset_in_traffic();
     int target;
@@ -1181,20 +1227,15 @@ module tracker_top_tb;
       fail("resets: no quiet stretch of the vector stream for the hclk reset");
       return;
     end
-    wait (current_record >= target);
+    while (current_record < target) @(current_record);
     shadow_until(target);
-    fork
-      begin
-        ahb_single(1'b0, REG_MST_LOOP, 3'd2, 32'h0, rdata, resp);
-        if (resp == RESP_ERROR || (resp == RESP_OKAY && rdata !== shadow_mst_loop))
-          fail($sformatf("read cut by an hclk reset gave response %0d and 0x%08h", resp, rdata));
-      end
-      begin
-        @(negedge hclk);
-        @(negedge hclk);
-        hclk_reset(3);
-      end
-    join
+    hclk_cut_after_transfer = 1'b0;
+    hclk_cut_hold = 3;
+    hclk_cut_busy = 1'b1;
+    ahb_single(1'b0, REG_MST_LOOP, 3'd2, 32'h0, rdata, resp);
+    if (resp == RESP_ERROR || (resp == RESP_OKAY && rdata !== shadow_mst_loop))
+      fail($sformatf("read cut by an hclk reset gave response %0d and 0x%08h", resp, rdata));
+    wait (!hclk_cut_busy);
     // first transfer after the reset, sampled at its third rising edge
     @(negedge hclk);
     reg_expect(REG_SC_ENABLE, shadow_enable, '1, "first read after an hclk reset in traffic");
@@ -1215,7 +1256,7 @@ module tracker_top_tb;
     for (int r = 0; r < record_count; r++) begin
       if (stim_token(r, 2)[1] && stim_token(r, 15) == 64'(REG_SC_ENABLE) && r + 45 < record_count) begin
         if (!window_clear(r + 1, 90)) continue;
-        wait (current_record >= r + 45);
+        while (current_record < r + 45) @(current_record);
         enabled = stim_token(r, 16)[7:0];
         reg_read(REG_SC_STATE, data);
         checks++;
@@ -1240,18 +1281,10 @@ module tracker_top_tb;
     reg_write(REG_LOCK, 32'h0005_0432);
 
     // write cut off by the reset: ERROR, and never performed
-    fork
-      begin
-        ahb_single(1'b1, REG_MST_GEAR, 3'd2, 32'h0000_0456, rdata, resp);
-        if (resp != RESP_ERROR) fail($sformatf("%s: cut-off write gave response %0d, expected ERROR", what, resp));
-      end
-      begin
-        wait (ahb_hsel && ahb_htrans[1]);
-        @(negedge dsp_clk);
-        dsp_rst_n = 1'b0;
-        seg_cycle = -1;
-      end
-    join
+    dsp_cut_busy = 1'b1;
+    ahb_single(1'b1, REG_MST_GEAR, 3'd2, 32'h0000_0456, rdata, resp);
+    if (resp != RESP_ERROR) fail($sformatf("%s: cut-off write gave response %0d, expected ERROR", what, resp));
+    wait (!dsp_cut_busy);
     ahb_single(1'b0, REG_ID, 3'd2, 32'h0, rdata, resp);
     if (resp != RESP_ERROR) fail($sformatf("%s: read during the reset gave response %0d, expected ERROR", what, resp));
     ahb_single(1'b1, REG_MST_GEAR, 3'd2, 32'h0000_0789, rdata, resp);
@@ -1272,21 +1305,17 @@ module tracker_top_tb;
     release_edges = 3;
     repeat (3) @(posedge dsp_clk);
     value = 32'h0000_1234 + 32'(parity);
-    fork
-      begin
-        ahb_single(1'b1, REG_DIF_LOOP, 3'd2, value, rdata, resp);
-        ahb_single(1'b0, REG_DIF_LOOP, 3'd2, 32'h0, rdata, resp_read);
-        if (resp_read == RESP_OKAY) begin
-          if (resp == RESP_OKAY && rdata !== value)
-            fail($sformatf("%s: write in the first cycle after the reset not performed (read 0x%08h)", what, rdata));
-          if (resp == RESP_ERROR && rdata !== DIF_LOOP_RESET)
-            fail($sformatf("%s: refused write in the first cycle after the reset was performed (read 0x%08h)", what, rdata));
-        end else if (resp == RESP_OKAY) begin
-          fail($sformatf("%s: read refused after a write was accepted", what));
-        end
-        if (resp == RESP_ERROR) reg_write(REG_DIF_LOOP, value);
-      end
-    join
+    ahb_single(1'b1, REG_DIF_LOOP, 3'd2, value, rdata, resp);
+    ahb_single(1'b0, REG_DIF_LOOP, 3'd2, 32'h0, rdata, resp_read);
+    if (resp_read == RESP_OKAY) begin
+      if (resp == RESP_OKAY && rdata !== value)
+        fail($sformatf("%s: write in the first cycle after the reset not performed (read 0x%08h)", what, rdata));
+      if (resp == RESP_ERROR && rdata !== DIF_LOOP_RESET)
+        fail($sformatf("%s: refused write in the first cycle after the reset was performed (read 0x%08h)", what, rdata));
+    end else if (resp == RESP_OKAY) begin
+      fail($sformatf("%s: read refused after a write was accepted", what));
+    end
+    if (resp == RESP_ERROR) reg_write(REG_DIF_LOOP, value);
     reg_expect(REG_DIF_LOOP, value, '1, what);
     reg_expect(REG_MST_GEAR, MST_GEAR_RESET, '1, {what, ": configuration returned to reset"});
     reg_expect(REG_LOCK, LOCK_RESET, '1, {what, ": configuration returned to reset"});
@@ -1316,24 +1345,18 @@ module tracker_top_tb;
     new_value = 32'h0000_0300 + 32'(parity) + (read_cut ? 32'h10 : 32'h0);
     reg_write(REG_MST_GEAR, old_value);
     if (parity) reg_expect(REG_MST_GEAR, old_value, '1, what);
-    fork
-      begin
-        if (read_cut) begin
-          ahb_single(1'b0, REG_MST_GEAR, 3'd2, 32'h0, rdata, resp);
-          if (resp == RESP_ERROR || (resp == RESP_OKAY && rdata !== old_value))
-            fail($sformatf("%s: cut-off read gave response %0d and 0x%08h", what, resp, rdata));
-        end else begin
-          ahb_single(1'b1, REG_MST_GEAR, 3'd2, new_value, rdata, resp);
-          if (resp == RESP_ERROR) fail($sformatf("%s: cut-off write gave ERROR", what));
-        end
-      end
-      begin
-        wait (ahb_hsel && ahb_htrans[1]);
-        @(negedge hclk);
-        @(negedge hclk);
-        hclk_reset(2 + parity);
-      end
-    join
+    hclk_cut_after_transfer = 1'b1;
+    hclk_cut_hold = 2 + parity;
+    hclk_cut_busy = 1'b1;
+    if (read_cut) begin
+      ahb_single(1'b0, REG_MST_GEAR, 3'd2, 32'h0, rdata, resp);
+      if (resp == RESP_ERROR || (resp == RESP_OKAY && rdata !== old_value))
+        fail($sformatf("%s: cut-off read gave response %0d and 0x%08h", what, resp, rdata));
+    end else begin
+      ahb_single(1'b1, REG_MST_GEAR, 3'd2, new_value, rdata, resp);
+      if (resp == RESP_ERROR) fail($sformatf("%s: cut-off write gave ERROR", what));
+    end
+    wait (!hclk_cut_busy);
     @(negedge hclk);
     reg_read(REG_MST_GEAR, data);
     if (data !== old_value && (read_cut || data !== new_value))
@@ -1350,10 +1373,32 @@ module tracker_top_tb;
     snapshot(1'b1, {what, ": counters"});
   endtask
 
+  // Every subcarrier live when a dsp reset comes, then samples with no
+  // marker after it, which no subcarrier may count
+  task automatic live_across_dsp_reset();
+    for (int s = 0; s < loop_limit[8]; s++) begin
+      traffic_accepts[s] = 1'b1;
+      traffic_quiet[s] = 1'b0;
+      traffic_force_start[s] = 1'b1;
+      traffic_unmarked[s] = 1'b1;
+    end
+    traffic_on = 1'b1;
+    wait_dsp_cycles(12);
+    dsp_rst_n = 1'b0;
+    seg_cycle = -1;
+    repeat (8) @(negedge dsp_clk);
+    traffic_restart();
+    @(negedge dsp_clk);
+    dsp_rst_n = 1'b1;
+    release_edges = 3;
+    wait_dsp_cycles(60);
+    snapshot(1'b1, "samples with no marker after a dsp reset");
+    traffic_on = 1'b0;
+    for (int s = 0; s < loop_limit[8]; s++) traffic_unmarked[s] = 1'b0;
+  endtask
+
   task automatic run_reset_tests();
-    fork
-      traffic_process();
-    join_none
+    traffic_started = 1'b1;
     cut_by_dsp_reset(1);
     cut_by_dsp_reset(0);
     reg_write(REG_LOCK, 32'h0007_0999);
@@ -1367,6 +1412,7 @@ module tracker_top_tb;
     @(negedge hclk);
     reg_expect(REG_ID, ID_VALUE, '1, "first read after a one-cycle hclk reset");
     reg_expect(REG_LOCK, 32'h0007_0999, '1, "configuration kept over a one-cycle hclk reset");
+    live_across_dsp_reset();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1387,6 +1433,11 @@ module tracker_top_tb;
   localparam logic [31:0] GEAR_MST_GEAR = 32'h0000_0003;
   localparam logic [31:0] GEAR_DIF_LOOP = 32'h0000_4886;
   localparam logic [31:0] GEAR_LOCK = 32'h0002_0049;
+
+  // pair and context probes: random samples, and a master timing gain
+  // with bit 1 clear
+  localparam logic [31:0] LEAF_MST_LOOP = 32'h0206_0C09;
+  localparam logic [31:0] LEAF_MST_GEAR = 32'h0000_0005;
 
   logic [31:0] probe_mst_loop = PROBE_MST_LOOP;
   logic [31:0] probe_mst_gear = MST_GEAR_RESET;
@@ -1999,19 +2050,28 @@ module tracker_top_tb;
   logic [23:0] seen_probe_delay [PROBE_CYCLES][8];
   logic [23:0] seen_probe_freq [PROBE_CYCLES][8];
 
+  // Probe configuration, written while the stimulus starts
+  bit probe_config_due = 1'b0;
+  string probe_name;
+
+  initial begin
+    forever begin
+      wait (probe_config_due);
+      probe_config_due = 1'b0;
+      repeat (8) @(negedge hclk);
+      reg_write(REG_MST_LOOP, probe_mst_loop);
+      reg_write(REG_MST_GEAR, probe_mst_gear);
+      reg_write(REG_DIF_LOOP, probe_dif_loop);
+      reg_write(REG_LOCK, probe_lock);
+      if (seg_cycle > PROBE_START - 20) fail($sformatf("%s: configuration written too late", probe_name));
+    end
+  end
+
   // dsp reset, configuration, then the stimulus against the model
   task automatic probe_run(string name);
     dsp_reset(6, 1'b1);
-    fork
-      begin
-        repeat (8) @(negedge hclk);
-        reg_write(REG_MST_LOOP, probe_mst_loop);
-        reg_write(REG_MST_GEAR, probe_mst_gear);
-        reg_write(REG_DIF_LOOP, probe_dif_loop);
-        reg_write(REG_LOCK, probe_lock);
-        if (seg_cycle > PROBE_START - 20) fail($sformatf("%s: configuration written too late", name));
-      end
-    join_none
+    probe_name = name;
+    probe_config_due = 1'b1;
     for (int t = 0; t < PROBE_CYCLES; t++) begin
       if (t > 0) @(negedge dsp_clk);
       if (seg_cycle != t) fail($sformatf("%s: bench in cycle %0d, stimulus in cycle %0d", name, seg_cycle, t));
@@ -2090,6 +2150,80 @@ module tracker_top_tb;
     probe_marker[PROBE_START + 900][1] = 1'b1;
     probe_start[PROBE_START + 900][1] = 1'b1;
     probe_leaf[PROBE_START + 900][1] = 7'd14;
+  endtask
+
+  // Random samples on every subcarrier, and no markers yet
+  task automatic probe_random_samples();
+    for (int t = 0; t < PROBE_CYCLES; t++) begin
+      for (int s = 0; s < loop_limit[8]; s++) begin
+        probe_valid[t][s] = t >= PROBE_START && $urandom_range(3, 0) != 0;
+        probe_data[t][s] = (t >= PROBE_START) ? {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom} : '0;
+        probe_marker[t][s] = 1'b0;
+        probe_start[t][s] = 1'b0;
+        probe_leaf[t][s] = 7'($urandom);
+      end
+    end
+  endtask
+
+  // Every pair of subcarriers starts one leaf in the same cycle, then two
+  // leaves that differ only in bit 6, each with a leaf not used before.
+  // Then leaf 100, alone on subcarrier 0, is released and started again one
+  // to three cycles later, at every slot phase.
+  task automatic probe_build_pairs();
+    int index;
+    int t;
+    int leaf;
+    int c;
+    probe_random_samples();
+    index = 0;
+    for (int s = 1; s < loop_limit[8]; s++) begin
+      for (int r = 0; r < s; r++) begin
+        for (int twin = 0; twin < loop_limit[2]; twin++) begin
+          t = PROBE_START + 10 * index;
+          leaf = 1 + index;
+          probe_marker[t][r] = 1'b1;
+          probe_start[t][r] = 1'b1;
+          probe_leaf[t][r] = 7'(leaf);
+          probe_marker[t][s] = 1'b1;
+          probe_start[t][s] = 1'b1;
+          probe_leaf[t][s] = 7'(twin ? leaf + 64 : leaf);
+          index++;
+        end
+      end
+    end
+    for (int s = 1; s < loop_limit[8]; s++) begin
+      probe_marker[PROBE_START + 600][s] = 1'b1;
+      probe_start[PROBE_START + 600][s] = 1'b0;
+    end
+    probe_marker[PROBE_START + 600][0] = 1'b1;
+    probe_start[PROBE_START + 600][0] = 1'b1;
+    probe_leaf[PROBE_START + 600][0] = 7'd100;
+    c = PROBE_START + 610;
+    for (int gap = 1; gap <= loop_limit[3]; gap++) begin
+      for (int offset = 0; offset < loop_limit[8]; offset++) begin
+        probe_marker[c][0] = 1'b1;
+        probe_start[c][0] = 1'b0;
+        probe_marker[c + gap][0] = 1'b1;
+        probe_start[c + gap][0] = 1'b1;
+        probe_leaf[c + gap][0] = 7'd100;
+        c = c + 31;
+      end
+    end
+  endtask
+
+  // Each subcarrier runs every leaf twice, five cycles at a time, so every
+  // context is saved and later restored
+  task automatic probe_build_contexts();
+    int t;
+    probe_random_samples();
+    for (int step = 0; step < loop_limit[64] * 4; step++) begin
+      t = PROBE_START + 5 * step;
+      for (int s = 0; s < loop_limit[8]; s++) begin
+        probe_marker[t][s] = 1'b1;
+        probe_start[t][s] = 1'b1;
+        probe_leaf[t][s] = 7'((step + 16 * s) % 128);
+      end
+    end
   endtask
 
   task automatic run_latency_probe();
@@ -2180,7 +2314,11 @@ module tracker_top_tb;
   // Main
   //--------------------------------------------------------------------------
   // Each part of a run is its own process, so that no single generated
-  // function grows too large to build quickly
+  // function grows too large to build quickly. Work that runs beside a task
+  // is a process of its own, started by a flag, and waits name module
+  // signals only: Verilator splits a large process into several functions
+  // when the build splits them, and loses the locals of a fork or of a wait
+  // on a local expression between the pieces.
   localparam int PHASE_IDLE = 0;
   localparam int PHASE_MAIN = 1;
   localparam int PHASE_EXTRA = 2;
@@ -2198,6 +2336,29 @@ module tracker_top_tb;
     end
   end
 
+  // Work beside the vector stream, one process each
+  bit vectors_started = 1'b0;
+  int side_parts_done = 0;
+
+  initial begin
+    wait (vectors_started);
+    if (test_name == "workload") workload_snapshots();
+    else if (test_name != "resets") mid_run_snapshot();
+    side_parts_done++;
+  end
+
+  initial begin
+    wait (vectors_started);
+    if (test_name == "resets") hclk_reset_in_traffic();
+    side_parts_done++;
+  end
+
+  initial begin
+    wait (vectors_started);
+    if (test_name == "gating") watch_gating();
+    side_parts_done++;
+  end
+
   initial begin
     wait (phase == PHASE_MAIN);
     if (test_name != "ahb") begin
@@ -2206,13 +2367,9 @@ module tracker_top_tb;
       if (test_name == "latency") $readmemh("tests/cases/top_latency.meas", meas);
       if (errors == 0) begin
         count_symbols();
-        fork
-          run_vectors(test_name == "resets");
-          if (test_name == "workload") workload_snapshots();
-          else if (test_name != "resets") mid_run_snapshot();
-          if (test_name == "resets") hclk_reset_in_traffic();
-          if (test_name == "gating") watch_gating();
-        join
+        vectors_started = 1'b1;
+        run_vectors(test_name == "resets");
+        wait (side_parts_done == 3);
         check_case_registers({"case ", case_name});
         $display("FIGURE cycles %0d", compared_cycles);
         phase = PHASE_EXTRA;
@@ -2234,6 +2391,16 @@ module tracker_top_tb;
       probe_build_gears();
       probe_model();
       probe_run("gear probe");
+      probe_mst_loop = LEAF_MST_LOOP;
+      probe_mst_gear = LEAF_MST_GEAR;
+      probe_dif_loop = DIF_LOOP_RESET;
+      probe_lock = LOCK_RESET;
+      probe_build_pairs();
+      probe_model();
+      probe_run("pair probe");
+      probe_build_contexts();
+      probe_model();
+      probe_run("context probe");
     end
     phase = (test_name == "resets") ? PHASE_RESETS : PHASE_DONE;
   end
