@@ -32,7 +32,7 @@ signoff_step() {
 }
 
 step function-sc signoff_step signoff/tracker_sc.toml build/signoff/ci_sc --only lock,design,bench,coverage,mutants
-step function-top signoff_step signoff/tracker_top.toml build/signoff/ci_top --only lock,design,bench,mutants
+step function-top signoff_step signoff/tracker_top.toml build/signoff/ci_top --only lock,design,bench,coverage,mutants
 step powerup make powerup
 step flow-sc make ci-flow
 step floorplan-sc make check-floorplan-sc
