@@ -24,6 +24,7 @@
     "rtl/top/err_combiner.sv",
     "rtl/top/master_loop.sv",
     "rtl/top/cmd_builder.sv",
+    "rtl/top/status_row.sv",
     "rtl/top/tracker_top.sv"
   ],
   "inc": [],

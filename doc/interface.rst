@@ -690,7 +690,8 @@ OKAY. A transfer with ``ahb_hsize`` other than word, or with
    request held until acknowledged.
 2. The dsp side sees the request through a two-flop synchronizer, performs
    the access in one cycle, registers the read data and raises the
-   acknowledge.
+   acknowledge. A read of SYM_SNAP or SC_STATUS registers its data and
+   raises the acknowledge six dsp cycles later than other accesses.
 3. The slave sees the acknowledge through a two-flop synchronizer, completes
    the transfer with OKAY and read data, and drops the request.
 4. The dsp side drops the acknowledge when it sees the request low. The slave

@@ -35,11 +35,13 @@ module ahb_regs (
   input  logic [7:0]   gate_enable,
   input  logic [7:0]   sc_on,
   input  logic [7:0]   sc_live,
-  input  logic [255:0] sts_symbols,
-  input  logic [127:0] sts_skew,
-  input  logic [55:0]  dif_leaf,
-  input  logic [7:0]   dif_valid,
-  input  logic [7:0]   sts_lock
+
+  // Status rows
+  output logic         status_snap,
+  output logic         status_select_valid,
+  output logic         status_select_status,
+  output logic [2:0]   status_select_subcarrier,
+  input  logic [31:0]  status_word
 );
 
   logic req;
@@ -75,36 +77,36 @@ module ahb_regs (
   );
 
   reg_file u_reg_file (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .req              (req),
-    .req_addr         (req_addr),
-    .req_write        (req_write),
-    .req_wdata        (req_wdata),
-    .slave_ready      (slave_ready),
-    .ack              (ack),
-    .ack_rdata        (ack_rdata),
-    .dsp_ready        (dsp_ready),
-    .sc_enable        (sc_enable),
-    .cfg_mst_kp       (cfg_mst_kp),
-    .cfg_mst_ki       (cfg_mst_ki),
-    .cfg_mst_ratio    (cfg_mst_ratio),
-    .cfg_mst_gear_max (cfg_mst_gear_max),
-    .cfg_mst_gear_len (cfg_mst_gear_len),
-    .cfg_dif_kp       (cfg_dif_kp),
-    .cfg_dif_kt       (cfg_dif_kt),
-    .cfg_dif_kf       (cfg_dif_kf),
-    .cfg_skew_shift   (cfg_skew_shift),
-    .cfg_lock_thresh  (cfg_lock_thresh),
-    .cfg_lock_count   (cfg_lock_count),
-    .gate_enable      (gate_enable),
-    .sc_on            (sc_on),
-    .sc_live          (sc_live),
-    .sts_symbols      (sts_symbols),
-    .sts_skew         (sts_skew),
-    .dif_leaf         (dif_leaf),
-    .dif_valid        (dif_valid),
-    .sts_lock         (sts_lock)
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .req                      (req),
+    .req_addr                 (req_addr),
+    .req_write                (req_write),
+    .req_wdata                (req_wdata),
+    .slave_ready              (slave_ready),
+    .ack                      (ack),
+    .ack_rdata                (ack_rdata),
+    .dsp_ready                (dsp_ready),
+    .sc_enable                (sc_enable),
+    .cfg_mst_kp               (cfg_mst_kp),
+    .cfg_mst_ki               (cfg_mst_ki),
+    .cfg_mst_ratio            (cfg_mst_ratio),
+    .cfg_mst_gear_max         (cfg_mst_gear_max),
+    .cfg_mst_gear_len         (cfg_mst_gear_len),
+    .cfg_dif_kp               (cfg_dif_kp),
+    .cfg_dif_kt               (cfg_dif_kt),
+    .cfg_dif_kf               (cfg_dif_kf),
+    .cfg_skew_shift           (cfg_skew_shift),
+    .cfg_lock_thresh          (cfg_lock_thresh),
+    .cfg_lock_count           (cfg_lock_count),
+    .gate_enable              (gate_enable),
+    .sc_on                    (sc_on),
+    .sc_live                  (sc_live),
+    .status_snap              (status_snap),
+    .status_select_valid      (status_select_valid),
+    .status_select_status     (status_select_status),
+    .status_select_subcarrier (status_select_subcarrier),
+    .status_word              (status_word)
   );
 
 endmodule

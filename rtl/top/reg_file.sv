@@ -2,8 +2,11 @@
 // the held request through a synchronizer, copy its fields into dsp registers,
 // perform it in the next cycle (a write, or a read into the read data
 // register) and raise the acknowledge, which falls again once the request is
-// seen low. No request is served while the AHB side
-// is in reset or catching up after a reset of either domain.
+// seen low. SYM_SNAP and SC_STATUS live in the status rows beside the
+// partitions: for those we hold a select to the rows and wait a fixed number
+// of cycles for their read chain before loading the read data. No request is
+// served while the AHB side is in reset or catching up after a reset of
+// either domain.
 module reg_file (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,11 +39,13 @@ module reg_file (
   input  logic [7:0]   gate_enable,
   input  logic [7:0]   sc_on,
   input  logic [7:0]   sc_live,
-  input  logic [255:0] sts_symbols,
-  input  logic [127:0] sts_skew,
-  input  logic [55:0]  dif_leaf,
-  input  logic [7:0]   dif_valid,
-  input  logic [7:0]   sts_lock
+
+  // Status rows
+  output logic         status_snap,
+  output logic         status_select_valid,
+  output logic         status_select_status,
+  output logic [2:0]   status_select_subcarrier,
+  input  logic [31:0]  status_word
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5954_5201;
@@ -55,8 +60,11 @@ module reg_file (
   localparam logic [9:0] ADDR_DIF_LOOP = 10'h006;
   localparam logic [9:0] ADDR_LOCK = 10'h007;
   localparam logic [9:0] ADDR_CYCLE_SNAP = 10'h008;
-  localparam logic [6:0] PAGE_SYM_SNAP = 7'h02;
-  localparam logic [6:0] PAGE_SC_STATUS = 7'h03;
+  localparam logic [5:0] PAGES_STATUS = 6'h01;
+
+  // Edges from a status read to its read data: our select register, the
+  // rows' copy of it and four chain stages
+  localparam int STATUS_LATENCY = 6;
 
   logic req_sync;
   logic peer_ok;
@@ -67,13 +75,18 @@ module reg_file (
   logic [9:0] addr_held;
   logic write_held;
   logic [27:0] wdata_held;
+  logic status_page;
   logic write_enable;
   logic read_enable;
+  logic status_start;
+  logic status_busy;
+  logic [2:0] status_count;
+  logic status_done;
   logic snap;
   logic snap_delayed;
+  logic snap_aligned;
   logic [31:0] cycle_count;
   logic [31:0] cycle_snap;
-  logic [255:0] sym_snap;
   logic [31:0] read_word;
 
   // Synchronizers
@@ -119,9 +132,11 @@ module reg_file (
   // Handshake
   // The request fields are copied once, when the synchronized request is
   // first seen, so that no path from the AHB registers reaches past this copy.
-  assign access = armed && peer_ok && req_sync && !ack && !pending;
+  assign access = armed && peer_ok && req_sync && !ack && !pending && !status_busy;
+  assign status_page = (addr_held[9:4] == PAGES_STATUS);
   assign write_enable = pending && write_held;
-  assign read_enable = pending && !write_held;
+  assign read_enable = pending && !write_held && !status_page;
+  assign status_start = pending && !write_held && status_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +161,7 @@ module reg_file (
       ack <= 1'b0;
     end else if (!peer_ok) begin
       ack <= 1'b0;
-    end else if (pending) begin
+    end else if (write_enable || read_enable || status_done) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
       ack <= 1'b0;
@@ -209,37 +224,61 @@ module reg_file (
     end
   end
 
-  // The snapshot strobe is registered once more because it loads 288 flops
-  // spread along the partitions. The cycle count is taken in the same cycle
-  // as the symbol counters, so the two stay consistent.
+  // The strobe leaves registered and each status row registers it again on
+  // arrival before loading its symbol snapshots. The cycle count waits as
+  // many stages, so all nine counters are still taken in one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_delayed <= 1'b0;
+      snap_aligned <= 1'b0;
     end else begin
       snap_delayed <= snap;
+      snap_aligned <= snap_delayed;
     end
   end
+
+  assign status_snap = snap_delayed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_snap <= '0;
-      sym_snap <= '0;
-    end else if (snap_delayed) begin
+    end else if (snap_aligned) begin
       cycle_snap <= cycle_count;
-      sym_snap <= sts_symbols;
     end
   end
+
+  // Status reads
+  // The select stays up for the whole wait, so the selected row reloads its
+  // word every cycle and each later stage passes it on. The word that
+  // arrives was sampled in a single cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_busy <= 1'b0;
+      status_count <= '0;
+    end else if (!peer_ok) begin
+      status_busy <= 1'b0;
+      status_count <= '0;
+    end else if (status_start) begin
+      status_busy <= 1'b1;
+      status_count <= '0;
+    end else if (status_done) begin
+      status_busy <= 1'b0;
+      status_count <= '0;
+    end else if (status_busy) begin
+      status_count <= status_count + 3'd1;
+    end
+  end
+
+  assign status_done = status_busy && (status_count == 3'(STATUS_LATENCY - 1));
+  assign status_select_valid = status_busy;
+  assign status_select_status = addr_held[3];
+  assign status_select_subcarrier = addr_held[2:0];
 
   // Read multiplexer
   always_comb begin
     read_word = '0;
-    if (addr_held[9:3] == PAGE_SYM_SNAP) begin
-      read_word = sym_snap[32 * addr_held[2:0] +: 32];
-    end else if (addr_held[9:3] == PAGE_SC_STATUS) begin
-      read_word[15:0] = sts_skew[16 * addr_held[2:0] +: 16];
-      read_word[22:16] = dif_leaf[7 * addr_held[2:0] +: 7];
-      read_word[23] = dif_valid[addr_held[2:0]];
-      read_word[24] = sts_lock[addr_held[2:0]];
+    if (status_page) begin
+      read_word = status_word;
     end else begin
       case (addr_held)
         ADDR_ID: begin
@@ -286,7 +325,7 @@ module reg_file (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_rdata <= '0;
-    end else if (read_enable) begin
+    end else if (read_enable || status_done) begin
       ack_rdata <= read_word;
     end
   end

@@ -86,6 +86,13 @@ module tracker_top (
   logic [7:0] sts_lock;
   logic [127:0] sts_skew;
 
+  // Status rows
+  logic status_snap;
+  logic status_select_valid;
+  logic status_select_status;
+  logic [2:0] status_select_subcarrier;
+  logic [127:0] status_chain;
+
   // Configuration
   logic [7:0] sc_enable;
   logic [4:0] cfg_mst_kp;
@@ -192,40 +199,114 @@ module tracker_top (
   );
 
   ahb_regs u_ahb_regs (
-    .hclk             (hclk_root),
-    .hclk_rst_n       (hclk_rst_sync_n),
-    .clk              (gclk_top),
-    .rst_n            (rst_top_n),
-    .ahb_hsel         (ahb_hsel),
-    .ahb_haddr        (ahb_haddr),
-    .ahb_htrans       (ahb_htrans),
-    .ahb_hwrite       (ahb_hwrite),
-    .ahb_hsize        (ahb_hsize),
-    .ahb_hwdata       (ahb_hwdata),
-    .ahb_hready       (ahb_hready),
-    .ahb_hrdata       (ahb_hrdata),
-    .ahb_hreadyout    (ahb_hreadyout),
-    .ahb_hresp        (ahb_hresp),
-    .sc_enable        (sc_enable),
-    .cfg_mst_kp       (cfg_mst_kp),
-    .cfg_mst_ki       (cfg_mst_ki),
-    .cfg_mst_ratio    (cfg_mst_ratio),
-    .cfg_mst_gear_max (cfg_mst_gear_max),
-    .cfg_mst_gear_len (cfg_mst_gear_len),
-    .cfg_dif_kp       (cfg_dif_kp),
-    .cfg_dif_kt       (cfg_dif_kt),
-    .cfg_dif_kf       (cfg_dif_kf),
-    .cfg_skew_shift   (cfg_skew_shift),
-    .cfg_lock_thresh  (cfg_lock_thresh),
-    .cfg_lock_count   (cfg_lock_count),
-    .gate_enable      (gate_enable),
-    .sc_on            (sc_on),
-    .sc_live          (sc_live),
-    .sts_symbols      (sts_symbols),
-    .sts_skew         (sts_skew),
-    .dif_leaf         (dif_leaf),
-    .dif_valid        (dif_valid),
-    .sts_lock         (sts_lock)
+    .hclk                     (hclk_root),
+    .hclk_rst_n               (hclk_rst_sync_n),
+    .clk                      (gclk_top),
+    .rst_n                    (rst_top_n),
+    .ahb_hsel                 (ahb_hsel),
+    .ahb_haddr                (ahb_haddr),
+    .ahb_htrans               (ahb_htrans),
+    .ahb_hwrite               (ahb_hwrite),
+    .ahb_hsize                (ahb_hsize),
+    .ahb_hwdata               (ahb_hwdata),
+    .ahb_hready               (ahb_hready),
+    .ahb_hrdata               (ahb_hrdata),
+    .ahb_hreadyout            (ahb_hreadyout),
+    .ahb_hresp                (ahb_hresp),
+    .sc_enable                (sc_enable),
+    .cfg_mst_kp               (cfg_mst_kp),
+    .cfg_mst_ki               (cfg_mst_ki),
+    .cfg_mst_ratio            (cfg_mst_ratio),
+    .cfg_mst_gear_max         (cfg_mst_gear_max),
+    .cfg_mst_gear_len         (cfg_mst_gear_len),
+    .cfg_dif_kp               (cfg_dif_kp),
+    .cfg_dif_kt               (cfg_dif_kt),
+    .cfg_dif_kf               (cfg_dif_kf),
+    .cfg_skew_shift           (cfg_skew_shift),
+    .cfg_lock_thresh          (cfg_lock_thresh),
+    .cfg_lock_count           (cfg_lock_count),
+    .gate_enable              (gate_enable),
+    .sc_on                    (sc_on),
+    .sc_live                  (sc_live),
+    .status_snap              (status_snap),
+    .status_select_valid      (status_select_valid),
+    .status_select_status     (status_select_status),
+    .status_select_subcarrier (status_select_subcarrier),
+    .status_word              (status_chain[127:96])
+  );
+
+  // Status rows, one beside each partition row, chained from south to north
+
+  status_row #(
+    .ROW (0)
+  ) u_status_row0 (
+    .clk               (gclk_top),
+    .rst_n             (rst_top_n),
+    .snap              (status_snap),
+    .select_valid      (status_select_valid),
+    .select_status     (status_select_status),
+    .select_subcarrier (status_select_subcarrier),
+    .sts_symbols       ({sts_symbols[159:128], sts_symbols[31:0]}),
+    .sts_skew          ({sts_skew[79:64], sts_skew[15:0]}),
+    .dif_leaf          ({dif_leaf[34:28], dif_leaf[6:0]}),
+    .dif_valid         ({dif_valid[4], dif_valid[0]}),
+    .sts_lock          ({sts_lock[4], sts_lock[0]}),
+    .chain_in          (32'h0),
+    .chain_out         (status_chain[31:0])
+  );
+
+  status_row #(
+    .ROW (1)
+  ) u_status_row1 (
+    .clk               (gclk_top),
+    .rst_n             (rst_top_n),
+    .snap              (status_snap),
+    .select_valid      (status_select_valid),
+    .select_status     (status_select_status),
+    .select_subcarrier (status_select_subcarrier),
+    .sts_symbols       ({sts_symbols[191:160], sts_symbols[63:32]}),
+    .sts_skew          ({sts_skew[95:80], sts_skew[31:16]}),
+    .dif_leaf          ({dif_leaf[41:35], dif_leaf[13:7]}),
+    .dif_valid         ({dif_valid[5], dif_valid[1]}),
+    .sts_lock          ({sts_lock[5], sts_lock[1]}),
+    .chain_in          (status_chain[31:0]),
+    .chain_out         (status_chain[63:32])
+  );
+
+  status_row #(
+    .ROW (2)
+  ) u_status_row2 (
+    .clk               (gclk_top),
+    .rst_n             (rst_top_n),
+    .snap              (status_snap),
+    .select_valid      (status_select_valid),
+    .select_status     (status_select_status),
+    .select_subcarrier (status_select_subcarrier),
+    .sts_symbols       ({sts_symbols[223:192], sts_symbols[95:64]}),
+    .sts_skew          ({sts_skew[111:96], sts_skew[47:32]}),
+    .dif_leaf          ({dif_leaf[48:42], dif_leaf[20:14]}),
+    .dif_valid         ({dif_valid[6], dif_valid[2]}),
+    .sts_lock          ({sts_lock[6], sts_lock[2]}),
+    .chain_in          (status_chain[63:32]),
+    .chain_out         (status_chain[95:64])
+  );
+
+  status_row #(
+    .ROW (3)
+  ) u_status_row3 (
+    .clk               (gclk_top),
+    .rst_n             (rst_top_n),
+    .snap              (status_snap),
+    .select_valid      (status_select_valid),
+    .select_status     (status_select_status),
+    .select_subcarrier (status_select_subcarrier),
+    .sts_symbols       ({sts_symbols[255:224], sts_symbols[127:96]}),
+    .sts_skew          ({sts_skew[127:112], sts_skew[63:48]}),
+    .dif_leaf          ({dif_leaf[55:49], dif_leaf[27:21]}),
+    .dif_valid         ({dif_valid[7], dif_valid[3]}),
+    .sts_lock          ({sts_lock[7], sts_lock[3]}),
+    .chain_in          (status_chain[95:64]),
+    .chain_out         (status_chain[127:96])
   );
 
   // Subcarrier partitions
