@@ -47,12 +47,15 @@ ports. These remain:
        so the memory holds the same words at every rising edge. The read
        data arrives half a cycle early, which only matters for a restore
        that is superseded in the next cycle. No run showed a difference.
-   * - top, ``cordic_stage`` in ``u_sc3``, step 5
+   * - top, ``cordic_stage`` in ``u_sc3``, step 6
      - bit 0 of the new ``y`` stuck at 0
-     - It can show in ``cmd_freq`` when a later step's residual lands on 0
-       instead of -1, which none of the sample patterns reaches. This is a
-       missing test: a sample block chosen from the model to reach that
-       residual on subcarrier 3 would catch it.
+     - Step 6's new ``y`` feeds only step 7's sign test, and clearing bit 0
+       never changes a sign (1 becomes 0, -1 becomes -2), so ``f_err`` is
+       the same for every input. A miter of the stage against a copy with
+       this fault proved them equal for all 22-bit inputs; sign-off's own
+       proof on the whole top does not finish in its time limit, so the
+       mutant stays listed. A search over 400,000 inputs with the fault one
+       step earlier found differences, so a fault there would be caught.
    * - top, ``ahb_slave`` write data
      - the write data register loads in every data-phase cycle
      - An AHB-Lite master holds HWDATA through a write's wait states and
