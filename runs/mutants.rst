@@ -54,8 +54,9 @@ ports. These remain:
        the same for every input. A miter of the stage against a copy with
        this fault proved them equal for all 22-bit inputs; sign-off's own
        proof on the whole top does not finish in its time limit, so the
-       mutant stays listed. A search over 400,000 inputs with the fault one
-       step earlier found differences, so a fault there would be caught.
+       mutant stays listed. The same fault one step earlier changes ``f_err``
+       for 2,862 of 400,000 random inputs, so the redundancy belongs to step
+       6 alone.
    * - top, ``ahb_slave`` write data
      - the write data register loads in every data-phase cycle
      - An AHB-Lite master holds HWDATA through a write's wait states and
