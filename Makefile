@@ -36,7 +36,7 @@ FLOW_COMMON := flow/common.tcl
 SC_SETUP := $(FLOW_COMMON) $(wildcard flow/$(SC)/*.tcl)
 TOP_SETUP := $(FLOW_COMMON) $(wildcard flow/$(TOP)/*.tcl)
 
-.PHONY: all synth-sc floorplan-sc global-sc place-sc abstract-sc equiv-sc early-sc \
+.PHONY: all synth-sc floorplan-sc global-sc scan-sc place-sc clock-sc route-sc finish-sc final-sc gds-sc views-sc signoff-sc abstract-sc equiv-sc early-sc \
         synth-top floorplan-top global-top place-top early-top grt-sc grt-top \
         check-floorplan images maps ci-flow clean FORCE
 
@@ -81,10 +81,65 @@ endef
 SC_ENV = SDC=$(SC_SDC)
 $(eval $(call layout_stage,$(SC),floorplan,flow/floorplan_stage.tcl,$(SC_DIR)/synth/$(SC).v $(SC_SDC),$(SC_SETUP),$(SC_ENV) NETLIST=$(SC_DIR)/synth/$(SC).v))
 $(eval $(call layout_stage,$(SC),global,flow/global_place_stage.tcl,$(SC_DIR)/floorplan/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/floorplan/$(SC)))
-$(eval $(call layout_stage,$(SC),place,flow/detail_place_stage.tcl,$(SC_DIR)/global/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/global/$(SC)))
+$(eval $(call layout_stage,$(SC),scan,flow/scan_stage.tcl,$(SC_DIR)/global/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/global/$(SC),.odb .def .v .chains))
+$(eval $(call layout_stage,$(SC),place,flow/detail_place_stage.tcl,$(SC_DIR)/scan/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/scan/$(SC)))
 floorplan-sc: $(SC_DIR)/floorplan/$(SC).odb
 global-sc: $(SC_DIR)/global/$(SC).odb
+scan-sc: $(SC_DIR)/scan/$(SC).odb
 place-sc: $(SC_DIR)/place/$(SC).odb
+
+# Scan shift of the placed netlist through every chain; SCAN_NETLIST names
+# another (the final one, say), and SCAN_BREAK=N ties the SI of the Nth scan
+# flop low in a copy, to see the check fail
+SCAN_NETLIST ?= $(SC_DIR)/place/$(SC).v
+SCAN_BREAK ?=
+scan-shift-sc: $(SCAN_NETLIST) $(SC_DIR)/scan/$(SC).chains tests/scan_shift.sh tests/scan_shift_tb.sv
+	SIM="$(NETLIST_SIM_RUN)" tests/scan_shift.sh $< $(SC_DIR)/scan/$(SC).chains $(SC_DIR)/scan_shift$(if $(SCAN_BREAK),_broken) $(SCAN_BREAK)
+.PHONY: scan-shift-sc
+
+# Clock tree and the repairs after it
+$(eval $(call layout_stage,$(SC),clock,flow/clock_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC)))
+clock-sc: $(SC_DIR)/clock/$(SC).odb
+
+# Routing, repair on extracted wires, fill and the final database
+$(eval $(call layout_stage,$(SC),route,flow/route_stage.tcl,$(SC_DIR)/clock/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/clock/$(SC)))
+$(eval $(call layout_stage,$(SC),finish,flow/finish_stage.tcl,$(SC_DIR)/route/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/route/$(SC)))
+$(eval $(call layout_stage,$(SC),final,flow/final_stage.tcl,$(SC_DIR)/finish/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/finish/$(SC),.odb .def .v .spef))
+route-sc: $(SC_DIR)/route/$(SC).odb
+finish-sc: $(SC_DIR)/finish/$(SC).odb
+final-sc: $(SC_DIR)/final/$(SC).def
+
+# GDS merge of the final DEF with the kit's cell layouts, by KLayout
+# The technology file is a run-time copy whose LEF paths count from the
+# DEF's folder. The fake SRAM has no layout and stays an empty cell.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SC_CELL_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The merged file is written once more without time stamps, so that the
+# same DEF always gives the same GDS and the hash that sign-off recorded.
+$(eval $(call stamp_rule,$(SC_DIR)/gds.stamp,$(SC) gds,$(SC_DIR)/final/$(SC).def))
+$(SC_DIR)/final/$(SC).gds: $(SC_DIR)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(SC_DIR)/final/klayout.lyt \
+	  --lef-files $(SC_LEFS) --reference-dir $(SC_DIR)/final --map-files > $(SC_DIR)/final/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SC) -rd in_def=$(SC_DIR)/final/$(SC).def -rd in_files="$(SC_CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$(SC_DIR)/final/$(SC).new.gds -rd tech_file=$(SC_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(SC_DIR)/final/gds.log 2>&1 || { tail -20 $(SC_DIR)/final/gds.log; exit 1; }
+	! grep -E '^\[ERROR\]' $(SC_DIR)/final/gds.log
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); options = db.SaveLayoutOptions(); \
+	  options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $(SC_DIR)/final/$(SC).new.gds $@
+	rm $(SC_DIR)/final/$(SC).new.gds
+gds-sc: $(SC_DIR)/final/$(SC).gds
+
+# Views of the routed partition for the top, one session a corner
+$(eval $(call layout_stage,$(SC),views,flow/view_stage.tcl,$(SC_DIR)/final/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/final/$(SC) CORNER=slow,.lef _slow.lib))
+$(eval $(call layout_stage,$(SC),views_typical,flow/view_stage.tcl,$(SC_DIR)/final/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/final/$(SC) CORNER=typical,_typical.lib))
+$(eval $(call layout_stage,$(SC),views_fast,flow/view_stage.tcl,$(SC_DIR)/final/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/final/$(SC) CORNER=fast,_fast.lib))
+SC_ROUTED_VIEWS := $(SC_DIR)/views/$(SC).lef $(SC_DIR)/views/$(SC)_slow.lib $(SC_DIR)/views_typical/$(SC)_typical.lib $(SC_DIR)/views_fast/$(SC)_fast.lib
+views-sc: $(SC_ROUTED_VIEWS)
+
+# Whole sign-off of the routed partition, its figures kept in runs/signoff.csv
+signoff-sc: $(SC_DIR)/final/$(SC).def $(SC_DIR)/final/$(SC).gds
+	signoff run signoff/$(SC).toml --out $(BUILD)/signoff/$(SC) -j $(THREADS) --record
 
 # Early abstract of the placed partition, one session a corner
 $(eval $(call layout_stage,$(SC),abstract,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=slow,.lef _slow.lib))
@@ -95,12 +150,14 @@ SC_VIEWS := $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(SC_DIR)/abstract_typica
 abstract-sc: $(SC_VIEWS)
 
 # Early constraint checks, on the globally placed partition and the top's netlist
-# The top's check reads the partition's views through its configuration.
+# The top's check reads the partition's placed views, named over its
+# configuration's routed ones.
 EARLY = signoff run -j $(THREADS) --early
 early-sc: $(SC_DIR)/global/$(SC).def
 	$(EARLY) $< --out $(BUILD)/signoff/early_sc signoff/$(SC).toml
 early-top: $(TOP_DIR)/synth/$(TOP).v $(SC_VIEWS)
-	$(EARLY) $< --out $(BUILD)/signoff/early_top signoff/$(TOP).toml
+	$(EARLY) $< --out $(BUILD)/signoff/early_top signoff/$(TOP).toml \
+	  -D sc_lef=$(word 1,$(SC_VIEWS)) -D sc_slow=$(word 2,$(SC_VIEWS)) -D sc_typical=$(word 3,$(SC_VIEWS)) -D sc_fast=$(word 4,$(SC_VIEWS))
 
 # Equivalence of the globally placed netlist, the last of the CI flow
 $(eval $(call stamp_rule,$(SC_DIR)/equiv.stamp,$(SC) $(SC_LIBERTY),$(SC_RTL) $(SC_DIR)/global/$(SC).odb tools/equivalence.sh))
@@ -172,6 +229,11 @@ images: $(SC_DIR)/place/$(SC).def $(TOP_DIR)/place/$(TOP).def
 	LEVEL=$(TOP) IN=$(TOP_DIR)/place/$(TOP) $(TOP_ENV) RESOLUTION=0.08 AREA="75 60 118 230" \
 	  OUT=runs/$(RUN)_top_spine.png $(IMAGE)
 
+# Picture of the routed partition for the run records
+image-sc: $(SC_DIR)/final/$(SC).def
+	LEVEL=$(SC) IN=$(SC_DIR)/final/$(SC) RESOLUTION=0.22 OUT=runs/$(RUN)_sc_routed.png $(IMAGE)
+.PHONY: image-sc
+
 # Maps of the globally routed levels for the run records
 maps: $(SC_DIR)/global_route/$(SC)_density.png $(TOP_DIR)/global_route/$(TOP)_density.png
 	for map in density congestion_M2-M5; do cp $(SC_DIR)/global_route/$(SC)_$$map.png runs/$(RUN)_sc_$$map.png; done
@@ -212,3 +274,58 @@ check-floorplan-sc: $(SC_DIR)/place/$(SC).odb
 ci:
 	bash tests/ci.sh
 .PHONY: ci
+
+# Own checks of the targets that sign-off does not measure
+# The layout checks read the stage that LEVEL_STAGE names, or SC_STAGE and
+# TOP_STAGE for one level. A check whose input is missing fails.
+LEVEL_STAGE ?= final
+SC_STAGE ?= $(LEVEL_STAGE)
+TOP_STAGE ?= $(LEVEL_STAGE)
+.PHONY: check-xprop check-utilization check-slvt check-clock own-checks
+own-checks: check-xprop check-utilization check-slvt check-clock
+
+# Four-state reset check of the top RTL, or of the netlists in XPROP_NETLIST
+XPROP_NETLIST ?=
+XPROP_FILES ?= $(if $(XPROP_NETLIST),$(wildcard rtl/models/*.sv) $(XPROP_NETLIST),$(filter-out tb/%,$(TOP_SIM_FILES)))
+check-xprop:
+	$(if $(XPROP_NETLIST),KIT_CELLS=$(PLATFORM_DIR)/verilog/stdcell SIM="$(NETLIST_SIM_RUN)",SIM="$(XPROP_SIM_RUN)") \
+	  tests/xprop.sh $(BUILD)/xprop$(if $(XPROP_NETLIST),_netlist) $(XPROP_FILES)
+
+# Utilization of each level, and the channels and strips of the top
+SC_CHECK_DEF ?= $(SC_DIR)/$(SC_STAGE)/$(SC).def
+TOP_CHECK_DEF ?= $(TOP_DIR)/$(TOP_STAGE)/$(TOP).def
+check-utilization:
+	@failed=0; \
+	LEVEL=$(SC) DEF=$(SC_CHECK_DEF) $(call PNR_RUN,tests/check_utilization.tcl,$(SC_DIR)/check_utilization) > /dev/null 2>&1 || failed=1; \
+	grep -E '^(check|note):|ERROR' $(SC_DIR)/check_utilization.log | sed 's/^/$(SC) /'; \
+	LEVEL=$(TOP) DEF=$(TOP_CHECK_DEF) $(TOP_ENV) $(call PNR_RUN,tests/check_utilization.tcl,$(TOP_DIR)/check_utilization) > /dev/null 2>&1 || failed=1; \
+	grep -E '^(check|note):|ERROR' $(TOP_DIR)/check_utilization.log | sed 's/^/$(TOP) /'; \
+	exit $$failed
+
+# SLVT share of each level's netlist
+SC_CHECK_NETLIST ?= $(SC_DIR)/$(SC_STAGE)/$(SC).v
+TOP_CHECK_NETLIST ?= $(TOP_DIR)/$(TOP_STAGE)/$(TOP).v
+check-slvt:
+	@failed=0; \
+	tclsh tests/check_slvt.tcl $(SC) $(SC_CHECK_NETLIST) || failed=1; \
+	tclsh tests/check_slvt.tcl $(TOP) $(TOP_CHECK_NETLIST) || failed=1; \
+	exit $$failed
+
+# Insertion delay, skew and gate arrival at the slow corner
+# The partition is timed alone from its database, on its extracted
+# parasitics when SC_CHECK_SPEF names them and on the flow's estimate
+# otherwise. The top is timed flat with every partition in place, and needs
+# the parasitics of both levels.
+SC_CHECK_DB ?= $(SC_DIR)/$(SC_STAGE)/$(SC)
+SC_CHECK_SPEF ?= $(wildcard $(SC_CHECK_DB).spef)
+TOP_CHECK_SPEF ?= $(TOP_DIR)/$(TOP_STAGE)/$(TOP).spef
+check-clock:
+	@failed=0; \
+	LEVEL=$(SC) IN=$(SC_CHECK_DB) SPEF=$(SC_CHECK_SPEF) SDC=$(SC_SDC) \
+	$(call PNR_RUN,tests/check_clock.tcl,$(SC_DIR)/check_clock) > /dev/null 2>&1 || failed=1; \
+	grep -E '^(check|note):|ERROR' $(SC_DIR)/check_clock.log | sed 's/^/$(SC) /'; \
+	LEVEL=$(TOP) IN=$(basename $(TOP_CHECK_NETLIST)) SPEF=$(TOP_CHECK_SPEF) SDC=$(TOP_SDC) $(TOP_ENV) \
+	PARTITION_NETLIST=$(SC_CHECK_NETLIST) PARTITION_SPEF=$(or $(SC_CHECK_SPEF),$(SC_CHECK_DB).spef) \
+	$(call PNR_RUN,tests/check_clock.tcl,$(TOP_DIR)/check_clock) > /dev/null 2>&1 || failed=1; \
+	grep -E '^(check|note):|ERROR' $(TOP_DIR)/check_clock.log | sed 's/^/$(TOP) /'; \
+	exit $$failed

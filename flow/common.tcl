@@ -34,6 +34,26 @@ proc read_libraries {corner} {
   }
 }
 
+# Several corners in one session, for the repairs after the tree
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::flow_vts {
+    read_lef $::platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+  }
+  foreach macro $::flow_macros {
+    read_lef $::platform/lef/$macro.lef
+  }
+  foreach lef $::flow_extra_lef {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc set_wire_values {} {
   source $::platform/setRC.tcl
   if {[llength $::signal_wire_layers] > 0} {

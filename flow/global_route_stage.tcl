@@ -43,6 +43,11 @@ tee -file $::env(OUT).route.rpt [list global_route -allow_congestion -verbose \
   -congestion_report_file $::env(OUT).congestion.rpt]
 estimate_parasitics -global_routing
 
+# Repairs of the level on its global routes, where it has any
+if {[file exists flow/$level/global_route.tcl]} {
+  source flow/$level/global_route.tcl
+}
+
 set summary $::env(OUT).summary.rpt
 tee -file $summary {report_design_area}
 tee -append -file $summary {report_worst_slack -max}

@@ -1,15 +1,18 @@
 Runs
 ====
 
-Layout runs through global routing, with the partition's early abstract at
-the top. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
-ideal clocks, on wires estimated from the placement or, for a global route,
-from its routes. Hold with ideal clocks says little before the tree. For a
+Layout runs of both levels, with the partition's early abstract at the top.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Up to the
+global route it is the flow's own, with ideal clocks, on wires estimated from
+the placement or, for a global route, from its routes, and hold with ideal
+clocks says little. For a routed run it is sign-off's, on extracted wires
+with propagated clocks, and hold is the worst over the three corners. For a
 placed level the congestion column gives the placer's routing estimate (the
-fullest 1% of bins against the target), and for a globally routed level the
-tracks that overflow, summed over all layers. No level is detail-routed yet,
-so there is no DRC count. Area is the level's own cells, taps and repair
-included, without its blocks and SRAM.
+fullest 1% of bins against the target), and for a globally or detail-routed
+level the tracks that overflow at global route, summed over all layers. DRC
+is the router's violations and the rules that the kit's deck fails at
+sign-off. Area is the level's own cells, taps and repair included, without
+its blocks and SRAM, fill and decaps.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +138,76 @@ included, without its blocks and SRAM.
      - not routed
      - 4,392
      - 47.8%, run4's placement
+   * - run5
+     - partition
+     - routed
+     - +15.5
+     - 0
+     - +10.3
+     - 0 overflow
+     - 0, 0 rules
+     - 2,584
+     - 52.9%, sign-off FAIL
+   * - run6
+     - partition
+     - routed
+     - +14.3
+     - 0
+     - +10.0
+     - 0 overflow
+     - 0, 1 rule
+     - 2,585
+     - 52.9%, sign-off FAIL
+   * - run7
+     - partition
+     - routed
+     - +15.3
+     - 0
+     - +11.9
+     - 0 overflow
+     - 0, 0 rules
+     - 2,586
+     - 52.9%, sign-off PASS
+   * - run8
+     - partition
+     - routed
+     - +15.6
+     - 0
+     - +11.4
+     - 0 overflow
+     - 0, 0 rules
+     - 2,586
+     - 52.9%, sign-off PASS
+   * - run9
+     - top
+     - placed
+     - -22.8
+     - -159.7
+     - not read
+     - not read
+     - not routed
+     - 4,392
+     - 47.8%, all checks pass
+   * - run9
+     - top
+     - global route
+     - -110.3
+     - -16,079
+     - +41.1
+     - 323 overflow
+     - not routed
+     - 4,465
+     - 48.5%, after repair on the routes
 
 The records of the runs that decided something are ``placement_closure.rst``
-(baseline, run1 and run2), ``density_congestion.rst`` (run3) and
-``spine_congestion.rst`` (run4). The
-pictures ``run2_*.png`` are drawn from the placed DEFs by
-``make images RUN=run2``, and the maps ``run3_*.png`` from the global routes
-by ``make maps RUN=run3``, and ``run4_top_*.png`` by ``make maps RUN=run4``.
+(baseline, run1 and run2), ``density_congestion.rst`` (run3),
+``spine_congestion.rst`` (run4) and ``partition_backend.rst`` (run5 to run8,
+the partition's scan, clock tree, routing and sign-off) and ``top_rows.rst``
+(run9, the top with the status row stages). The pictures
+``run2_*.png`` are drawn from the placed DEFs by ``make images RUN=run2``,
+the maps ``run3_*.png`` from the global routes by ``make maps RUN=run3``,
+and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` are the
+top's maps from ``make grt-top``. ``run8_sc_routed.png``
+shows the routed partition (``make image-sc RUN=run8``). ``signoff.csv``
+holds the figures of the last whole sign-off run of the partition
+(``make signoff-sc``).

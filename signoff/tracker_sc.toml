@@ -108,6 +108,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The partition has no clock gate and no synchronizer, so test_mode reaches
+# nothing inside it. The port stays so that every partition pin of the top
+# is wired alike.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or reset synchronizer for test_mode to hold"
+
 # Scan is stitched in the layout flow, and its ports are tied off in the RTL.
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,10 +4,10 @@ design = "design.json"
 patience = 4
 
 [vars]
-sc_lef = "build/tracker_sc/abstract/tracker_sc.lef"
-sc_slow = "build/tracker_sc/abstract/tracker_sc_slow.lib"
-sc_typical = "build/tracker_sc/abstract_typical/tracker_sc_typical.lib"
-sc_fast = "build/tracker_sc/abstract_fast/tracker_sc_fast.lib"
+sc_lef = "build/tracker_sc/views/tracker_sc.lef"
+sc_slow = "build/tracker_sc/views/tracker_sc_slow.lib"
+sc_typical = "build/tracker_sc/views_typical/tracker_sc_typical.lib"
+sc_fast = "build/tracker_sc/views_fast/tracker_sc_fast.lib"
 
 [files]
 synth = "build/tracker_top/synth/tracker_top.v"

@@ -30,6 +30,19 @@ if {$strap_phase < 0.312} {
 }
 set sram_rows [expr {int(ceil($sram_height / $row_height))}]
 set sram_y [expr {$core_top - $sram_rows * $row_height}]
+
+# Step down whole rows until its M4 pins lie on M4 tracks, since the router
+# finds no way into a block pin between tracks (DRT-0073)
+set m4_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[[$sram getMaster] findMTerm {addr_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+for {set step 0} {$step < 8} {incr step} {
+  set pin_y [expr {[ord::microns_to_dbu $sram_y] + $pin_offset - $track_origin}]
+  if {$pin_y % $track_step == 0} break
+  set sram_y [expr {$sram_y - $row_height}]
+}
+require {$step < 8} "no row puts the SRAM's pins on M4 tracks"
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
 

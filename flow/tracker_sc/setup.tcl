@@ -50,3 +50,36 @@ set place_options {-timing_driven -routability_driven}
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set unconstrained_allowed {}
+
+# Scan
+# Four chains, stitched by location in four strips a chain. The partition
+# has no synchronizer, but the pattern keeps any that come in off chain ends.
+set scan_chains 4
+set scan_strips 4
+set sync_first_stages {*.meta* *.stage*}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_output_gate AND2x2_ASAP7_75t_R
+set scan_enable_fanout 32
+
+# Clock tree and repair after it
+# Hold is repaired with 10 ps in hand, for the 4 to 6 ps by which hold reads
+# worse inside the top than alone, and with 50 ps more at the SRAM, whose
+# 50 ps hold time comes from a typical view alone.
+set repair_corners {slow fast}
+set setup_margin 10
+set hold_margin 10
+set macro_hold_margin 50
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+
+# Routing
+# Signals route on M2 to M5 and the tree on M4 and M5, and M1 carries only
+# the pins and the router's ways into them. An M1 bridge that the router
+# drew between two vias on one pin broke V0.M1.AUX.3 of the kit's deck.
+# Fill takes the fillers and decaps of both Vts, since each Vt keeps its own
+# implant.
+set clock_layers M4-M5
+set bottom_route_layer M2
+set fill_cells [concat {*}[lmap vt {R L} {list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# Final reports and views
+set report_corners {slow typical fast}

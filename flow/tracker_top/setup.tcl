@@ -39,6 +39,16 @@ set signal_layers M2-M7
 set top_layer M7
 set supply_pin_layer M7
 
+# Status rows and slot table. Each row's 102 status registers take a box of
+# 60 sites by 64 cell rows, two scan flops to a cell row. A column of 40 sites
+# by half a row holds one flop to a cell row and leaves half of its box empty,
+# against a third here, room that the spine south of the SRAM cannot spare.
+# The slot table's 99 registers take 80 sites by 60 cell rows.
+set status_sites 60
+set status_rows 64
+set context_sites 80
+set context_rows 60
+
 # Wire estimates
 # The top's timed nets are long (spine to strips, across partitions and up
 # the spine) and can only route over the partitions on M6 and M7, so their

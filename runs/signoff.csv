@@ -1,0 +1,14 @@
+name,figure,value
+tracker_sc,bench_cycles,1807
+tracker_sc,cell_area_um2,2555.1
+tracker_sc,core_area_um2,5569.68
+tracker_sc,die_area_um2,5732.21
+tracker_sc,excepted_endpoints,0
+tracker_sc,exceptions,4
+tracker_sc,hold_slack_ns,0.011428
+tracker_sc,period_ns,0.941
+tracker_sc,power_mw,13.4063
+tracker_sc,setup_slack_ns,0.015648
+tracker_sc,synth_cells,16459
+tracker_sc,timed_endpoints,7780
+tracker_sc,wire_length_um,76552.8
