@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks run on every landing: sign-off's function groups at both levels, the
-# power-up runs, the partition's flow through placement with its equivalence
-# check, the early constraint checks of both levels and the floorplan check.
+# power-up and four-state reset runs, the partition's flow through placement
+# with its equivalence check, floorplan check and scan shift, and the early
+# constraint checks of both levels.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -34,8 +35,10 @@ signoff_step() {
 step function-sc signoff_step signoff/tracker_sc.toml build/signoff/ci_sc --only lock,design,bench,coverage,mutants
 step function-top signoff_step signoff/tracker_top.toml build/signoff/ci_top --only lock,design,bench,coverage,mutants
 step powerup make powerup
+step xprop make check-xprop
 step flow-sc make ci-flow
 step floorplan-sc make check-floorplan-sc
+step scan-shift-sc make scan-shift-sc
 step early-sc make early-sc
 step early-top make early-top
 
