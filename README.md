@@ -10,52 +10,62 @@ eight live leaves in a time-shared master loop (PI filter and one-cycle NCO,
 state in a two-port SRAM), builds the delay and frequency commands, and has
 an AHB-Lite register slave. It is built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Placed top, eight partitions in two columns with the spine between them](runs/run2_top_placed.png)
+![Routed subcarrier partition with its context SRAM](runs/run8_sc_routed.png)
 
 The design documents are in `doc/`: the plan, the interface specification,
 the constraints and budgets, the review table and the integration notes.
 
 ## Targets and results
 
-The figures come from the placed and globally routed layouts of runs 2 and
-3 in the run table under `runs/`, at commit `df89b30`, and from the benches at the
-commit of this README. Timing is at SS with 5% OCV and ideal clocks on
-estimated wires, so it is an estimate; no level has a clock tree, routing or
-sign-off run yet.
+The partition is signed off: a whole `signoff` run on its routed database
+and GDS gives SIGNOFF PASS (run 8 in the run table under `runs/`, commit
+`f870bb7`; figures in `runs/signoff.csv`). The top is placed and globally
+routed only (run 9, same commit), so its figures are estimates at SS with 5%
+OCV and ideal clocks, and it is not signed off.
 
-| Target (specification) | Limit | Partition | Top |
+| Target (specification) | Limit | Partition, routed and signed off | Top, placed |
 |---|---|---|---|
-| Clock period | 941 ps | placed WNS +23.8 ps | placed WNS +9.3 ps, global route -49.9 ps |
+| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | -22.8 ps placed, -110.3 ps on the global routes (open) |
+| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | not built |
 | Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | |
 | Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
 | Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
-| Utilization | 58% partition, 52% top | 50.6% placed | 50.9% placed |
+| Insertion delay | 595 ps | 193 ps at SS | not built |
+| Skew | 80 ps in a partition, 100 ps across | 11.7 ps | not built |
+| Arrival at the nine gates | 25 ps | | not built |
+| Utilization | 58% partition, 52% top | 52.9% routed | 47.8% placed |
 | Channel between partitions | 12 um | | 11.99 um spine |
 | Top outline | 1.5:1, long edge west | | 193.3 x 290.5 um die |
-| Cells (synthesis), estimate | 24,000 / 16,000 | 16,475 | top logic about 19,000 |
-| Global-route overflow | none | 0 | 2,552 tracks in the spine (open) |
-| Insertion delay, skew, gate arrival | 595 ps, 80/100 ps, 25 ps | not built yet | not built yet |
-| SLVT share | 35% | 0% (RVT and LVT only) | 0% |
-| Static IR drop | 1.0% / 2.0% | not run | not run |
+| Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 |
+| SLVT share | 35% | 0% | 0% |
+| Static IR drop | 1.0% partition, 2.0% top | 0.29% | not run |
+| Global-route overflow | none | 0 | 323 tracks in the spine (open) |
+| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | about 19,500 own cells |
 
 ## Status
 
 Closed:
 - Interface specification, bit-accurate reference model and generated test
   vectors (`model/`, `tests/cases/`).
-- The whole RTL at full size (`rtl/`), with both benches (`tb/`) passing every
-  run in the simulator against the model and the specification.
+- The whole RTL at full size (`rtl/`). Both benches (`tb/`) pass every run,
+  and sign-off's bench, coverage and mutation checks pass at both levels
+  (survivors and why each stands are recorded under `runs/`).
 - Constraints of both levels in both modes, with port budgets from the mean
   clock arrival (`constraints/`), and the early constraint check of both
   levels.
+- The partition from RTL to GDS with scan chains, clock tree and routing, and
+  its hand-off views; its whole sign-off run passes.
 - Both levels placed at 941 ps within the 5% target on floorplans sized from
   measured areas; the placed partition proved equal to its RTL.
+- The own checks: power-up from any state, the four-state reset check, scan
+  shift through every partition chain, utilization and channels, SLVT share,
+  insertion delay and skew (partition).
 
 Open (each stands in `signoff/pending` with its reason):
-- The top bench does not yet build with the simulator options that sign-off
-  uses, so the top's coverage and mutants do not run there.
-- The top overflows at global route in the spine (see the density and congestion record under `runs/`).
-- Clock trees, routing, GDS and the whole sign-off of both levels.
+- The top's global routes miss setup by 110 ps and overflow by 323 tracks in
+  the spine; its clock trunk, trees, routing, GDS and sign-off are not built.
+- Flat timing across the hierarchy, and the skew and gate-arrival checks of
+  the whole block, wait for the routed top.
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
@@ -72,7 +82,7 @@ The test command, run by CI:
     make ci
 
 Other targets: `make all` (both levels through placement and the floorplan
-check), `make grt-sc grt-top` (global routing and maps), `make early-sc
+check), `make signoff-sc` (the partition to GDS and its whole sign-off run), `make grt-sc grt-top` (global routing and maps), `make early-sc
 early-top`, `make powerup` (the reset run from any power-up state),
 `python3 model/gen_cases.py` (regenerates `tests/cases/`). Results go to
 `build/`, which may be a link to a cache folder.
