@@ -14,13 +14,14 @@ Tests are runs of the top testbench (``+test=workload``, ``markers``,
 of the partition testbench (``+test=stream``, ``context``, ``reset``), or
 flow checks. Every run of both testbenches passes in the simulator (commit
 3bf0139), and the status column names the runs that show each fix. Layout
-runs are named as in the run table. The top testbench does not yet build
-under the simulator options that sign-off uses, so the top's coverage and
-mutant checks are open. For the partition, sign-off's lock, design, bench,
-coverage and mutant checks pass. The mutant check passes with survivors,
-which the sign-off command lists and which no new test answers yet. The skew
-script comes with the clock tree, and no gate-level run has been made, so the
-items that rest on them are not yet run.
+runs are named as in the run table. Both testbenches now build under the
+simulator options that sign-off uses, and sign-off's coverage and mutant
+checks pass at both levels (commits 9a4cb70 for the top and 0cac3a9 for the
+partition). Each surviving mutant is listed with the reason it stands in the
+run record Mutation checks. The partition is routed and its whole sign-off
+run passes (run8, commit f870bb7), gate-level runs included. The top is
+placed and globally routed only (run9, same commit), so every item that needs
+its clock tree, routes or netlist is not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,10 @@ items that rest on them are not yet run.
        for its clock-to-output and wire.
      - skew script over all sinks at both levels, and the gating checks at
        SS and FF with no exception
-     - not yet run
+     - Partition part passes. Its skew is 11.7 ps against the 45 ps budget
+       (run8, commit f870bb7). The skew across the hierarchy, the arrival at
+       the gates, the registers on the trunk and the gating checks wait for
+       the routed top and are not yet run.
    * - DR-6
      - Markers for B at edge 0 and C at edge 1 on one subcarrier needed an
        SRAM read and write in one cycle. With C at edge 2, A's state was
@@ -113,8 +117,11 @@ items that rest on them are not yet run.
        the default word for a leaf whose flag is clear. No sweep.
      - top ``resets`` (marker in cycle 0 after a dsp reset), partition
        ``reset``, and gate-level runs from random SRAM contents
-     - ``resets`` and ``reset`` pass (commit 3bf0139). The gate-level runs from
-       random SRAM contents are not yet run.
+     - ``resets`` and ``reset`` pass (commit 3bf0139). Sign-off's gate-level
+       runs of the partition testbench, from three random starts and from
+       all ones with the memories filled, pass on the synthesized and final
+       netlists (run8, commit f870bb7). The top's gate-level runs are not
+       yet run.
    * - DR-8
      - 25 ps of spread at the gates plus 80 ps inside a partition is 105 ps
        before derates and about 144 ps with 5% OCV on the 390 ps of unshared
@@ -123,7 +130,9 @@ items that rest on them are not yet run.
      - The 100 ps is split as 15 ps of spread at the gates, 45 ps within a
        partition and 40 ps of OCV.
      - skew script with derates on the routed design, at both levels
-     - not yet run
+     - Partition part passes. The skew inside the partition is 11.7 ps
+       against its 45 ps share (run8, commit f870bb7). The hierarchy part
+       and the 15 ps gate spread are not yet run.
    * - DR-9
      - The scan netlist's 3,721 um2 in 89 x 71 um was already 58.9% full, and
        the usual 8 to 24% growth to the routed design gives 63 to 72%.
@@ -134,8 +143,8 @@ items that rest on them are not yet run.
        first synthesis
      - The partition has 16,475 cells at synthesis (baseline, commit
        2f5467d). The outline was re-derived from run1 as 79.22 x 72.36 um
-       and placed at 50.6% in run2 (commit 0a32c8c). The routed utilization
-       is not yet run.
+       and placed at 50.6% in run2 (commit 0a32c8c). Routed, the partition
+       is 52.9% full against 58% (run8, commit f870bb7).
    * - DR-10
      - The top's cells, SRAM and repeaters filled 81 to 91% of a 12 x 291 um
        spine, with a 3.6 um sliver beside the SRAM.
@@ -146,9 +155,11 @@ items that rest on them are not yet run.
      - top placement density and congestion maps, the floorplan check and
        the utilization script
      - Open. The top placed at 50.9% with every floorplan check passing (run2,
-       commit 0a32c8c). At global route it overflows by 2,552 tracks in the
-       spine south of the SRAM, and setup is -49.9 ps (run3, commit df89b30).
-       The routed utilization is not yet run.
+       commit 0a32c8c). At global route it overflowed by 2,552 tracks in the
+       spine south of the SRAM (run3, commit df89b30). With the status row
+       stages and the register boxes it places at 47.8% and still overflows
+       by 323 tracks, with setup at -110.3 ps on the global routes (run9,
+       commit f870bb7). The routed utilization is not yet run.
    * - DR-11
      - Restore and latency were counted from different points.
      - minor
@@ -166,7 +177,10 @@ items that rest on them are not yet run.
      - 72 scan ports, one in and one out per chain.
      - the floorplan check (pins per face)
      - The top's floorplan check, which finds every pin on its face, passes in
-       run2 (commit 0a32c8c).
+       run2 (commit 0a32c8c). The partition's four chains are stitched by
+       location (461, 461, 461 and 462 flops in run8), and a shift through
+       every chain passes on its placed and final netlists (commit
+       f870bb7). The top's chains are not yet stitched.
    * - DR-13
      - The ``gclk_top`` gate's enable register is clocked by ``gclk_top``.
        If it comes up at 0 after power-up, the gate closes and the register
@@ -192,7 +206,9 @@ items that rest on them are not yet run.
        alignment is an integration requirement.
      - port budget check of the timing sign-off, and the skew script, which
        reports the mean arrival and spread at the port registers
-     - not yet run
+     - The partition's whole sign-off run passes its port budget checks,
+       with the budgets counted from the mean clock arrival at its
+       registers (run8, commit f870bb7). The top's are not yet run.
    * - DR-15
      - A leaf's serving slot moved when the burst on its lowest subcarrier
        ended. The new slot could just have passed, so an error waited up to

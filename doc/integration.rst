@@ -193,7 +193,8 @@ Test mode and scan
 ``scan_en`` is the shift enable and also opens the clock gates. The block
 has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, shifted at up to
 100 MHz. Chains 4s to 4s+3 belong to partition s, chains 32 to 35 to the
-top. Chain lengths will be delivered after scan insertion.
+top. Each partition's chains hold 461, 461, 461 and 462 flops. The top's
+chain lengths will be delivered after its scan insertion.
 
 The tester drives and strobes the scan ports with 4.0 ns on each side of the
 block's edge in a 10 ns ``scan_clk`` period, measured like the functional
@@ -217,10 +218,12 @@ workload's activity.
 Hand-off views
 --------------
 
-The build makes these views from the routed databases of both levels. None
-has been made yet.
+The build makes these views from the routed databases of both levels. The
+block's views need the routed top, which does not exist yet, so none of them
+has been made. The partition's views, listed after them, are already build
+products of its routed database.
 
-.. list-table::
+.. list-table:: Views of the block
    :header-rows: 1
 
    * - View
@@ -242,3 +245,27 @@ has been made yet.
    * - trunk plan
      - gate latencies and the arrival at the port registers, measured on the
        routed design
+
+.. list-table:: Views of the partition ``tracker_sc``
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Made by
+   * - GDS
+     - merged layout, written without time stamps
+     - ``make signoff-sc``
+   * - netlist
+     - routed Verilog netlist
+     - ``make signoff-sc``
+   * - SPEF
+     - parasitics extracted from the routed layout, one file with one rule
+       set for every corner
+     - ``make signoff-sc``
+   * - LEF
+     - outline, pins, obstruction on the layers in use
+     - ``make views-sc``
+   * - Liberty
+     - timing model in ``func`` on extracted wires, one file each at SS, TT
+       and FF
+     - ``make views-sc``

@@ -46,6 +46,18 @@ on subcarrier 5 captured at edge 0 has leaf 9's differential word staged at
 edge 3 and loaded at edge 6, and its master word is read from the SRAM at
 edge 8 at the latest.
 
+The partitions' status reaches the register file through four row stages
+(``u_status_row0`` to ``u_status_row3``), one in the spine beside each
+partition row and chained from row 0 north. Each stage keeps the symbol
+snapshots of its two subcarriers and passes one 32-bit word on, either the
+word from the row below or its own when the read names one of its
+subcarriers. Only 38 status nets then cross each row boundary, where the
+register file once took 456 bits from all eight partitions up the spine. The
+snapshot strobe and the read select are registered again on arrival in every
+row, so a read of ``SYM_SNAP`` or ``SC_STATUS`` takes six dsp cycles more
+than other accesses before it is acknowledged (the select register, the
+rows' copy of it and four chain stages).
+
 Units
 -----
 
@@ -88,6 +100,9 @@ Units
        two-port SRAM and its 128 valid flags
    * - ``cmd_builder``
      - command sums and the west and east output registers
+   * - ``status_row``
+     - symbol snapshots and status of one partition row's two subcarriers,
+       and one stage of the status read chain (four instances)
    * - ``ahb_regs``
      - AHB-Lite slave, the four-phase crossing and the register file
    * - ``clock_trunk``
@@ -213,7 +228,7 @@ Insertion delay and skew
      - 260 ps
    * - total to any flop or SRAM
      - 520 ps
-   * - limit (the requirements)
+   * - limit (the specification)
      - 595 ps
 
 The top's tree is tuned to land its sinks inside the partitions' window, so
@@ -225,7 +240,7 @@ that arrival.
 
    * - Part
      - Budget
-     - Requirement
+     - Limit
    * - arrival spread at the nine gates
      - 15 ps
      - 25 ps
@@ -242,14 +257,20 @@ that arrival.
 The shared part of the clock paths runs from the pin to the die centre,
 about 130 ps. The remaining 390 ps is not shared between two partitions, and
 5% of it on both the launch and the capture side comes to 39 ps, which we
-round to 40 ps. The arrival at the nine gates and the insertion delay of each
-sink are measured on the routed design and recorded with the trunk plan, in
-the run record of the clock tree, after that run.
+round to 40 ps.
+
+The partition's tree is built from its clock pin with its skew bounded at the
+45 ps budget. The SRAM hangs on the registers' tree through a buffer of its
+own and is its latest sink, 23 ps after the registers' mean arrival at SS in
+run8. The measured insertion delay and skew of the routed partition are given
+under Sizes and margins. The arrival at the nine gates, the top's tree and the
+skew across the hierarchy are measured once the top is routed, and are
+recorded with the trunk plan.
 
 Port budgets
 ------------
 
-The requirements give the budget outside the block at each top port. We
+The specification gives the budget outside the block at each top port. We
 constrain each port from the mean clock arrival at its port registers,
 through a virtual clock with that latency, which stands for the neighbour's
 clock. A budget taken from an ideal clock at the pin would lose the 520 ps
@@ -334,8 +355,11 @@ The sample input delay was first set to 575 ps, which left the top only
 725 ps, and the document Timing constraints, section Port budgets of the
 partition, gives the reason in full.
 
-These shares are budgets. Flat timing of the whole hierarchy in both modes and
-corners checks them on the routed design.
+These shares are budgets. The partition's side is met, since its whole
+sign-off run (run8, commit f870bb7) passes the port budget checks with the
+budgets counted from the mean clock arrival at its registers. Flat timing of
+the whole hierarchy in both modes and corners checks the split on the routed
+design, and has not been run.
 
 Resets
 ------
@@ -380,8 +404,12 @@ Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after a first global placement. A chain that passes
 from one clock tree to another gets a lockup latch. ``scan_en`` is driven
 through a buffer tree. The nine SRAMs are outside the chains, and the block
-has no memory self-test. Chain lengths will be recorded after scan
-insertion.
+has no memory self-test.
+
+The partition's chains are stitched in run8 (commit f870bb7). Its 1,845 scan
+flops are cut into four horizontal bands of equal count, one a chain, so that
+every chain starts and ends on the control face beside its ports. The chains hold 461, 461, 461 and 462 flops. The top's chains are not
+stitched yet, so their lengths are still open.
 
 Floorplan
 ---------
@@ -401,20 +429,21 @@ die's south-west corner, and the core starts 0.54 um in from each edge.
      - Contents
    * - west strip
      - 0.54 to 11.45
-     - marker capture and command output registers at their pins, sample
-       input buffers
+     - marker capture and command output registers in a band beside each
+       partition row, drivers of the east column's samples
    * - west column
      - 11.45 to 90.67
      - partitions in MY, sample face west
    * - spine
      - 90.67 to 102.65
-     - trunk, gates and the rest of the top, in data-flow order
+     - trunk, gates, the two-port SRAM, the status row stages and slot table
+       in boxes, and the rest of the top
    * - east column
      - 102.65 to 181.87
      - partitions in R0, sample face east
    * - east strip
      - 181.87 to 192.78
-     - east output registers, last buffers of the east column's samples
+     - east output registers in a band beside each partition row
 
 .. list-table:: Rows, from south to north
    :header-rows: 1
@@ -486,20 +515,47 @@ layer.
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 77
 
-The west pins are spread along the whole edge on M4 and M6, about 0.12 um
-apart on average, and pin placement puts each group near the logic it
-serves. West-column samples
-reach their partitions from the west strip in a few microns. East-column
-samples cross on M6 over the west partition and the spine, with a repeater in
-the spine, to the east strip and into their partition. Commands, markers, AHB
-and the east outputs run on M6 and M7 over the partitions, which route on M1
-to M5 only.
+Every west pin is held to the row of its partition. A sample bit enters at
+the height of its partition pin, on M4 for the west column and on M6 for the
+east, so that its wire runs straight across. The marker and command pins of
+subcarrier s are held to the span of its partition row, and its east outputs
+to the same span on the east edge. West-column samples reach their
+partitions from the west strip in a few microns. Each east-column sample bit
+has one strong driver in the west strip at its height, and its wire crosses
+the west partition, the spine and its own partition on M6 with no repeater.
+Driver and wire are fixed and kept from repair, which would otherwise put a
+repeater into the full spine, rows away from the bit's height. Commands,
+markers, AHB and the east outputs run on M6 and M7 over the partitions, whose
+signals route on M2 to M5, with M1 used only for pins.
 
-The spine holds the rest of the top in data-flow order. The clock roots,
-reset synchronizers and scan ports sit at the south end, the two-port SRAM
-with the master loop and combiner at the centre, and the AHB slave with its
-end of the crossing at the north end, below the AHB pins. The context manager and
-command builder are spread over the rows they serve.
+The spine holds the rest of the top. The clock roots, reset synchronizers
+and scan ports sit at the south end, the two-port SRAM at the centre, and the
+AHB slave with its end of the crossing at the north end, below the AHB pins.
+The placer keeps every cell out of a box that is not its own, so only
+registers are held, and their logic finds room beside them.
+
+.. list-table:: Register boxes
+   :header-rows: 1
+
+   * - Registers
+     - Box
+   * - marker capture and command output registers of a row's two
+       subcarriers
+     - band of 40 sites on the partition side of the west strip, the height
+       of the row
+   * - east output registers of a row's two subcarriers
+     - band of 40 sites on the partition side of the east strip, the height
+       of the row
+   * - a status row stage (102 registers)
+     - 60 sites by 64 cell rows, centred in the spine, at the middle of rows
+       0 and 3 and in the outer half of rows 1 and 2
+   * - the slot table (``slot_leaf``, ``leaf_slot``, ``slot_busy``, ``live``
+       and ``cur``, 99 registers)
+     - 80 sites by 60 cell rows, directly south of the SRAM's halo
+
+The combiner, the master loop and the rest of the context manager and
+command builder are placed freely. The combiner has no box, because one in
+the spine would draw the error buses of all eight partitions into it.
 
 Macros
 ~~~~~~
@@ -512,9 +568,8 @@ control face. Its halo is 2.16 um (eight rows).
 
 The two-port SRAM (fakeregfile_128x64, 8.36 x 33.6 um, all pins on its west
 side on M4) stands upright in R0 at the centre of the spine, both ways, with
-its pins toward the west. It fills most of the spine's width, so the master
-loop and the combiner sit directly north and south of it, and its halo is
-1.08 um (four rows).
+its pins toward the west. It fills most of the spine's width, so no logic
+fits beside it, and its halo is 1.08 um (four rows).
 
 Power grid and IR drop
 ----------------------
@@ -526,13 +581,14 @@ its own rails and M5 straps in the spine and strips, M6 straps across the die
 that join the partitions' M5, and M7 straps that carry the block's supply
 pins.
 
-The requirements allow a static drop of 3% per rail. Because the drops of the
+The specification allows a static drop of 3% per rail. Because the drops of the
 two levels add, we share it out as 1.0% to the partition, from its M5 pins to
 its cells and SRAM, and 2.0% to the top, from its M7 pins to the partitions'
 M5 pins and to the top's cells. The top gets the larger share because its grid
 carries the current of all eight partitions across the die. Each SRAM is
 taken at 1.2 mW. The cells' power comes from the activity of the workload
-run, and the figures will be recorded after the first power analysis.
+run. The partition's power and drop, measured in run8, are given with its
+routed figures under Sizes and margins. The top's are not yet analysed.
 
 Latency budget
 --------------
@@ -585,7 +641,7 @@ The frequency path launches at edge 20 at worst and reaches the port in cycle
 21, one cycle inside the bound. The differential path skips the combiner and
 the slot wait and launches at edge 9 (10 port to port). The slot wait cannot
 shrink with one shared master loop, and M2 is fixed at one cycle by the
-requirements, so no more than one stage can be added between the combiner and
+specification, so no more than one stage can be added between the combiner and
 the command. Restore stays within 8 cycles of the marker, because the
 differential word is staged at edge 3 and loaded at edge 6, and the master
 word is read at edge 8 at the latest.
@@ -601,10 +657,10 @@ Sizes and margins
 Both levels are sized from the placed areas of run1 (commit 0a32c8c), taps
 and repair buffers included. Cell area grows by 8 to 24% on the way to the
 routed design on ASAP7, so the partition's cells are grown by 16% for the
-clock tree, hold and routing repair. That growth stays an estimate until the
-partition is routed. The top's area was measured with its setup repair
-already in and is not grown, so the top has no allowance for the tree or for
-routing repair.
+clock tree, hold and routing repair. Routed in run8, the partition's cells
+grew by about 5% instead (2,586 um2 against 2,457 um2 placed in run2). The
+top's area was measured with its setup repair already in and is not grown, so
+the top has no allowance for the tree or for routing repair.
 
 .. list-table:: Partition (sized from run1)
    :header-rows: 1
@@ -670,17 +726,22 @@ south of the SRAM and 59% north of it (run3's record, commit df89b30).
      - 520 ps
      - 595 ps
      - 75 ps
-     - budget, no clock tree yet
+     - budget, no tree in the top yet
+   * - insertion delay, partition clock pin to its sinks
+     - 193 ps mean at SS
+     - 260 ps budget
+     - 67 ps
+     - run8
    * - arrival spread at the gates
      - 15 ps
      - 25 ps
      - 10 ps
-     - budget, no clock tree yet
+     - budget, no tree in the top yet
    * - skew within a partition
-     - 45 ps
-     - 80 ps
-     - 35 ps
-     - budget, no clock tree yet
+     - 11.7 ps
+     - 45 ps budget, 80 ps limit
+     - 33 ps on the budget
+     - run8
    * - latency, port to port
      - 21 cycles
      - 22 cycles
@@ -697,23 +758,55 @@ south of the SRAM and 59% north of it (run3's record, commit df89b30).
      - 0.01 um
      - run2
    * - partition utilization
-     - 58.0% as sized, 50.6% placed
+     - 58.0% as sized, 52.9% routed
      - 58%
-     - none as sized
-     - run1 and run2, routed figure not yet measured
+     - 5.1 points routed
+     - run1 and run8
    * - top utilization
-     - 51.4% as sized, 50.9% placed
+     - 51.4% as sized, 47.8% placed
      - 52%
      - 0.6 point as sized
-     - run1 and run2, routed figure not yet measured
+     - run1 and run9, routed figure not yet measured
 
-The partition is sized to its utilization target with its growth counted in,
-and the spine sits on its width limit, so neither has room to spare. At
-global route (run3, commit df89b30) the partition has no overflow and keeps
-+23.8 ps of setup slack. The top overflows by 2,552 tracks in the spine south
-of the SRAM and misses setup by 49.9 ps, so the spine does not fit yet. The
-run record Density and congestion at global route gives the cause and a
-proposed fix, and the design review keeps the item open as DR-10.
+The partition was sized to its utilization target with 16% growth counted
+in and grew less, so it has room to spare when routed. The spine sits on its
+width limit and has none.
+
+The partition is routed and signed off. Its whole sign-off run on the routed
+database and GDS of run8 (commit f870bb7) ends in SIGNOFF PASS. The figures
+below, and its skew, insertion delay and utilization among the margins above,
+are measured on that layout, with timing on extracted wires and propagated
+clocks.
+
+.. list-table:: Routed partition (run8, commit f870bb7)
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - setup slack, worst corner (SS)
+     - +15.6 ps
+     - 0
+   * - hold slack, worst corner (FF)
+     - +11.4 ps
+     - 0
+   * - power on the workload
+     - 13.4 mW
+     -
+   * - static IR drop
+     - 0.29% (2.0 mV)
+     - 1.0%
+   * - SLVT share
+     - 0%
+     - 35%
+
+The top is not routed. Placed again in run9 (commit f870bb7) with the status
+row stages and the register boxes, it misses setup by 22.8 ps as placed and
+by 110.3 ps on its global routes, both with ideal clocks, and the routes
+overflow by 323 tracks in the spine south of the SRAM. The spine therefore
+does not fit yet. The run records Spine congestion at global route and Status
+rows and slot table at global route give the causes and what to try next, and
+the design review keeps the item open as DR-10.
 
 Size at first synthesis
 -----------------------
@@ -774,7 +867,7 @@ top.
    * - ``TED_SYMBOLS``
      - 4
      - 4
-     - baseline to run3
+     - baseline to run9
    * - partition outline at 58%
      - 94 x 78 um
      - 79.22 x 72.36 um
