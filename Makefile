@@ -37,7 +37,7 @@ SC_SETUP := $(FLOW_COMMON) $(wildcard flow/$(SC)/*.tcl)
 TOP_SETUP := $(FLOW_COMMON) $(wildcard flow/$(TOP)/*.tcl)
 
 .PHONY: all synth-sc floorplan-sc global-sc scan-sc place-sc clock-sc route-sc finish-sc final-sc gds-sc views-sc signoff-sc abstract-sc equiv-sc early-sc \
-        synth-top floorplan-top global-top place-top early-top grt-sc grt-top \
+        synth-top floorplan-top global-top scan-top place-top early-top grt-sc grt-top \
         check-floorplan images maps ci-flow clean FORCE
 
 all: place-sc abstract-sc place-top check-floorplan
@@ -181,10 +181,30 @@ TOP_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(SC_ABSTRACT).lef PARTITION_LIB=$(SC_ABS
 TOP_ABSTRACT_FILES = $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(TOP_SDC)
 $(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_stage.tcl,$(TOP_DIR)/synth/$(TOP).v $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) NETLIST=$(TOP_DIR)/synth/$(TOP).v))
 $(eval $(call layout_stage,$(TOP),global,flow/global_place_stage.tcl,$(TOP_DIR)/floorplan/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/floorplan/$(TOP)))
-$(eval $(call layout_stage,$(TOP),place,flow/detail_place_stage.tcl,$(TOP_DIR)/global/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/global/$(TOP)))
+$(eval $(call layout_stage,$(TOP),scan,flow/scan_stage.tcl,$(TOP_DIR)/global/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/global/$(TOP),.odb .def .v .chains))
+$(eval $(call layout_stage,$(TOP),place,flow/detail_place_stage.tcl,$(TOP_DIR)/scan/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/scan/$(TOP)))
 floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
 global-top: $(TOP_DIR)/global/$(TOP).odb
+scan-top: $(TOP_DIR)/scan/$(TOP).odb
 place-top: $(TOP_DIR)/place/$(TOP).odb
+
+# Scan shift of the placed top through its own chains, and through the
+# partitions' chains with the placed partition netlist in every slot;
+# SCAN_BREAK as for the partition
+TOP_SCAN_NETLIST ?= $(TOP_DIR)/place/$(TOP).v
+scan-shift-top: $(TOP_SCAN_NETLIST) $(TOP_DIR)/scan/$(TOP).chains $(SCAN_NETLIST) $(SC_DIR)/scan/$(SC).chains tests/scan_shift.sh tests/scan_shift_top_tb.sv
+	SIM="$(NETLIST_SIM_RUN)" BENCH=scan_shift_top_tb MODELS="rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_128x64.sv" \
+	PARTITION_NETLIST=$(SCAN_NETLIST) PARTITION_CHAINS=$(SC_DIR)/scan/$(SC).chains PARTITIONS=8 \
+	tests/scan_shift.sh $< $(TOP_DIR)/scan/$(TOP).chains $(TOP_DIR)/scan_shift$(if $(SCAN_BREAK),_broken) $(SCAN_BREAK)
+.PHONY: scan-shift-top
+
+# Top clock trunk, the trees below its gates and the repairs after them, timed
+# on the routed partition's views
+TOP_CLOCK_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(word 1,$(SC_ROUTED_VIEWS)) PARTITION_LIB=$(word 2,$(SC_ROUTED_VIEWS)) \
+  PARTITION_LIB_SLOW=$(word 2,$(SC_ROUTED_VIEWS)) PARTITION_LIB_TYPICAL=$(word 3,$(SC_ROUTED_VIEWS)) PARTITION_LIB_FAST=$(word 4,$(SC_ROUTED_VIEWS))
+$(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/place/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/place/$(TOP),.odb .def .v .spef))
+clock-top: $(TOP_DIR)/clock/$(TOP).odb
+.PHONY: clock-top
 
 # Global routing of the placed levels, to judge their fit
 $(eval $(call layout_stage,$(SC),global_route,flow/global_route_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC),.odb .def .gcells))

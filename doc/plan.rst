@@ -267,6 +267,167 @@ under Sizes and margins. The arrival at the nine gates, the top's tree and the
 skew across the hierarchy are measured once the top is routed, and are
 recorded with the trunk plan.
 
+Trunk plan
+~~~~~~~~~~
+
+The trunk is built by the top's clock stage on the placed top, ahead of the
+trees, and every cell on it is fixed and kept from repair. The root mux and a
+BUFx16f stand at the ``dsp_clk`` pin, and one wire of about 178 um climbs the
+spine to the centre of the H. There two BUFx12f each drive one branch, 80 um
+south and 72 um north, to a BUFx12f midway between two partition rows. That
+pair buffer drives the gates of both its rows directly. Every gate therefore
+sees the mux and three buffers, and 108.5 um of wire from the centre. The
+trunk cells are LVT, which is 30 ps faster than RVT over the trunk at SS.
+Its nets, and each partition gate's short net to the partition's clock pin,
+carry a rule of double width and double spacing. Every clock net of the top
+routes on M6 and M7, so the trunk runs on M7 up the spine and reaches the
+gates on M6.
+
+The partition's clock pin sits 2.7 um below its north edge, and the SRAM in
+the spine covers the pin height of row 1. The gates of rows 0, 2 and 3 stand
+beside their partition's pin, and those of ``u_sc1`` and ``u_sc5`` in the
+nearest free row, 15 um south of their pins at the SRAM's south edge. The
+gate of ``gclk_top`` stands beside them, which is the free place nearest the
+die centre, and hangs on the same pair net. Each node of the H stands midway
+between the outermost taps below it, so every path from the centre has the
+same length even though row 1's tap left its pin height. Because the pins
+sit near the partitions' north edges, the centre of the H lies 33 um north of
+the die centre. Nodes that would fall in a register box of the spine move
+2 um east of the spine's centre line.
+
+.. list-table:: Trunk cells (lower left corner of the cell)
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Drives
+   * - root mux
+     - OA222x2
+     - 96.34, 0.54
+     - root buffer
+   * - root buffer
+     - BUFx16f (LVT)
+     - 96.07, 0.81
+     - spine to the centre
+   * - branch buffers
+     - BUFx12f (LVT), two
+     - 96.17 and 97.15, 178.47
+     - one branch each
+   * - pair buffer, rows 0 and 1
+     - BUFx12f (LVT)
+     - 98.28, 98.55
+     - gates of ``u_sc0``, ``u_sc4``, ``u_sc1``, ``u_sc5`` and ``gclk_top``
+   * - pair buffer, rows 2 and 3
+     - BUFx12f (LVT)
+     - 98.28, 250.83
+     - gates of ``u_sc2``, ``u_sc6``, ``u_sc3`` and ``u_sc7``
+   * - west gates
+     - ICGx1
+     - 91.85, at y = 69.93, 127.17, 214.65 and 287.01
+     - clock pin of ``u_sc0`` to ``u_sc3``
+   * - east gates
+     - ICGx1
+     - 100.49, at the same heights
+     - clock pin of ``u_sc4`` to ``u_sc7``
+   * - ``gclk_top`` gate
+     - ICGx1
+     - 98.82, 127.17
+     - the top's tree
+
+Below the gates, each partition gate drives only its partition's clock pin.
+The tree builder gives ``gclk_top`` a tree of 98 LVT buffers (BUFx12f to
+BUFx24) with its skew bounded at 45 ps, and the levels above the leaves carry
+its own spacing rule. Its latency is 214 to 228 ps at SS, against the
+partition's 193 ps. The same tree in RVT cells with its wires on M5 took 340
+to 360 ps. Each of the SRAM's two clock pins (25 fF each) hangs on a
+BUFx16f fed from the net above the nearest leaf, which lands it with the
+registers. ``hclk`` gets a tree of three buffers.
+
+The figures below were measured in run11 on wires estimated from the
+placement, without derates, and must be measured again on the routed top.
+
+.. list-table:: Arrival at the gates' clock input in run11 (ps, estimated wires)
+   :header-rows: 1
+
+   * - Gate
+     - SS
+     - TT
+     - FF
+   * - ``gclk_sc0``
+     - 178.7
+     - 132.3
+     - 106.3
+   * - ``gclk_sc1``
+     - 179.0
+     - 132.6
+     - 106.7
+   * - ``gclk_sc2``
+     - 177.8
+     - 131.6
+     - 105.8
+   * - ``gclk_sc3``
+     - 177.8
+     - 131.6
+     - 105.7
+   * - ``gclk_sc4``
+     - 178.6
+     - 132.2
+     - 106.2
+   * - ``gclk_sc5``
+     - 178.9
+     - 132.5
+     - 106.6
+   * - ``gclk_sc6``
+     - 177.7
+     - 131.5
+     - 105.6
+   * - ``gclk_sc7``
+     - 177.7
+     - 131.5
+     - 105.6
+   * - ``gclk_top``
+     - 178.9
+     - 132.5
+     - 106.6
+   * - spread
+     - 1.3
+     - 1.1
+     - 1.1
+
+.. list-table:: Clock figures of run11 at SS (estimated wires)
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit or budget
+   * - arrival at the gates
+     - 177.7 to 179.0 ps
+     - 230 ps budget
+   * - spread at the gates
+     - 1.3 ps
+     - 15 ps budget, 25 ps limit
+   * - insertion delay, with 5% OCV
+     - 477.1 ps (SRAM of ``u_sc1``)
+     - 595 ps
+   * - skew of the top's own tree, with 5% OCV
+     - 38.5 ps
+     - 45 ps budget, 80 ps limit
+   * - skew across the hierarchy, with 5% OCV
+     - 124.3 ps
+     - 100 ps, missed
+
+The skew across the hierarchy misses for two reasons. The 15 um from the
+row 1 gates to their pins load the ICGx1 so that ``u_sc1`` and ``u_sc5`` get
+their clock 15 ps later at the pin, and their registers 27 ps later, than
+the other partitions. Without that delay the latest sink would be the top's
+SRAM, and the skew about 97 ps. Our clock check also credits no derate on
+the shared path, because the root mux takes ``dsp_clk`` on two pins and its
+stem ends at the port. The shared path from the pin to the root buffer's
+output carries 22 ps of derate. A fix for row 1 needs the partition's clock
+pin moved to the middle of its face, as the row taps above assume, or the
+SRAM moved off row 1's pin height.
+
 Port budgets
 ------------
 

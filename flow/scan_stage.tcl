@@ -2,6 +2,9 @@
 
 source flow/common.tcl
 source flow/$level/setup.tcl
+if {[file exists flow/$level/scan.tcl]} {
+  source flow/$level/scan.tcl
+}
 
 read_libraries slow
 read_db $::env(IN).odb
@@ -38,44 +41,129 @@ proc output_net {inst pin} {
 }
 
 # Scan flops in location order
-# The flops are cut into horizontal bands, one a chain, of equal count. Each
-# band is walked as a serpentine over an even number of strips, so that its
-# chain starts and ends on the west edge, where the scan ports are.
-set flops {}
+# Each group of flops, those of one clock or every scan flop, is cut into
+# bands along the edge that holds the scan ports, one band a chain, of equal
+# count. Each band is walked as a serpentine over an even number of strips,
+# so that its chain starts and ends on that edge.
+if {![info exists scan_groups]} {
+  set numbers {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend numbers $chain
+  }
+  set scan_groups [list * $numbers]
+}
+set port_edge [dict get $pin_sides scan_]
+set across [expr {$port_edge in {west east} ? 2 : 1}]
+set along [expr {3 - $across}]
+set outward [expr {$port_edge in {west south}}]
+
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    lassign [centre $inst] x y
-    lappend flops [list $inst $x $y]
+    lappend scan_flops $inst
   }
 }
-set flops [lsort -integer -index 2 $flops]
-set flop_count [llength $flops]
-require {$flop_count >= $scan_chains * $scan_strips} "only $flop_count scan flops"
 
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set band [lrange $flops $first $last]
-  set order {}
-  for {set strip 0} {$strip < $scan_strips} {incr strip} {
-    set from [expr {$strip * [llength $band] / $scan_strips}]
-    set to [expr {($strip + 1) * [llength $band] / $scan_strips - 1}]
-    set row [lsort -integer -index 1 [lrange $band $from $to]]
-    if {$strip % 2} {
-      set row [lreverse $row]
-    }
-    lappend order {*}[lmap flop $row {lindex $flop 0}]
+proc group_flops {clock} {
+  if {$clock eq "*"} {
+    return $::scan_flops
   }
+  set found {}
+  foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 
-  # No chain ends on a synchronizer's first stage: step back past any
+set chains [dict create]
+foreach {clock numbers} $scan_groups {
+  set flops [lmap inst [group_flops $clock] {concat [list $inst] [centre $inst]}]
+  set flops [lsort -integer -index $across $flops]
+  set flop_count [llength $flops]
+  set chain_count [llength $numbers]
+  require {$flop_count >= $chain_count * $scan_strips} "only $flop_count scan flops on $clock"
+  for {set band_index 0} {$band_index < $chain_count} {incr band_index} {
+    set first [expr {$band_index * $flop_count / $chain_count}]
+    set last [expr {($band_index + 1) * $flop_count / $chain_count - 1}]
+    set band [lrange $flops $first $last]
+    set order {}
+    for {set strip 0} {$strip < $scan_strips} {incr strip} {
+      set from [expr {$strip * [llength $band] / $scan_strips}]
+      set to [expr {($strip + 1) * [llength $band] / $scan_strips - 1}]
+      set row [lsort -integer -index $along [lrange $band $from $to]]
+      if {$strip % 2 == $outward} {
+        set row [lreverse $row]
+      }
+      lappend order {*}[lmap flop $row {lindex $flop 0}]
+    }
+    dict set chains [lindex $numbers $band_index] $order
+  }
+}
+
+# Synchronizer stages
+# Where the level names each first stage's partner, the second stage is
+# moved to follow its first on the chain, so that the first stage's output
+# reaches nothing but its own second stage.
+if {[info exists sync_next_stage]} {
+  foreach chain [dict keys $chains] {
+    foreach inst [dict get $chains $chain] {
+      if {![first_stage $inst]} continue
+      set partner [$block findInst [string map $sync_next_stage [$inst getName]]]
+      require {$partner ne "NULL"} "[$inst getName] has no second stage"
+      set found 0
+      dict for {other order} $chains {
+        set index [lsearch -exact $order $partner]
+        if {$index >= 0} {
+          dict set chains $other [lreplace $order $index $index]
+          set found 1
+        }
+      }
+      require {$found} "[$partner getName] is on no chain"
+      set order [dict get $chains $chain]
+      set index [lsearch -exact $order $inst]
+      dict set chains $chain [linsert $order [expr {$index + 1}] $partner]
+      utl::report "[$partner getName] follows [$inst getName] on chain $chain"
+    }
+  }
+}
+
+# No chain ends on a synchronizer's first stage: step back past any
+foreach chain [dict keys $chains] {
+  set order [dict get $chains $chain]
   set end [expr {[llength $order] - 1}]
   while {$end > 0 && [first_stage [lindex $order $end]]} {
     incr end -1
   }
   require {$end > 0} "chain $chain holds only synchronizer stages"
-  set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
-  lappend chains $order
+  dict set chains $chain [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
+}
+
+# One clock tree a chain
+# A chain that passed from one tree to another would need a lockup latch,
+# and the groups are chosen so that none does. The root is the net above the
+# buffers and inverters that repair has put on the clock.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+dict for {chain order} $chains {
+  set roots [lsort -unique [lmap inst $order {clock_root $inst}]]
+  require {[llength $roots] == 1} "chain $chain passes between [llength $roots] clock trees"
+  utl::report "Scan chain $chain on the tree of [[lindex $roots 0] getName]"
 }
 
 # Stitching
@@ -83,9 +171,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # inverts and a chain's output is its input inverted once per flop.
 set scan_buffer [$db findMaster $scan_port_buffer]
 set chain_report [open $::env(OUT).chains w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set order [lindex $chains $chain]
-
+dict for {chain order} $chains {
   # Chain input, through a buffer at the port
   set port [$block findBTerm "scan_in\[$chain\]"]
   require {$port ne "NULL"} "no port scan_in\[$chain\]"
@@ -157,7 +243,7 @@ foreach inst [$block getInsts] {
     incr loops
   }
 }
-require {$stitched == [llength [concat {*}$chains]]} "$stitched scan flops, [llength [concat {*}$chains]] on chains"
+require {$stitched == [llength [concat {*}[dict values $chains]]]} "$stitched scan flops, [llength [concat {*}[dict values $chains]]] on chains"
 require {$loops == 0} "$loops scan flops still take their own QN"
 
 # Enable tree
@@ -219,6 +305,8 @@ proc buffer_groups {groups cell name} {
 set enable_net [[$block findBTerm $scan_enable] getNet]
 remove_port_tree $enable_net
 set sinks [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set gate_pins [lmap iterm $sinks {expr {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+require {[llength $gate_pins] == [llength [instances_of ICG*]]} "[llength $gate_pins] of [llength [instances_of ICG*]] clock gates take $scan_enable at SE"
 set leaves [buffer_groups [location_groups $sinks $scan_enable_fanout] BUFx4_ASAP7_75t_R scan_enable_leaf]
 set middles [buffer_groups [location_groups [lmap inst $leaves {$inst findITerm A}] 12] BUFx8_ASAP7_75t_R scan_enable_branch]
 set root [buffer_groups [list [concat {*}[location_groups [lmap inst $middles {$inst findITerm A}] [llength $middles]]]] BUFx12_ASAP7_75t_R scan_enable_root]

@@ -198,12 +198,44 @@ its blocks and SRAM, fill and decaps.
      - not routed
      - 4,465
      - 48.5%, after repair on the routes
+   * - run10
+     - top
+     - placed
+     - -25.0
+     - -630.9
+     - not read
+     - not read
+     - not routed
+     - 4,394
+     - 47.8%, all checks pass, scan stitched
+   * - run10
+     - top
+     - global route
+     - -119.8
+     - -17,999
+     - +32.1
+     - 237 overflow
+     - not routed
+     - 4,394
+     - 47.8%, run10's placement
+   * - run11
+     - top
+     - clock tree, propagated clocks
+     - -36.7
+     - -1,280.0
+     - +10.6
+     - not read
+     - not routed
+     - 4,482
+     - 48.7%, run9's placement
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
-``spine_congestion.rst`` (run4) and ``partition_backend.rst`` (run5 to run8,
-the partition's scan, clock tree, routing and sign-off) and ``top_rows.rst``
-(run9, the top with the status row stages). The pictures
+``spine_congestion.rst`` (run4), ``partition_backend.rst`` (run5 to run8,
+the partition's scan, clock tree, routing and sign-off), ``top_rows.rst``
+(run9, the top with the status row stages), ``top_scan.rst`` (run10, the
+top's scan chains) and ``top_clock.rst`` (run11, the top's clock trunk and
+trees). The pictures
 ``run2_*.png`` are drawn from the placed DEFs by ``make images RUN=run2``,
 the maps ``run3_*.png`` from the global routes by ``make maps RUN=run3``,
 and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` are the

@@ -2,6 +2,9 @@
 # Scan shift of a netlist through every chain: scan_shift.sh NETLIST CHAINS WORK [FLOP]
 # SIM holds the simulator's command line. With FLOP, the SI of that scan flop
 # (counted from 1 in the netlist) is tied low in a copy, which must fail.
+# BENCH names another bench in tests/ and MODELS its macro models. For the
+# top, PARTITION_NETLIST and PARTITION_CHAINS add the partition in PARTITIONS
+# slots, where slot s holds chains sN to sN+N-1 for the N chains of its list.
 set -euo pipefail
 
 netlist=$1
@@ -28,8 +31,24 @@ fi
 lengths=$(awk '$1 == "chain" {printf " +length%d=%d", $2, $3}' "$chains")
 [ -n "$lengths" ] || { echo "no chains in $chains"; exit 1; }
 
+partition_files=
+if [ -n "${PARTITION_NETLIST:-}" ]; then
+  per_slot=$(awk '$1 == "chain"' "$PARTITION_CHAINS" | wc -l)
+  [ "$per_slot" -gt 0 ] || { echo "no chains in $PARTITION_CHAINS"; exit 1; }
+  for slot in $(seq 0 $((PARTITIONS - 1))); do
+    lengths+=$(awk -v base=$((slot * per_slot)) '$1 == "chain" {printf " +length%d=%d", base + $2, $3}' "$PARTITION_CHAINS")
+  done
+  partition_files=$PARTITION_NETLIST
+fi
+
+bench=${BENCH:-scan_shift_tb}
+models=${MODELS:-rtl/models/fakeram7_128x64.sv}
+
+# The simulator may print warnings after the bench's last line, so the
+# result is its exit status and the bench's verdict.
+status=0
 # shellcheck disable=SC2086
-$SIM "$work/cells.v" rtl/models/fakeram7_128x64.sv "$work/netlist.v" tests/scan_shift_tb.sv \
-  --top scan_shift_tb $lengths > "$work/shift.log" 2>&1 || true
+$SIM "$work/cells.v" $models $partition_files "$work/netlist.v" tests/$bench.sv \
+  --top $bench $lengths > "$work/shift.log" 2>&1 || status=$?
 grep -E '^(chain|scan shift)' "$work/shift.log" || true
-tail -1 "$work/shift.log" | grep -qx 'SCAN PASS'
+[ "$status" -eq 0 ] && grep -qx 'SCAN PASS' "$work/shift.log"

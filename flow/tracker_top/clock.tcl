@@ -1,9 +1,88 @@
 # Top clock trees below the regional gates
 
-# Trunk and gates are placed by script before this step; the trees hang on the gates' outputs.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -max_skew 45
-estimate_parasitics -placement
-repair_clock_nets
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock pins
+# The tree builder would give the SRAM a macro tree of its own, clocked well
+# before the registers, so its pins leave gclk_top until the tree is built.
+set gclk_top [[[$block findInst u_clock_trunk.u_gate_top.u_icg] findITerm GCLK] getNet]
+set macro_clocks {}
+foreach inst [instances_of fakeregfile_*] {
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    require {[$iterm getNet] eq $gclk_top} "[$inst getName]/$pin is not on gclk_top"
+    lappend macro_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# Trees
+# Only gclk_top and the hclk root get a tree. The trunk above the gates is
+# built already, and each partition gate drives one clock pin, behind which
+# the partition has its own tree.
+set hclk_root ""
+foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+  set mux [$iterm getInst]
+  foreach output [$mux getITerms] {
+    if {[$output isOutputSignal]} {
+      set hclk_root [$output getNet]
+    }
+  }
+}
+require {$hclk_root ne ""} "hclk drives no root mux"
+
+# The top's registers span the die, so gclk_top's tree reaches 250 um from
+# its gate where a partition's reaches 80. In RVT cells with its wires on M5
+# its latency was 340 to 360 ps at SS, far behind the partitions' 193 ps.
+# LVT cells, with the levels above the leaves on M6 and M7 under the tree's
+# rule, bring it to about 220 ps, inside the partitions' window. Skew is
+# bounded at the 45 ps that the hierarchy's budget gives the top's tree.
+clock_tree_synthesis -clk_nets [list [$gclk_top getName] [$hclk_root getName]] \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -max_skew 45 -apply_ndr full
+
+# Each SRAM clock pin then hangs on the register tree through a buffer of
+# its own, driven from the net above the leaf buffer nearest to it. Each pin
+# loads 25 fF, so a BUFx8 left the SRAM 25 ps behind the registers.
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$driver ne "" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $driver
+  }
+}
+require {[llength $leaves] > 0} "the top's tree has no leaf buffers"
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+foreach iterm $macro_clocks {
+  set pin [$iterm getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_[llength [$block getInsts]]]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block [$buffer getName]_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$parent getName] above leaf [$best getName]"
+}
 detailed_placement

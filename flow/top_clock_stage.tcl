@@ -1,0 +1,95 @@
+# Top clock trunk, the trees below its gates, then setup and hold repair
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+# Libraries
+# The partitions are timed on the routed partition's views, one for each
+# corner, whose clock pin loads only the root of the partition's own tree.
+# The placed abstract lumps every register's clock pin there instead. The
+# typical corner is read for the reports.
+set corners {slow typical fast}
+set flow_extra_liberty {}
+read_corner_libraries $corners
+foreach corner $corners {
+  read_liberty -corner $corner $::env(PARTITION_LIB_[string toupper $corner])
+}
+read_db $::env(IN).odb
+read_constraints $::env(SDC)
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+source flow/$level/trunk.tcl
+detailed_placement
+source flow/$level/clock.tcl
+
+# Port budgets follow the tree, so the constraints are read again once it is
+# built and its wires estimated.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set summary $::env(OUT).summary.rpt
+tee -file $summary {report_clock_skew}
+tee -append -file $summary {report_clock_latency}
+tee -append -file $summary {report_worst_slack -max}
+tee -append -file $summary {report_worst_slack -min}
+
+# Setup, then hold
+# Hold is repaired with 10 ps in hand, and with 50 ps at the SRAM, whose
+# hold times come from a typical view alone and whose pins the estimate
+# reaches with less wire than the router will.
+set setup_margin 10
+set hold_margin 10
+set macro_hold_margin 50
+set macro_clock_pins [get_pins -of_objects [get_cells -quiet [lmap inst [instances_of fakeregfile_*] {$inst getName}]] -filter "name == wclk || name == rclk"]
+hold_port_tree $scan_enable
+repair_timing -setup -setup_margin $setup_margin
+set_clock_uncertainty -hold $macro_hold_margin $macro_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_regions 1
+estimate_parasitics -placement -spef_file $::env(OUT).spef
+
+# The estimate is the same at every corner, and the clock checks read it
+# under the level's name.
+file rename -force $::env(OUT)_slow.spef $::env(OUT).spef
+foreach corner [lrange $corners 1 end] {
+  file delete $::env(OUT)_$corner.spef
+}
+
+# Reports, without the flow's own SRAM margin
+set_clock_uncertainty -hold 0 $macro_clock_pins
+tee -append -file $summary {report_cell_usage}
+tee -append -file $summary {report_design_area}
+tee -append -file $summary {report_clock_skew}
+tee -append -file $summary {report_clock_latency}
+foreach corner $corners {
+  tee -append -file $summary [list report_checks -corner $corner -path_delay max -format end -group_path_count 1]
+  tee -append -file $summary [list report_checks -corner $corner -path_delay min -format end -group_path_count 1]
+}
+tee -append -file $summary {report_worst_slack -max}
+tee -append -file $summary {report_tns -max}
+tee -append -file $summary {report_worst_slack -min}
+tee -append -file $summary {report_tns -min}
+tee -file $::env(OUT).timing.rpt {report_checks -path_delay min_max -group_path_count 10 -fields {fanout capacitance slew}}
+
+# Arrival of the rising edge at the regional gates, without derates
+unset_timing_derate
+set gates_report [open $::env(OUT).gates.rpt w]
+puts $gates_report "gate corner arrival_ps"
+foreach pin [lsort [lmap pin [get_pins u_clock_trunk.u_gate_*.u_icg/CLK] {get_full_name $pin}]] {
+  regexp {u_gate_(\w+)\.} $pin -> region
+  foreach corner $corners {
+    tee -quiet -variable arrival [list report_arrival -scene $corner -digits 1 $pin]
+    require {[regexp {\(dsp_clk \^\) r [-0-9.]+:([-0-9.]+)} $arrival -> late]} "no arrival at $pin"
+    puts $gates_report "gclk_$region $corner $late"
+  }
+}
+close $gates_report
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v
