@@ -5,7 +5,7 @@ source flow/$level/setup.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $flow_vts {
-  read_lef $platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
 }
 foreach macro $flow_macros {
   read_lef $platform/lef/$macro.lef

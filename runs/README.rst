@@ -228,18 +228,39 @@ its blocks and SRAM, fill and decaps.
      - not routed
      - 4,482
      - 48.7%, run9's placement
+   * - run12
+     - top
+     - placed
+     - +28.8
+     - 0
+     - not read
+     - not read
+     - not routed
+     - 4,269
+     - 46.5%, all checks pass, 19.6% SLVT
+   * - run12
+     - top
+     - global route
+     - -41.0
+     - -1,923
+     - +29.4
+     - 43 overflow
+     - not routed
+     - 4,407
+     - 47.9%, after repair on the routes
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
 ``spine_congestion.rst`` (run4), ``partition_backend.rst`` (run5 to run8,
 the partition's scan, clock tree, routing and sign-off), ``top_rows.rst``
 (run9, the top with the status row stages), ``top_scan.rst`` (run10, the
-top's scan chains) and ``top_clock.rst`` (run11, the top's clock trunk and
-trees). The pictures
+top's scan chains), ``top_clock.rst`` (run11, the top's clock trunk and
+trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
+global route). The pictures
 ``run2_*.png`` are drawn from the placed DEFs by ``make images RUN=run2``,
 the maps ``run3_*.png`` from the global routes by ``make maps RUN=run3``,
-and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` are the
-top's maps from ``make grt-top``. ``run8_sc_routed.png``
+and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` and
+``run12_top_*.png`` are the top's maps from ``make grt-top``. ``run8_sc_routed.png``
 shows the routed partition (``make image-sc RUN=run8``). ``signoff.csv``
 holds the figures of the last whole sign-off run of the partition
 (``make signoff-sc``).

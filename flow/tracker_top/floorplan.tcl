@@ -114,7 +114,9 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
 # south of the SRAM it missed the clock by 900 ps and drew the error buses of
 # all eight partitions into the crowded spine. Each rule is a register name,
 # the bits per subcarrier and the subcarriers, where a width of 0 takes every
-# register of that name.
+# register of that name. The status row stages and the slot table have no
+# boxes. Boxed, they routed 7 to 53 ps worse on each of four placements, with
+# 5 to 13 times the overflow.
 proc region {name box rules} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -154,33 +156,6 @@ for {set row 0} {$row < $partition_rows} {incr row} {
   region east$row [list $east_band_low $low $east_band_high $high] \
     [list u_cmd_builder.crx_lock 1 $pair u_cmd_builder.crx_freq 19 $pair]
 }
-
-# Status rows
-# Each row's status registers stand in a box at the centre of the spine,
-# level with the two partitions that feed them: at the middle of rows 0 and
-# 3, and in the half of rows 1 and 2 away from the die centre, which the SRAM
-# and the slot table need.
-set status_low [expr {$spine_left + (($spine_sites - $status_sites) / 2) * $site_width}]
-set status_high [expr {$status_low + $status_sites * $site_width}]
-for {set row 0} {$row < $partition_rows} {incr row} {
-  set centre [expr {$margin_y + ($row + [dict get {0 0.5 1 0.25 2 0.75 3 0.5} $row]) * $partition_height}]
-  set low [expr {$margin_y + round(($centre - $margin_y) / $row_height - $status_rows / 2) * $row_height}]
-  region status$row [list $status_low $low $status_high [expr {$low + $status_rows * $row_height}]] \
-    [list u_status_row$row.* 0 {}]
-}
-
-# Slot table
-# The context manager's slot table stands in the spine just south of the
-# SRAM, whose read address it drives. Left free, its registers went to both
-# strips, pulled by the markers in the west and the combiner's tag check in
-# the east, and its allocation path of about 30 stages crossed a partition
-# five times.
-set context_low [expr {$spine_left + (($spine_sites - $context_sites) / 2) * $site_width}]
-set context_high [expr {$context_low + $context_sites * $site_width}]
-set context_top [expr {$sram_y - $sram_halo}]
-region context [list $context_low [expr {$context_top - $context_rows * $row_height}] $context_high $context_top] \
-  [list u_ctx_manager.slot_leaf 0 {} u_ctx_manager.leaf_slot 0 {} u_ctx_manager.slot_busy 0 {} \
-    u_ctx_manager.live 0 {} u_ctx_manager.cur 0 {}]
 
 # East-column sample drivers
 # Each east-column sample bit gets one strong driver in the west strip, at the

@@ -1,7 +1,10 @@
 # Top settings by stage
 
 set design tracker_top
-set flow_vts {RVT LVT}
+# The slot allocation and the master loop's M1 and M2 stages hold 600 to
+# 700 ps of logic in one cycle and cross the spine, so repair may use SLVT
+# cells too, within the share that the specification allows.
+set flow_vts {RVT LVT SLVT}
 set flow_macros {fakeregfile_128x64}
 set flow_extra_lef [list $::env(PARTITION_LEF)]
 set flow_extra_liberty [list $::env(PARTITION_LIB)]
@@ -38,16 +41,6 @@ set utilization_limit 0.52
 set signal_layers M2-M7
 set top_layer M7
 set supply_pin_layer M7
-
-# Status rows and slot table. Each row's 102 status registers take a box of
-# 60 sites by 64 cell rows, two scan flops to a cell row. A column of 40 sites
-# by half a row holds one flop to a cell row and leaves half of its box empty,
-# against a third here, room that the spine south of the SRAM cannot spare.
-# The slot table's 99 registers take 80 sites by 60 cell rows.
-set status_sites 60
-set status_rows 64
-set context_sites 80
-set context_rows 60
 
 # Wire estimates
 # The top's timed nets are long (spine to strips, across partitions and up
