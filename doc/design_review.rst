@@ -159,7 +159,10 @@ its clock tree, routes or netlist is not yet run.
        spine south of the SRAM (run3, commit df89b30). With the status row
        stages and the register boxes it places at 47.8% and still overflows
        by 323 tracks, with setup at -110.3 ps on the global routes (run9,
-       commit f870bb7). The routed utilization is not yet run.
+       commit f870bb7). Without the boxes and with SLVT cells allowed it
+       overflows by 43 tracks over the router's reserve, with setup at
+       -41.0 ps on the global routes (run12, commit a3ac76a). The routed
+       utilization is not yet run.
    * - DR-11
      - Restore and latency were counted from different points.
      - minor

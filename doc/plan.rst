@@ -707,16 +707,13 @@ registers are held, and their logic finds room beside them.
    * - east output registers of a row's two subcarriers
      - band of 40 sites on the partition side of the east strip, the height
        of the row
-   * - a status row stage (102 registers)
-     - 60 sites by 64 cell rows, centred in the spine, at the middle of rows
-       0 and 3 and in the outer half of rows 1 and 2
-   * - the slot table (``slot_leaf``, ``leaf_slot``, ``slot_busy``, ``live``
-       and ``cur``, 99 registers)
-     - 80 sites by 60 cell rows, directly south of the SRAM's halo
 
-The combiner, the master loop and the rest of the context manager and
-command builder are placed freely. The combiner has no box, because one in
-the spine would draw the error buses of all eight partitions into it.
+The status row stages, the slot table, the combiner, the master loop and the
+rest of the context manager and command builder are placed freely. Boxes for
+the status rows and the slot table were tried in run9 and dropped in run12:
+over two placement seeds they cost 7 to 53 ps on the global routes and
+multiplied the overflow. The combiner has no box, because one in the spine
+would draw the error buses of all eight partitions into it.
 
 Macros
 ~~~~~~
@@ -961,13 +958,15 @@ clocks.
      - 0%
      - 35%
 
-The top is not routed. Placed again in run9 (commit f870bb7) with the status
-row stages and the register boxes, it misses setup by 22.8 ps as placed and
-by 110.3 ps on its global routes, both with ideal clocks, and the routes
-overflow by 323 tracks in the spine south of the SRAM. The spine therefore
-does not fit yet. The run records Spine congestion at global route and Status
-rows and slot table at global route give the causes and what to try next, and
-the design review keeps the item open as DR-10.
+The top is not routed. In run12 (commit a3ac76a), with its scan chains
+stitched, the register boxes dropped and SLVT cells allowed (19.6% of its
+cells), it meets setup by 28.8 ps as placed and misses by 41.0 ps on its
+global routes, both with ideal clocks, and the routes overflow by 43 tracks
+over the router's reserve in the spine beside the SRAM. The spine therefore
+does not fit yet. The run records Spine congestion at global route, Status
+rows and slot table at global route and Top setup and overflow at global
+route give the causes and what to try next, and the design review keeps the
+item open as DR-10.
 
 Size at first synthesis
 -----------------------

@@ -19,27 +19,28 @@ the constraints and budgets, the review table and the integration notes.
 
 The partition is signed off: a whole `signoff` run on its routed database
 and GDS gives SIGNOFF PASS (run 8 in the run table under `runs/`, commit
-`f870bb7`; figures in `runs/signoff.csv`). The top is placed and globally
-routed only (run 9, same commit), so its figures are estimates at SS with 5%
-OCV and ideal clocks, and it is not signed off.
+`f870bb7`; figures in `runs/signoff.csv`). The top is placed, scan-stitched and
+globally routed (run 12, commit `a3ac76a`), with its clock trunk built on an
+earlier placement (run 11), so its figures are estimates at SS with 5% OCV on
+estimated wires, and it is not signed off.
 
 | Target (specification) | Limit | Partition, routed and signed off | Top, placed |
 |---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | -22.8 ps placed, -110.3 ps on the global routes (open) |
-| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | not built |
+| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | +28.8 ps placed, -41.0 ps on the global routes (open) |
+| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | +10.6 ps after the trunk (run 11); shift hold not repaired |
 | Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | |
 | Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
 | Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
-| Insertion delay | 595 ps | 193 ps at SS | not built |
-| Skew | 80 ps in a partition, 100 ps across | 11.7 ps | not built |
-| Arrival at the nine gates | 25 ps | | not built |
-| Utilization | 58% partition, 52% top | 52.9% routed | 47.8% placed |
+| Insertion delay | 595 ps | 193 ps at SS | 477 ps to the latest partition sink (run 11) |
+| Skew | 80 ps in a partition, 100 ps across | 11.7 ps | 124.3 ps across the hierarchy with OCV (open) |
+| Arrival at the nine gates | 25 ps | | 1.3 ps spread at SS (run 11) |
+| Utilization | 58% partition, 52% top | 52.9% routed | 47.9% placed |
 | Channel between partitions | 12 um | | 11.99 um spine |
 | Top outline | 1.5:1, long edge west | | 193.3 x 290.5 um die |
 | Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 |
-| SLVT share | 35% | 0% | 0% |
+| SLVT share | 35% | 0% | 19.6% |
 | Static IR drop | 1.0% partition, 2.0% top | 0.29% | not run |
-| Global-route overflow | none | 0 | 323 tracks in the spine (open) |
+| Global-route overflow | none | 0 | 43 tracks over the router's reserve in the spine (open) |
 | Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | about 19,500 own cells |
 
 ## Status
@@ -57,13 +58,17 @@ Closed:
   its hand-off views; its whole sign-off run passes.
 - Both levels placed at 941 ps within the 5% target on floorplans sized from
   measured areas; the placed partition proved equal to its RTL.
+- The top's scan chains are stitched and shift through all 36 chains; its
+  planned clock trunk reaches the nine regional gates within 1.3 ps.
 - The own checks: power-up from any state, the four-state reset check, scan
   shift through every partition chain, utilization and channels, SLVT share,
   insertion delay and skew (partition).
 
 Open (each stands in `signoff/pending` with its reason):
-- The top's global routes miss setup by 110 ps and overflow by 323 tracks in
-  the spine; its clock trunk, trees, routing, GDS and sign-off are not built.
+- The top's global routes miss setup by 41 ps and overflow by 43 tracks in
+  the spine, so it is not yet detail-routed; its trunk gives 124 ps of skew
+  across the hierarchy against 100 ps; shift-mode hold is not repaired; its
+  routing, GDS and sign-off are not built.
 - Flat timing across the hierarchy, and the skew and gate-arrival checks of
   the whole block, wait for the routed top.
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
