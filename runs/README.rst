@@ -248,6 +248,16 @@ its blocks and SRAM, fill and decaps.
      - not routed
      - 4,407
      - 47.9%, after repair on the routes
+   * - run13
+     - top
+     - clock tree, propagated clocks
+     - +9.6
+     - 0
+     - +9.7
+     - not read
+     - not routed
+     - not read
+     - run12's placement, rebuilt from a clean checkout
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -256,7 +266,10 @@ the partition's scan, clock tree, routing and sign-off), ``top_rows.rst``
 (run9, the top with the status row stages), ``top_scan.rst`` (run10, the
 top's scan chains), ``top_clock.rst`` (run11, the top's clock trunk and
 trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
-global route). The pictures
+global route). Run13 is ``make all grt-top clock-top`` from a clean checkout
+of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
+and then the clock stage on that placement, whose nine gates arrive within
+0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures
 ``run2_*.png`` are drawn from the placed DEFs by ``make images RUN=run2``,
 the maps ``run3_*.png`` from the global routes by ``make maps RUN=run3``,
 and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` and

@@ -20,20 +20,20 @@ the constraints and budgets, the review table and the integration notes.
 The partition is signed off: a whole `signoff` run on its routed database
 and GDS gives SIGNOFF PASS (run 8 in the run table under `runs/`, commit
 `f870bb7`; figures in `runs/signoff.csv`). The top is placed, scan-stitched and
-globally routed (run 12, commit `a3ac76a`), with its clock trunk built on an
-earlier placement (run 11), so its figures are estimates at SS with 5% OCV on
+globally routed (run 12, commit `a3ac76a`), and its clock trunk built on
+that placement from a clean checkout (run 13, commit `34a8127`), so its figures are estimates at SS with 5% OCV on
 estimated wires, and it is not signed off.
 
 | Target (specification) | Limit | Partition, routed and signed off | Top, placed |
 |---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | +28.8 ps placed, -41.0 ps on the global routes (open) |
-| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | +10.6 ps after the trunk (run 11); shift hold not repaired |
+| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | +28.8 ps placed, +9.6 ps after the trunk on estimated wires (run 13), -41.0 ps on the global routes before the trunk (open) |
+| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | +9.7 ps after the trunk (run 13); shift hold not repaired |
 | Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | |
 | Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
 | Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
 | Insertion delay | 595 ps | 193 ps at SS | 477 ps to the latest partition sink (run 11) |
 | Skew | 80 ps in a partition, 100 ps across | 11.7 ps | 124.3 ps across the hierarchy with OCV (open) |
-| Arrival at the nine gates | 25 ps | | 1.3 ps spread at SS (run 11) |
+| Arrival at the nine gates | 25 ps | | 0.6 ps spread at SS (run 13) |
 | Utilization | 58% partition, 52% top | 52.9% routed | 47.9% placed |
 | Channel between partitions | 12 um | | 11.99 um spine |
 | Top outline | 1.5:1, long edge west | | 193.3 x 290.5 um die |
