@@ -1,6 +1,7 @@
 # Shared procs of the layout scripts
 
 set platform $::env(PLATFORM_DIR)
+source tools/layout_hooks.tcl
 set level $::env(LEVEL)
 
 proc liberty_files {corner} {
@@ -161,6 +162,40 @@ proc hold_port_tree {port} {
     }
   }
   utl::report "Held $count nets of the $port tree"
+}
+
+# Clock pins of the level's SRAMs
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [instances_of fake*] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Nets whose pins lie far apart in y are held to the upper layers, as the
+# wire estimate of placement assumes. Left free, they take M3 in the top's
+# spine, where the short nets of its own cells need the tracks.
+proc hold_long_nets {layers span_um} {
+  set span [ord::microns_to_dbu $span_um]
+  set long {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $ys] > 0 && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
+      lappend long [sta::find_net [$net getName]]
+    }
+  }
+  hold_nets_to_layers $layers $long
+  utl::report "Long nets held to $layers: [llength $long]"
 }
 
 # A check that fails the stage

@@ -21,15 +21,10 @@ hold_port_tree $scan_enable
 # Repair on extracted wires
 # Hold reads worse on extracted wires than on the global routes, so it is
 # repaired again with the same margins, rerouting what changed.
-set macros [instances_of fakeram7_*]
-foreach inst $macros {
-  set_clock_uncertainty -hold $macro_hold_margin [get_pins [$inst getName]/clk]
-}
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] -route_args $route_layers
-foreach inst $macros {
-  set_clock_uncertainty -hold 0 [get_pins [$inst getName]/clk]
-}
+set sram_clocks [sram_clock_pins]
+set_clock_uncertainty -hold $macro_hold_margin $sram_clocks
+repair_on_extracted_wires $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] $route_layers
+set_clock_uncertainty -hold 0 $sram_clocks
 
 # Fill
 # Every gap in the rows is filled, and the router then clears any spacing

@@ -17,25 +17,8 @@ set_routing_layers -clock M4-$top_layer
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # Long nets
-# Nets whose pins lie far apart in y are held to the upper layers, as the
-# wire estimate of placement assumes. Left free, they take M3 in the spine,
-# where the short nets of its own cells need the tracks.
 if {[llength $long_net_layers] > 0} {
-  set span [ord::microns_to_dbu $long_net_span]
-  set long {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set ys {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    if {[llength $ys] > 0 && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
-      lappend long [sta::find_net [$net getName]]
-    }
-  }
-  set_net_routing -layers $long_net_layers $long
-  utl::report "Long nets held to $long_net_layers: [llength $long]"
+  hold_long_nets $long_net_layers $long_net_span
 }
 
 # Overflow is reported, not repaired, so a full level still gives its map.

@@ -46,8 +46,8 @@ eight-way sum. Each subcarrier's west and east pins are now constrained to
 the row of its partition. Registers are held in regions: port registers in
 a band of the strip beside their row, and the combiner's accumulators and
 sums in the spine directly south of the master-state SRAM. The placer
-closes a region to all other cells (GPL-9040 in run1's first try, which
-left no rows outside a full-strip region), so the boxes are narrow and hold
+closes a region to all other cells (run1's first try stopped there, with
+no rows left outside a full-strip region), so the boxes are narrow and hold
 registers only. The command builder has no region: its pins and the
 partition's ``dif_`` pins already hold it in its row, and a region would
 shut its own adders out.

@@ -12,8 +12,8 @@ check passes on the placed top.
 Causes
 ------
 
-We listed the worst path of every register group on run9's global routes
-(``report_failing_paths``). Of the 25 groups below -40 ps, 16 are the slot
+We listed the worst path of every register group on run9's global routes,
+with the router's report of logic, wire and skew by register. Of the 25 groups below -40 ps, 16 are the slot
 allocation, three the master loop, one the SRAM's read address and the rest
 the command builder and the combiner. The worst of them hold 600 to 700 ps
 of logic, of the roughly 800 ps that a cycle leaves after launch, setup and
@@ -236,7 +236,7 @@ What is left
 
 Setup on the global routes misses by 41.0 ps, and the routes overflow by 43
 tracks. Every overflowing gcell edge is over the quarter held back for the
-detailed router, not over its tracks (GRT-9010). Of the 42 gcells in the
+detailed router, not over its tracks, as the router's report says. Of the 42 gcells in the
 congestion report, 41 lie between y = 60 and 160 um in the spine or over the
 partitions beside it. Most of the vertical ones are in the spine south of the
 SRAM, and the horizontal ones are where the spine's nets turn onto the

@@ -21,7 +21,7 @@ set slack_before [sta::worst_slack -max]
 # edges, which no limit asks for. Where the rows had room it added about 5,000
 # buffers and up to 6,700 tracks of overflow, so the repair is kept only if it
 # gains slack without adding overflow.
-begin_trial
+begin_repair_trial
 hold_port_tree $scan_enable
 repair_design
 repair_timing -setup
@@ -34,13 +34,13 @@ set overflow_after [route_overflow $route_log]
 estimate_parasitics -global_routing
 set slack_after [sta::worst_slack -max]
 if {$slack_after > $slack_before && $overflow_after <= $overflow_before} {
-  end_trial -keep
+  end_repair_trial 1
   set channel [open $::env(OUT).route.rpt a]
   puts $channel $route_log
   close $channel
   utl::report "Repair on the global routes kept: overflow $overflow_before to $overflow_after"
 } else {
-  end_trial -undo
+  end_repair_trial 0
   utl::report "Repair on the global routes taken back: overflow $overflow_before to $overflow_after,\
     worst slack [format %.1f $slack_before] to [format %.1f $slack_after] ps"
 }
