@@ -269,7 +269,7 @@ FORCE:
 
 # Power-up from any state: the top bench's reset run from all-zero, all-one
 # and random register contents (kit cells from the platform's models)
-SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 TOP_SIM_FILES = $(PKG_RTL) $(LIB_RTL) $(wildcard rtl/models/*.sv) $(wildcard rtl/sc/*.sv) $(wildcard rtl/top/*.sv) $(SIM_CELLS) tb/tracker_top_tb.sv
 POWERUP_STARTS := 0 1 random:1 random:2
 powerup:
