@@ -55,7 +55,8 @@ set samples [get_ports {smp_data[*] smp_valid[*]}]
 set_input_delay {*}$outside -max 425 $samples
 set_input_delay {*}$outside -min 0 $samples
 
-# West: burst markers in, commands out, both registered in the west strip
+# West: burst markers in, commands out, both registered in the west strip.
+# The slot table takes a second copy of the markers, placed beside it.
 set markers [get_ports {mrk_valid[*] mrk_start[*] mrk_leaf[*]}]
 set_input_delay {*}$outside -max 612 $markers
 set_input_delay {*}$outside -min 0 $markers
@@ -69,11 +70,18 @@ set_output_delay {*}$outside -max 470 $recovery
 set_output_delay {*}$outside -min 0 $recovery
 
 # South: scan chains, idle in this mode but timed like the other dsp ports.
-# The ends of the hclk chain cross clocks and take the crossing bound below.
-set chains_in [get_ports {scan_in[*]}]
+# Chain 35 holds the hclk registers, so its ends are timed on hclk below.
+# Timed on gclk_top they crossed to the AHB slave at the north edge within
+# one dsp_clk period, which the 290 um from the south edge can't meet.
+set hclk_chain 35
+set chains_in {}
+set chains_out {}
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+  lappend chains_in [get_ports "scan_in\[$chain\]"]
+  lappend chains_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 300 $chains_in
 set_input_delay {*}$outside -min 0 $chains_in
-set chains_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 300 $chains_out
 set_output_delay {*}$outside -min 0 $chains_out
 
@@ -85,6 +93,14 @@ set_input_delay {*}$outside -min 0 $ahb_inputs
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$outside -max 1000 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
+
+# South: the ends of the hclk scan chain
+set hclk_chain_in [get_ports "scan_in\[$hclk_chain\]"]
+set_input_delay {*}$outside -max 300 $hclk_chain_in
+set_input_delay {*}$outside -min 0 $hclk_chain_in
+set hclk_chain_out [get_ports "scan_out\[$hclk_chain\]"]
+set_output_delay {*}$outside -max 300 $hclk_chain_out
+set_output_delay {*}$outside -min 0 $hclk_chain_out
 
 # Crossings between hclk and the dsp clocks. Request, acknowledge and the
 # two ready flags pass two-flop synchronizers, and the held address, data

@@ -1131,6 +1131,19 @@ module tracker_top_tb;
     check_sc_status(2, 1'b0, "subcarrier enabled again");
     check_sc_status(5, 1'b0, "subcarrier enabled again");
     snapshot(1'b1, "snapshot after enabling again");
+
+    // each subcarrier disabled alone, so that no state is read from a neighbour
+    for (int t = 0; t < loop_limit[8]; t++) begin
+      reg_write(REG_SC_ENABLE, 32'(8'hFF & ~(8'h01 << t)));
+      wait_dsp_cycles(40);
+      traffic_accepts[t] = 1'b0;
+      traffic_live[t] = 1'b0;
+      check_sc_state(8'hFF & ~(8'h01 << t), "one subcarrier disabled");
+      reg_write(REG_SC_ENABLE, 32'h0000_00FF);
+      wait_dsp_cycles(20);
+      traffic_accepts[t] = 1'b1;
+      check_sc_state(8'hFF, "one subcarrier enabled again");
+    end
   endtask
 
   //--------------------------------------------------------------------------

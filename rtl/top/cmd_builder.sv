@@ -2,19 +2,21 @@
 // its leaf, refreshed whenever the master loop writes that leaf back, and
 // adds the partition's differential delay and frequency. The sums are
 // registered, then loaded into the west command and east output registers.
+// Which subcarriers the write stage refreshes is decided a cycle ahead, from the
+// service in M2 and the subcarrier state that this cycle's markers leave.
 module cmd_builder (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Master write stage
-  input  logic         wb_valid,
-  input  logic [6:0]   wb_leaf,
+  // Master loop, M2 and write stage
+  input  logic         m2_valid,
+  input  logic [6:0]   m2_leaf,
   input  logic [23:0]  wb_phase,
   input  logic [23:0]  wb_freq,
 
-  // Subcarrier state
-  input  logic [7:0]   sc_live,
-  input  logic [55:0]  sc_leaf,
+  // Subcarrier state after this cycle's markers
+  input  logic [7:0]   sc_live_next,
+  input  logic [55:0]  sc_leaf_next,
 
   // Partitions
   input  logic [127:0] dif_delay,
@@ -37,10 +39,20 @@ module cmd_builder (
   logic [7:0] lock;
   logic [7:0] refresh;
 
+  // Subcarriers of the leaf that reaches the write stage at the next edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        refresh[s] <= m2_valid && sc_live_next[s] && (sc_leaf_next[7 * s +: 7] == m2_leaf);
+      end
+    end
+  end
+
   // Master state after the write stage
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      refresh[s] = wb_valid && sc_live[s] && (sc_leaf[7 * s +: 7] == wb_leaf);
       phase_next[24 * s +: 24] = refresh[s] ? wb_phase : phase[24 * s +: 24];
       freq_next[24 * s +: 24] = refresh[s] ? wb_freq : freq[24 * s +: 24];
     end

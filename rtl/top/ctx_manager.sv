@@ -25,6 +25,8 @@ module ctx_manager
 
   output logic [7:0]  sc_live,
   output logic [55:0] sc_leaf,
+  output logic [7:0]  sc_live_next,
+  output logic [55:0] sc_leaf_next,
   output logic [7:0]  sc_clear,
 
   output logic [7:0]  srv_take,
@@ -62,6 +64,27 @@ module ctx_manager
       mark_start <= mrk_start;
       for (int s = 0; s < SUBCARRIERS; s++) begin
         mark_leaf[s] <= mrk_leaf[7*s +: 7];
+      end
+    end
+  end
+
+  // Copy for the tables, kept apart by synthesis so it can be placed by the slot table
+  logic [7:0] table_mark_valid;
+  logic [7:0] table_mark_start;
+  logic [6:0] table_mark_leaf [SUBCARRIERS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_mark_valid <= '0;
+      table_mark_start <= '0;
+      for (int s = 0; s < SUBCARRIERS; s++) begin
+        table_mark_leaf[s] <= '0;
+      end
+    end else begin
+      table_mark_valid <= mrk_valid;
+      table_mark_start <= mrk_start;
+      for (int s = 0; s < SUBCARRIERS; s++) begin
+        table_mark_leaf[s] <= mrk_leaf[7*s +: 7];
       end
     end
   end
@@ -151,6 +174,20 @@ module ctx_manager
 
   assign sc_clear = accept | disable_now;
 
+  // Accepted markers for the tables
+  logic [7:0] table_accept;
+  logic [7:0] table_start;
+  logic [7:0] table_clear;
+
+  always_comb begin
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      table_accept[s] = table_mark_valid[s] & gate_on[s] & sc_enable[s];
+      table_start[s] = table_accept[s] & table_mark_start[s];
+    end
+  end
+
+  assign table_clear = table_accept | disable_now;
+
   // Subcarrier and slot tables
   logic [7:0] live;
   logic [6:0] leaf [SUBCARRIERS];
@@ -168,7 +205,7 @@ module ctx_manager
     for (int s = 0; s < SUBCARRIERS; s++) begin
       held_slot[s] = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        mark_match[s][k] = slot_busy[k] & (slot_leaf[k] == mark_leaf[s]);
+        mark_match[s][k] = slot_busy[k] & (slot_leaf[k] == table_mark_leaf[s]);
         held_slot[s] = held_slot[s] | ({3{mark_match[s][k]}} & 3'(k));
       end
       held[s] = |mark_match[s];
@@ -183,12 +220,12 @@ module ctx_manager
     for (int s = 0; s < SUBCARRIERS; s++) begin
       for (int r = 0; r < SUBCARRIERS; r++) begin
         if (r < s) begin
-          same_leaf[s][r] = start[r] & (mark_leaf[r] == mark_leaf[s]);
+          same_leaf[s][r] = table_start[r] & (table_mark_leaf[r] == table_mark_leaf[s]);
         end else begin
           same_leaf[s][r] = 1'b0;
         end
       end
-      request[s] = start[s] & ~held[s] & ~(|same_leaf[s]);
+      request[s] = table_start[s] & ~held[s] & ~(|same_leaf[s]);
     end
   end
 
@@ -199,8 +236,8 @@ module ctx_manager
     for (int k = 0; k < SLOTS; k++) begin
       keep[k] = 1'b0;
       for (int s = 0; s < SUBCARRIERS; s++) begin
-        keep[k] = keep[k] | (start[s] & mark_match[s][k]);
-        keep[k] = keep[k] | (live[s] & ~sc_clear[s] & (leaf_slot[s] == 3'(k)));
+        keep[k] = keep[k] | (table_start[s] & mark_match[s][k]);
+        keep[k] = keep[k] | (live[s] & ~table_clear[s] & (leaf_slot[s] == 3'(k)));
       end
       keep[k] = keep[k] & slot_busy[k];
     end
@@ -240,7 +277,7 @@ module ctx_manager
       granted_leaf[k] = '0;
       for (int s = 0; s < SUBCARRIERS; s++) begin
         grant[k][s] = free[k] & request[s] & (free_rank[k] == request_rank[s]);
-        granted_leaf[k] = granted_leaf[k] | ({7{grant[k][s]}} & mark_leaf[s]);
+        granted_leaf[k] = granted_leaf[k] | ({7{grant[k][s]}} & table_mark_leaf[s]);
       end
       granted[k] = |grant[k];
     end
@@ -268,6 +305,23 @@ module ctx_manager
     end
   end
 
+  // Subcarrier state after this cycle's markers
+  logic [7:0] live_next;
+  logic [6:0] leaf_next [SUBCARRIERS];
+
+  always_comb begin
+    for (int s = 0; s < SUBCARRIERS; s++) begin
+      if (disable_now[s]) begin
+        live_next[s] = 1'b0;
+      end else if (table_accept[s]) begin
+        live_next[s] = table_mark_start[s];
+      end else begin
+        live_next[s] = live[s];
+      end
+      leaf_next[s] = table_start[s] ? table_mark_leaf[s] : leaf[s];
+    end
+  end
+
   // Table update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,14 +343,10 @@ module ctx_manager
           slot_leaf[k] <= granted_leaf[k];
         end
       end
+      live <= live_next;
       for (int s = 0; s < SUBCARRIERS; s++) begin
-        if (disable_now[s]) begin
-          live[s] <= 1'b0;
-        end else if (accept[s]) begin
-          live[s] <= mark_start[s];
-        end
-        if (start[s]) begin
-          leaf[s] <= mark_leaf[s];
+        leaf[s] <= leaf_next[s];
+        if (table_start[s]) begin
           leaf_slot[s] <= start_slot[s];
         end
       end
@@ -306,10 +356,12 @@ module ctx_manager
   always_comb begin
     for (int s = 0; s < SUBCARRIERS; s++) begin
       sc_leaf[7*s +: 7] = leaf[s];
+      sc_leaf_next[7*s +: 7] = leaf_next[s];
     end
   end
 
   assign sc_live = live;
+  assign sc_live_next = live_next;
 
   // Service of this cycle. Slot cur is always first in service order, so a
   // request takes it by bypass exactly when it is free and some request exists,
@@ -320,7 +372,7 @@ module ctx_manager
     first_leaf = '0;
     for (int s = SUBCARRIERS - 1; s >= 0; s--) begin
       if (request[s]) begin
-        first_leaf = mark_leaf[s];
+        first_leaf = table_mark_leaf[s];
       end
     end
   end

@@ -3,7 +3,8 @@
 // combiner sums by 1/N (M1), runs the PI filter and NCO (M2) and writes the word
 // back (write stage). A leaf can be served again before its last write has
 // reached the SRAM, so M2 takes the newest word in flight for it from the write
-// stage or one of the two delay registers behind it.
+// stage or one of the two delay registers behind it. M1 already knows which of
+// them that will be and registers the choice.
 module master_loop
   import tracker_pkg::LEAVES;
 (
@@ -22,6 +23,9 @@ module master_loop
   input  logic [4:0]  cfg_ratio,
   input  logic [3:0]  cfg_gear_max,
   input  logic [11:0] cfg_gear_len,
+
+  output logic        m2_valid,
+  output logic [6:0]  m2_leaf,
 
   output logic        wb_valid,
   output logic [6:0]  wb_leaf,
@@ -137,6 +141,29 @@ module master_loop
   logic signed [15:0] m1_error_timing;
   logic signed [15:0] m1_error_freq;
 
+  logic        delay1_valid;
+  logic [6:0]  delay1_leaf;
+  logic [63:0] delay1_word;
+  logic [63:0] delay2_word;
+
+  // M1: context choice. The services that stand in the write stage and the
+  // two delay registers during M2 are now in M1, the write stage and the first
+  // delay register, so the leaf compare is made here and registered.
+  logic [1:0] choice;
+  logic [1:0] m1_choice;
+
+  always_comb begin
+    if (m1_valid && m1_leaf == read_leaf) begin
+      choice = 2'd1;
+    end else if (write_valid && write_leaf == read_leaf) begin
+      choice = 2'd2;
+    end else if (delay1_valid && delay1_leaf == read_leaf) begin
+      choice = 2'd3;
+    end else begin
+      choice = 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
@@ -144,28 +171,23 @@ module master_loop
       m1_word <= '0;
       m1_error_timing <= '0;
       m1_error_freq <= '0;
+      m1_choice <= '0;
     end else begin
       m1_valid <= read_valid;
       m1_leaf <= read_leaf;
       m1_word <= restored_word;
       m1_error_timing <= error_timing;
       m1_error_freq <= error_freq;
+      m1_choice <= choice;
     end
   end
 
   // M2: context select. Every candidate word gets its total shifts and its
-  // frequency drift worked out beside the leaf compare, so only a choice
+  // frequency drift worked out beside the registered choice, so only a choice
   // between ready values stands in front of the adders. Two arithmetic shifts
   // add up exactly, and a total of 23 or more leaves only the sign, so
   // min(k + g, 31) is the plain sum k + g here.
   localparam int CANDIDATES = 4;
-
-  logic        delay1_valid;
-  logic [6:0]  delay1_leaf;
-  logic [63:0] delay1_word;
-  logic        delay2_valid;
-  logic [6:0]  delay2_leaf;
-  logic [63:0] delay2_word;
 
   logic [63:0]        candidate_word [CANDIDATES];
   logic [5:0]         candidate_shift_timing [CANDIDATES];
@@ -185,29 +207,15 @@ module master_loop
     end
   end
 
-  logic [1:0] choice;
-
-  always_comb begin
-    if (write_valid && write_leaf == m1_leaf) begin
-      choice = 2'd1;
-    end else if (delay1_valid && delay1_leaf == m1_leaf) begin
-      choice = 2'd2;
-    end else if (delay2_valid && delay2_leaf == m1_leaf) begin
-      choice = 2'd3;
-    end else begin
-      choice = 2'd0;
-    end
-  end
-
   logic [63:0]        word;
   logic [5:0]         shift_timing;
   logic [5:0]         shift_freq;
   logic signed [23:0] drift;
 
-  assign word = candidate_word[choice];
-  assign shift_timing = candidate_shift_timing[choice];
-  assign shift_freq = candidate_shift_freq[choice];
-  assign drift = candidate_drift[choice];
+  assign word = candidate_word[m1_choice];
+  assign shift_timing = candidate_shift_timing[m1_choice];
+  assign shift_freq = candidate_shift_freq[m1_choice];
+  assign drift = candidate_drift[m1_choice];
 
   // M2: PI filter and NCO
   logic [23:0]        phase;
@@ -266,8 +274,6 @@ module master_loop
       delay1_valid <= 1'b0;
       delay1_leaf <= '0;
       delay1_word <= '0;
-      delay2_valid <= 1'b0;
-      delay2_leaf <= '0;
       delay2_word <= '0;
     end else begin
       write_valid <= m1_valid;
@@ -276,11 +282,12 @@ module master_loop
       delay1_valid <= write_valid;
       delay1_leaf <= write_leaf;
       delay1_word <= write_word;
-      delay2_valid <= delay1_valid;
-      delay2_leaf <= delay1_leaf;
       delay2_word <= delay1_word;
     end
   end
+
+  assign m2_valid = m1_valid;
+  assign m2_leaf = m1_leaf;
 
   assign wb_valid = write_valid;
   assign wb_leaf = write_leaf;

@@ -56,6 +56,8 @@ module tracker_top (
   logic [55:0] ctx_leaf;
   logic [7:0] sc_live;
   logic [55:0] sc_leaf;
+  logic [7:0] sc_live_next;
+  logic [55:0] sc_leaf_next;
   logic [7:0] sc_clear;
   logic [7:0] srv_take;
   logic srv_bypass;
@@ -68,6 +70,8 @@ module tracker_top (
   logic [22:0] sum_timing;
   logic [22:0] sum_freq;
   logic [3:0] sum_count;
+  logic m2_valid;
+  logic [6:0] m2_leaf;
   logic wb_valid;
   logic [6:0] wb_leaf;
   logic [23:0] wb_phase;
@@ -125,23 +129,25 @@ module tracker_top (
   );
 
   ctx_manager u_ctx_manager (
-    .clk         (gclk_top),
-    .rst_n       (rst_top_n),
-    .mrk_valid   (mrk_valid),
-    .mrk_start   (mrk_start),
-    .mrk_leaf    (mrk_leaf),
-    .sc_enable   (sc_enable),
-    .ctx_cmd     (ctx_cmd),
-    .ctx_leaf    (ctx_leaf),
-    .sc_live     (sc_live),
-    .sc_leaf     (sc_leaf),
-    .sc_clear    (sc_clear),
-    .srv_take    (srv_take),
-    .srv_bypass  (srv_bypass),
-    .srv_valid   (srv_valid),
-    .srv_leaf    (srv_leaf),
-    .gate_enable (gate_enable),
-    .sc_on       (sc_on)
+    .clk          (gclk_top),
+    .rst_n        (rst_top_n),
+    .mrk_valid    (mrk_valid),
+    .mrk_start    (mrk_start),
+    .mrk_leaf     (mrk_leaf),
+    .sc_enable    (sc_enable),
+    .ctx_cmd      (ctx_cmd),
+    .ctx_leaf     (ctx_leaf),
+    .sc_live      (sc_live),
+    .sc_leaf      (sc_leaf),
+    .sc_live_next (sc_live_next),
+    .sc_leaf_next (sc_leaf_next),
+    .sc_clear     (sc_clear),
+    .srv_take     (srv_take),
+    .srv_bypass   (srv_bypass),
+    .srv_valid    (srv_valid),
+    .srv_leaf     (srv_leaf),
+    .gate_enable  (gate_enable),
+    .sc_on        (sc_on)
   );
 
   err_combiner u_err_combiner (
@@ -174,6 +180,8 @@ module tracker_top (
     .cfg_ratio    (cfg_mst_ratio),
     .cfg_gear_max (cfg_mst_gear_max),
     .cfg_gear_len (cfg_mst_gear_len),
+    .m2_valid     (m2_valid),
+    .m2_leaf      (m2_leaf),
     .wb_valid     (wb_valid),
     .wb_leaf      (wb_leaf),
     .wb_phase     (wb_phase),
@@ -181,21 +189,21 @@ module tracker_top (
   );
 
   cmd_builder u_cmd_builder (
-    .clk       (gclk_top),
-    .rst_n     (rst_top_n),
-    .wb_valid  (wb_valid),
-    .wb_leaf   (wb_leaf),
-    .wb_phase  (wb_phase),
-    .wb_freq   (wb_freq),
-    .sc_live   (sc_live),
-    .sc_leaf   (sc_leaf),
-    .dif_delay (dif_delay),
-    .dif_freq  (dif_freq),
-    .sts_lock  (sts_lock),
-    .cmd_delay (cmd_delay),
-    .cmd_freq  (cmd_freq),
-    .crx_lock  (crx_lock),
-    .crx_freq  (crx_freq)
+    .clk          (gclk_top),
+    .rst_n        (rst_top_n),
+    .m2_valid     (m2_valid),
+    .m2_leaf      (m2_leaf),
+    .wb_phase     (wb_phase),
+    .wb_freq      (wb_freq),
+    .sc_live_next (sc_live_next),
+    .sc_leaf_next (sc_leaf_next),
+    .dif_delay    (dif_delay),
+    .dif_freq     (dif_freq),
+    .sts_lock     (sts_lock),
+    .cmd_delay    (cmd_delay),
+    .cmd_freq     (cmd_freq),
+    .crx_lock     (crx_lock),
+    .crx_freq     (crx_freq)
   );
 
   ahb_regs u_ahb_regs (
