@@ -25,3 +25,9 @@ proc repair_on_extracted_wires {setup_margin hold_margin extract_args route_args
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args $extract_args -route_args $route_args
 }
+
+# Repairs leave crosstalk alone. Over the hardened partitions they buffered
+# thousands of nets that no limit asks for, and the top's spine overflowed.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
