@@ -32,7 +32,7 @@ CELL_LIBERTY := $(foreach vt,$(VTS),$(foreach group,AO INVBUF OA SIMPLE,$(firstw
 SC_LIBERTY := $(CELL_LIBERTY) $(NLDM)/fakeram7_128x64.lib
 TOP_LIBERTY := $(CELL_LIBERTY) $(NLDM)/fakeregfile_128x64.lib
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl
 SC_SETUP := $(FLOW_COMMON) $(wildcard flow/$(SC)/*.tcl)
 TOP_SETUP := $(FLOW_COMMON) $(wildcard flow/$(TOP)/*.tcl)
 
@@ -206,6 +206,45 @@ $(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/plac
 clock-top: $(TOP_DIR)/clock/$(TOP).odb
 .PHONY: clock-top
 
+# Top hold repair in shift, routing, repair on extracted wires, fill and the
+# final database. The detailed router starts only on global routes without
+# overflow.
+TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
+$(eval $(call layout_stage,$(TOP),shift_hold,flow/top_shift_hold_stage.tcl,$(TOP_DIR)/clock/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/clock/$(TOP)))
+$(eval $(call layout_stage,$(TOP),route_global,flow/top_route_global_stage.tcl,$(TOP_DIR)/shift_hold/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/shift_hold/$(TOP),.odb .def .guide))
+$(eval $(call layout_stage,$(TOP),route,flow/top_route_stage.tcl,$(TOP_DIR)/route_global/$(TOP).odb $(TOP_DIR)/route_global/$(TOP).guide,$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route_global/$(TOP)))
+$(eval $(call layout_stage,$(TOP),finish,flow/finish_stage.tcl,$(TOP_DIR)/route/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route/$(TOP)))
+$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/finish/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/finish/$(TOP),.odb .def .v .spef))
+route-global-top: $(TOP_DIR)/route_global/$(TOP).odb
+route-top: $(TOP_DIR)/route/$(TOP).odb
+finish-top: $(TOP_DIR)/finish/$(TOP).odb
+final-top: $(TOP_DIR)/final/$(TOP).def
+.PHONY: route-global-top route-top finish-top final-top
+
+# Top GDS, with the partition's own GDS in each of its places
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(word 1,$(SC_ROUTED_VIEWS))
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SC_DIR)/final/$(SC).gds)
+$(eval $(call stamp_rule,$(TOP_DIR)/gds.stamp,$(TOP) gds,$(TOP_DIR)/final/$(TOP).def $(SC_DIR)/final/$(SC).gds))
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP_DIR)/final/klayout.lyt \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)/final --map-files > $(TOP_DIR)/final/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final/$(TOP).def -rd in_files="$(TOP_CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$(TOP_DIR)/final/$(TOP).new.gds -rd tech_file=$(TOP_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_DIR)/final/gds.log 2>&1 || { tail -20 $(TOP_DIR)/final/gds.log; exit 1; }
+	! grep -E '^\[ERROR\]' $(TOP_DIR)/final/gds.log
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); options = db.SaveLayoutOptions(); \
+	  options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $(TOP_DIR)/final/$(TOP).new.gds $@
+	rm $(TOP_DIR)/final/$(TOP).new.gds
+gds-top: $(TOP_DIR)/final/$(TOP).gds
+.PHONY: gds-top
+
+# Whole sign-off of the routed top, on the routed partition's views and GDS
+SIGNOFF_THREADS ?= 4
+signoff-top: $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds $(SC_ROUTED_VIEWS) $(SC_DIR)/final/$(SC).gds
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_THREADS) --record
+.PHONY: signoff-top
+
 # Global routing of the placed levels, to judge their fit
 $(eval $(call layout_stage,$(SC),global_route,flow/global_route_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC),.odb .def .gcells))
 $(eval $(call layout_stage,$(TOP),global_route,flow/global_route_stage.tcl,$(TOP_DIR)/place/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/place/$(TOP),.odb .def .gcells))
@@ -295,14 +334,20 @@ ci:
 	bash tests/ci.sh
 .PHONY: ci
 
+# Both levels from the committed files to GDS, their whole sign-off runs and
+# the own checks on the final layouts; outside CI, since it takes hours
+signoff:
+	bash tests/signoff.sh
+.PHONY: signoff
+
 # Own checks of the targets that sign-off does not measure
 # The layout checks read the stage that LEVEL_STAGE names, or SC_STAGE and
 # TOP_STAGE for one level. A check whose input is missing fails.
 LEVEL_STAGE ?= final
 SC_STAGE ?= $(LEVEL_STAGE)
 TOP_STAGE ?= $(LEVEL_STAGE)
-.PHONY: check-xprop check-utilization check-slvt check-clock own-checks
-own-checks: check-xprop check-utilization check-slvt check-clock
+.PHONY: check-xprop check-utilization check-slvt check-clock check-flat-timing own-checks
+own-checks: check-xprop check-utilization check-slvt check-clock check-flat-timing
 
 # Four-state reset check of the top RTL, or of the netlists in XPROP_NETLIST
 XPROP_NETLIST ?=
@@ -348,4 +393,24 @@ check-clock:
 	PARTITION_NETLIST=$(SC_CHECK_NETLIST) PARTITION_SPEF=$(or $(SC_CHECK_SPEF),$(SC_CHECK_DB).spef) \
 	$(call PNR_RUN,tests/check_clock.tcl,$(TOP_DIR)/check_clock) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(TOP_DIR)/check_clock.log | sed 's/^/$(TOP) /'; \
+	exit $$failed
+
+# Setup and hold of the whole top, flat, with the partition's netlist and
+# parasitics in every slot, one session for each mode and corner. The
+# inputs are those of check-clock, and FLAT_MODES and FLAT_CORNERS can
+# pick fewer sessions.
+FLAT_DIR ?= $(TOP_DIR)/flat_timing
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_SDC_func ?= $(TOP_SDC)
+FLAT_SDC_shift ?= constraints/$(TOP)_shift.sdc
+check-flat-timing: THREADS = 4
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR); failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	LEVEL=$(TOP) $(TOP_ENV) SDC=$(FLAT_SDC_$(mode)) MODE=$(mode) CORNER=$(corner) \
+	NETLIST=$(TOP_CHECK_NETLIST) SPEF=$(TOP_CHECK_SPEF) \
+	PARTITION_NETLIST=$(SC_CHECK_NETLIST) PARTITION_SPEF=$(or $(SC_CHECK_SPEF),$(SC_CHECK_DB).spef) \
+	$(call PNR_RUN,tests/check_flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner)) > /dev/null 2>&1 || failed=1; \
+	grep -E '^(check|note):|ERROR' $(FLAT_DIR)/$(mode)_$(corner).log | sed 's/^/$(TOP) /';)) \
 	exit $$failed

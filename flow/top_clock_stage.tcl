@@ -9,11 +9,7 @@ source flow/$level/setup.tcl
 # The placed abstract lumps every register's clock pin there instead. The
 # typical corner is read for the reports.
 set corners {slow typical fast}
-set flow_extra_liberty {}
 read_corner_libraries $corners
-foreach corner $corners {
-  read_liberty -corner $corner $::env(PARTITION_LIB_[string toupper $corner])
-}
 read_db $::env(IN).odb
 read_constraints $::env(SDC)
 set_wire_values
@@ -39,10 +35,7 @@ tee -append -file $summary {report_worst_slack -min}
 # Hold is repaired with 10 ps in hand, and with 50 ps at the SRAM, whose
 # hold times come from a typical view alone and whose pins the estimate
 # reaches with less wire than the router will.
-set setup_margin 10
-set hold_margin 10
-set macro_hold_margin 50
-set macro_clock_pins [get_pins -of_objects [get_cells -quiet [lmap inst [instances_of fakeregfile_*] {$inst getName}]] -filter "name == wclk || name == rclk"]
+set macro_clock_pins [sram_clock_pins]
 hold_port_tree $scan_enable
 repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $macro_hold_margin $macro_clock_pins

@@ -31,6 +31,7 @@ foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
   }
 }
 require {$hclk_root ne ""} "hclk drives no root mux"
+set hclk_mux $mux
 
 # The top's registers span the die, so gclk_top's tree reaches 250 um from
 # its gate where a partition's reaches 80. In RVT cells with its wires on M5
@@ -84,5 +85,32 @@ foreach iterm $macro_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$parent getName] above leaf [$best getName]"
+}
+
+# Test clock into the hclk mux
+# In test modes both roots take scan_clk. The hclk tree, with under a hundred
+# registers, then reached them about 250 ps before gclk_top's tree reached
+# its own at SS, and shift broke hold into the dsp side's synchronizers and
+# at the AHB outputs. A chain of buffers on scan_clk's way into the hclk mux
+# delays that side in test modes alone.
+# Synthesis built the mux from an OA222 with scan_clk on two inputs, so the
+# chain drives both.
+set test_net [[$block findBTerm scan_clk] getNet]
+for {set index 0} {$index < $hclk_test_delay_cells} {incr index} {
+  set test_inputs {}
+  foreach iterm [$hclk_mux getITerms] {
+    if {[$iterm getNet] eq $test_net} {
+      lappend test_inputs [get_pins [$hclk_mux getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  require {[llength $test_inputs] > 0} "scan_clk does not reach the hclk mux"
+  insert_buffer -buffer_cell $hclk_test_delay_cell -load_pins $test_inputs \
+    -buffer_name hclk_test_delay_$index -net_name hclk_test_delay_$index
+  set test_net [[$hclk_mux findITerm [get_property [lindex $test_inputs 0] lib_pin_name]] getNet]
+}
+foreach inst [$block getInsts] {
+  if {[string match hclk_test_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 detailed_placement

@@ -13,7 +13,21 @@ set spine [expr {$spine_sites * $site_width}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set core_width [expr {2 * $strip + 2 * $partition_width + $spine}]
-set core_height [expr {$partition_rows * $partition_height}]
+
+# Partition rows
+# The partition's pins lie on its own M4 tracks, which repeat every 48 nm
+# from 12 nm above its lower edge as the top's do from the die's. Each
+# partition therefore starts on a multiple of 48 nm, which leaves 24 nm
+# between partition rows and costs the core one row. Placed on the row grid
+# instead, 3,608 partition pins had no access point for the router.
+set track_pitch 0.048
+proc on_tracks {value} {
+  return [expr {ceil($value / $::track_pitch - 1e-6) * $::track_pitch}]
+}
+set partition_base [on_tracks $margin_y]
+set partition_pitch [on_tracks $partition_height]
+set stack [expr {$partition_base - $margin_y + ($partition_rows - 1) * $partition_pitch + $partition_height}]
+set core_height [expr {ceil($stack / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
@@ -30,20 +44,29 @@ foreach partition $partitions {
   set column [expr {$index / $partition_rows}]
   set row [expr {$index % $partition_rows}]
   set x [expr {$margin_x + $strip + $column * ($partition_width + $spine)}]
-  set y [expr {$margin_y + $row * $partition_height}]
+  set y [expr {$partition_base + $row * $partition_pitch}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$partition getName] -location [list $x $y] -orientation $orient -exact
   $partition setPlacementStatus FIRM
   incr index
 }
 
-# Master-state SRAM at the spine centre, pins west toward the combiner
+# Master-state SRAM in the spine, pins west toward the combiner
+# It stands against the east column, which leaves its pins a channel of
+# 3.6 um where the centred SRAM left 1.8 um and the global routes overflowed
+# beside it. It stands just north of the second row's partition clock pins.
+# Centred on the die it covered that height, and the row's two gates then
+# stood 15 um from their pins, which put those partitions 27 ps behind the
+# other six.
 set sram [lindex [instances_of fakeregfile_*] 0]
 set sram_width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
 set spine_left [expr {$margin_x + $strip + $partition_width}]
-set sram_x [expr {$spine_left + round(($spine - $sram_width) / 2 / $site_width) * $site_width}]
-set sram_y [expr {$margin_y + round(($core_height - $sram_height) / 2 / $row_height) * $row_height}]
+set sram_x [expr {$spine_left + floor(($spine - $sram_width) / $site_width) * $site_width}]
+set clock_pin [$partition_master findMTerm clk]
+set clock_pin_y [ord::dbu_to_microns [[$clock_pin getBBox] yMax]]
+set sram_low [expr {$partition_base + $partition_pitch + $clock_pin_y + $sram_halo + 2 * $row_height}]
+set sram_y [expr {$margin_y + ceil(($sram_low - $margin_y) / $row_height) * $row_height}]
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
 
@@ -88,7 +111,7 @@ proc bits {name first count} {
 }
 for {set s 0} {$s < 2 * $partition_rows} {incr s} {
   set row [expr {$s % $partition_rows}]
-  set low [expr {$margin_y + $row * $partition_height}]
+  set low [expr {$partition_base + $row * $partition_pitch}]
   set span "[format %.3f $low]-[format %.3f [expr {$low + $partition_height}]]"
   set west [concat [bits mrk_valid $s 1] [bits mrk_start $s 1] [bits mrk_leaf [expr {7 * $s}] 7] \
     [bits cmd_delay [expr {24 * $s}] 24] [bits cmd_freq [expr {24 * $s}] 24]]
@@ -148,7 +171,7 @@ set east_band_low [expr {$margin_x + $core_width - $strip + $sram_halo}]
 set east_band_high [expr {$east_band_low + $east_band_sites * $site_width}]
 for {set row 0} {$row < $partition_rows} {incr row} {
   set pair [list $row [expr {$row + $partition_rows}]]
-  set low [expr {$margin_y + $row * $partition_height}]
+  set low [expr {$partition_base + $row * $partition_pitch}]
   set high [expr {$low + $partition_height}]
   region west$row [list $west_band_low $low $west_band_high $high] \
     [list u_ctx_manager.mark_valid 1 $pair u_ctx_manager.mark_start 1 $pair \

@@ -33,14 +33,18 @@ tee -variable route_log {global_route -end_incremental -verbose}
 set overflow_after [route_overflow $route_log]
 estimate_parasitics -global_routing
 set slack_after [sta::worst_slack -max]
-if {$slack_after > $slack_before && $overflow_after <= $overflow_before} {
+# A few tracks more are allowed. Run19's repair gained 94 ps for one track
+# of incremental overflow, which new routes from scratch cleared.
+if {$slack_after > $slack_before && $overflow_after <= $overflow_before + $repair_overflow_allowance} {
   end_repair_trial 1
+  set repair_kept 1
   set channel [open $::env(OUT).route.rpt a]
   puts $channel $route_log
   close $channel
   utl::report "Repair on the global routes kept: overflow $overflow_before to $overflow_after"
 } else {
   end_repair_trial 0
+  set repair_kept 0
   utl::report "Repair on the global routes taken back: overflow $overflow_before to $overflow_after,\
     worst slack [format %.1f $slack_before] to [format %.1f $slack_after] ps"
 }

@@ -55,6 +55,7 @@ set signal_wire_layers {M6 M7}
 # only M7 runs north, and M5 still serves the spine and strips.
 set long_net_layers M5-M7
 set long_net_span 30
+set repair_overflow_allowance 10
 
 # Samples, markers and commands west, carrier recovery east, AHB north,
 # clocks, resets and test south
@@ -73,3 +74,37 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 # The partitions tie scan_out low until their chains are stitched, so their
 # abstract has no arc to it and the top's scan_out[31:0] stay untimed.
 set unconstrained_allowed {scan_out*}
+
+# Partition views by corner
+# Once the partition is routed, each corner reads the partition's view of
+# that corner, where the placed abstract served every corner before.
+if {[info exists ::env(PARTITION_LIB_FAST)]} {
+  set flow_extra_liberty {}
+  rename read_corner_libraries read_cell_corner_libraries
+  proc read_corner_libraries {corners} {
+    read_cell_corner_libraries $corners
+    foreach corner $corners {
+      read_liberty -corner $corner $::env(PARTITION_LIB_[string toupper $corner])
+    }
+  }
+}
+
+# Clock tree and repair after it
+# Ten BUFx2 cells bring the hclk registers' test clock close to gclk_top's
+# registers at SS (see the tree script).
+set hclk_test_delay_cell BUFx2_ASAP7_75t_R
+set hclk_test_delay_cells 10
+set repair_corners {slow fast}
+set setup_margin 10
+set hold_margin 10
+set macro_hold_margin 50
+
+# Routing
+# Every clock net routes on M6 and M7, as the trunk's and trees' wires were
+# estimated. Fill takes the fillers and decaps of every Vt in use.
+set clock_layers M6-M7
+set bottom_route_layer M2
+set fill_cells [concat {*}[lmap vt {R L SL} {list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# Final reports
+set report_corners {slow typical fast}

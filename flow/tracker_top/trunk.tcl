@@ -1,5 +1,8 @@
 # Top clock trunk and regional gates
 
+# From the tree on, repairs leave crosstalk alone (see the hook).
+skip_noise_repair
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

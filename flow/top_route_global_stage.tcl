@@ -1,0 +1,79 @@
+# Top global routing over the built clock, and the repairs on its routes
+
+source flow/common.tcl
+source flow/$level/setup.tcl
+
+read_corner_libraries $repair_corners
+read_db $::env(IN).odb
+set_wire_values
+set_dont_use $dont_use
+
+# Port delays refer to the register nearest the mean clock arrival, which is
+# picked when the constraints are read, so the tree's wires are estimated
+# first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# Layers and capacity
+# M2 to M5 keep a quarter of their tracks for the detailed router, as the
+# platform does. M6 and M7 carry no pins. With a tenth held on both, run21's
+# routes after the setup repair ended two tracks over on M7 beside the
+# SRAM's north edge, where the trunk's branch passes, and with a twentieth
+# run23's ended one over. M7 carries a sixth of its tracks, so it keeps none
+# back.
+set_routing_layers -signal $signal_layers
+set_routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.0
+hold_long_nets $long_net_layers $long_net_span
+tee -file $::env(OUT).route.rpt [list global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(OUT).congestion.rpt]
+estimate_parasitics -global_routing
+
+# Setup on the routes, kept only where it gains
+source flow/$level/global_route.tcl
+
+# Hold
+# The SRAM keeps its larger hold margin, as after the tree.
+set sram_clocks [sram_clock_pins]
+# The routes follow the hold buffers incrementally where the setup repair
+# was kept. A repair taken back can leave the incremental routes
+# overflowing where the design no longer does, so they are then made again
+# from scratch. From scratch, run21's and run22's routes ended two tracks
+# over on M7 beside the SRAM, where the incremental ones had none.
+set_clock_uncertainty -hold $macro_hold_margin $sram_clocks
+if {$repair_kept} {
+  global_route -start_incremental
+}
+repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0 $sram_clocks
+detailed_placement
+check_placement -verbose
+check_regions 1
+if {$repair_kept} {
+  tee -variable route_log {global_route -end_incremental -verbose}
+} else {
+  tee -variable route_log [list global_route -allow_congestion -verbose \
+    -congestion_report_file $::env(OUT).final_congestion.rpt]
+}
+set channel [open $::env(OUT).route.rpt a]
+puts $channel $route_log
+close $channel
+estimate_parasitics -global_routing
+
+set summary $::env(OUT).summary.rpt
+tee -file $summary {report_design_area}
+tee -append -file $summary {report_worst_slack -max}
+tee -append -file $summary {report_tns}
+tee -append -file $summary {report_worst_slack -min}
+tee -file $::env(OUT).timing.rpt {report_checks -path_delay min_max -group_path_count 20 -fields {fanout capacitance slew}}
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_guides $::env(OUT).guide
+
+# The detailed router must not start on overflow.
+set overflow [route_overflow $route_log]
+require {$overflow == 0} "global routes overflow by $overflow tracks"
