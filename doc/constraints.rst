@@ -147,15 +147,23 @@ same arrival.
      - 1.0 ns
      - 0
      - ``hclk``
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` (chains 0 to 34)
      - in, out
      - 300 ps
      - 0
      - ``gclk_top``
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - in, out
+     - 300 ps
+     - 0
+     - ``hclk``
 
 The first five rows are the specification's. The scan ports carry nothing in
 ``func``, but they still reach the first and last flops of the chains, so we
-time them like the other dsp ports with a budget of our own. In ``shift`` the
+time them like the other dsp ports with a budget of our own. Chain 35 holds
+the hclk registers, so its two ports are timed on ``hclk``; on ``gclk_top`` they
+crossed to the AHB slave at the north edge within one dsp_clk period, and
+the first global route of the routed top missed that by 86 ps. In ``shift`` the
 tester drives and strobes every data pin on ``scan_clk`` with 4 ns on each
 side of the edge.
 

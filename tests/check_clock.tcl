@@ -142,12 +142,15 @@ proc arrivals {pins which} {
 
 # End of the unbranched stem from a clock source. The late and early
 # arrivals there differ only by the derates on a path that every sink below
-# shares, which is credited back to the skew. Crediting no more than this
-# keeps the skew on the safe side.
+# shares, which is credited back to the skew, as the timer's reconvergence
+# credit does. A net that enters one cell on several pins (the root mux,
+# which synthesis built from an OA222 with the clock on two inputs) does
+# not branch.
 proc stem_end {pin} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    if {[llength $loads] != 1} break
+    set cells [lsort -unique [lmap load $loads {get_full_name [get_cells -of_objects $load]}]]
+    if {[llength $cells] != 1} break
     set outputs [get_pins -of_objects [get_cells -of_objects [lindex $loads 0]] -filter "direction == output"]
     if {[llength $outputs] != 1} break
     set pin [lindex $outputs 0]

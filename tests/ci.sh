@@ -7,23 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: pass"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "== $name: FAIL"
-  fi
-}
+source tests/steps.sh
 
 # Sign-off's verdict must not be FAIL; OPEN and PARTIAL leave listed items open.
 signoff_step() {
@@ -42,8 +26,4 @@ step scan-shift-sc make scan-shift-sc
 step early-sc make early-sc
 step early-top make early-top
 
-echo "ci: $passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps:$failures"
-  exit 1
-fi
+finish ci
