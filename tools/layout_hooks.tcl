@@ -31,3 +31,9 @@ proc repair_on_extracted_wires {setup_margin hold_margin extract_args route_args
 proc skip_noise_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Every port keeps a buffer of its own. Setup repair took 17 of the top's
+# input buffers out, and sign-off wants a buffer between a port and logic.
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
