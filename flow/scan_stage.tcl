@@ -307,9 +307,10 @@ remove_port_tree $enable_net
 set sinks [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set gate_pins [lmap iterm $sinks {expr {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
 require {[llength $gate_pins] == [llength [instances_of ICG*]]} "[llength $gate_pins] of [llength [instances_of ICG*]] clock gates take $scan_enable at SE"
-set leaves [buffer_groups [location_groups $sinks $scan_enable_fanout] BUFx4_ASAP7_75t_R scan_enable_leaf]
-set middles [buffer_groups [location_groups [lmap inst $leaves {$inst findITerm A}] 12] BUFx8_ASAP7_75t_R scan_enable_branch]
-set root [buffer_groups [list [concat {*}[location_groups [lmap inst $middles {$inst findITerm A}] [llength $middles]]]] BUFx12_ASAP7_75t_R scan_enable_root]
+lassign $scan_enable_cells leaf_cell branch_cell root_cell
+set leaves [buffer_groups [location_groups $sinks $scan_enable_fanout] $leaf_cell scan_enable_leaf]
+set middles [buffer_groups [location_groups [lmap inst $leaves {$inst findITerm A}] 12] $branch_cell scan_enable_branch]
+set root [buffer_groups [list [concat {*}[location_groups [lmap inst $middles {$inst findITerm A}] [llength $middles]]]] $root_cell scan_enable_root]
 
 proc tree_depth {net depth} {
   set deepest $depth

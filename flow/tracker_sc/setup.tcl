@@ -60,6 +60,7 @@ set sync_first_stages {*.meta* *.stage*}
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_output_gate AND2x2_ASAP7_75t_R
 set scan_enable_fanout 32
+set scan_enable_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # Clock tree and repair after it
 # Hold is repaired with 10 ps in hand, for the 4 to 6 ps by which hold reads

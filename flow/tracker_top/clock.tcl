@@ -95,7 +95,9 @@ foreach iterm $macro_clocks {
 # delays that side in test modes alone.
 # Synthesis built the mux from an OA222 with scan_clk on two inputs, so the
 # chain drives both.
-set test_net [[$block findBTerm scan_clk] getNet]
+set scan_clk_net [[$block findBTerm scan_clk] getNet]
+set test_net $scan_clk_net
+set test_nets {}
 for {set index 0} {$index < $hclk_test_delay_cells} {incr index} {
   set test_inputs {}
   foreach iterm [$hclk_mux getITerms] {
@@ -107,10 +109,31 @@ for {set index 0} {$index < $hclk_test_delay_cells} {incr index} {
   insert_buffer -buffer_cell $hclk_test_delay_cell -load_pins $test_inputs \
     -buffer_name hclk_test_delay_$index -net_name hclk_test_delay_$index
   set test_net [[$hclk_mux findITerm [get_property [lindex $test_inputs 0] lib_pin_name]] getNet]
+  lappend test_nets $test_net
 }
+
+# The chain's first buffer is 290 um from the scan_clk pin. A BUFx12f at
+# the pin drives that wire as a clock net, kept from repair, which had
+# strung a BUFx2 and a BUFx3 along it and made the hclk side 340 ps late.
+set chain_head ""
+foreach iterm [$scan_clk_net getITerms] {
+  if {[string match hclk_test_delay_* [[$iterm getInst] getName]]} {
+    set chain_head $iterm
+  }
+}
+require {$chain_head ne ""} "the hclk test chain does not start on scan_clk"
+set pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $hclk_test_drive_cell -load_pins [get_pins [[$chain_head getInst] getName]/A] \
+  -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMax]]] \
+  -buffer_name hclk_test_drive -net_name hclk_test_drive
+lappend test_nets [$chain_head getNet]
 foreach inst [$block getInsts] {
-  if {[string match hclk_test_delay_* [$inst getName]]} {
+  if {[string match hclk_test_d* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
+}
+foreach net $test_nets {
+  $net setSigType CLOCK
+  $net setDoNotTouch 1
 }
 detailed_placement

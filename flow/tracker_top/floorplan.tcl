@@ -4,6 +4,7 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set block [ord::get_db_block]
+keep_port_buffers
 set partitions [lmap name [lsort -dictionary [lmap inst [instances_of tracker_sc] {$inst getName}]] {$block findInst $name}]
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
@@ -17,15 +18,16 @@ set core_width [expr {2 * $strip + 2 * $partition_width + $spine}]
 # Partition rows
 # The partition's pins lie on its own M4 tracks, which repeat every 48 nm
 # from 12 nm above its lower edge as the top's do from the die's. Each
-# partition therefore starts on a multiple of 48 nm, which leaves 24 nm
-# between partition rows and costs the core one row. Placed on the row grid
-# instead, 3,608 partition pins had no access point for the router.
+# partition therefore starts on a multiple of 48 nm. Placed on the row grid
+# instead, 3,608 partition pins had no access point for the router. Rows of
+# partitions stand 72 nm apart, since at 24 nm their abstracts' M4 and M5
+# broke the spacing rule. The core takes one row more.
 set track_pitch 0.048
 proc on_tracks {value} {
   return [expr {ceil($value / $::track_pitch - 1e-6) * $::track_pitch}]
 }
 set partition_base [on_tracks $margin_y]
-set partition_pitch [on_tracks $partition_height]
+set partition_pitch [expr {[on_tracks $partition_height] + 2 * $track_pitch}]
 set stack [expr {$partition_base - $margin_y + ($partition_rows - 1) * $partition_pitch + $partition_height}]
 set core_height [expr {ceil($stack / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -52,9 +54,11 @@ foreach partition $partitions {
 }
 
 # Master-state SRAM in the spine, pins west toward the combiner
-# It stands against the east column, which leaves its pins a channel of
-# 3.6 um where the centred SRAM left 1.8 um and the global routes overflowed
-# beside it. It stands just north of the second row's partition clock pins.
+# It stands 10 sites from the east column, which leaves its pins a channel
+# of 3.1 um where the centred SRAM left 1.8 um and the global routes
+# overflowed beside it. Flush against the column it shut the router out of
+# the partition pins behind it. It stands just north of the second row's
+# partition clock pins.
 # Centred on the die it covered that height, and the row's two gates then
 # stood 15 um from their pins, which put those partitions 27 ps behind the
 # other six.
@@ -62,11 +66,24 @@ set sram [lindex [instances_of fakeregfile_*] 0]
 set sram_width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
 set spine_left [expr {$margin_x + $strip + $partition_width}]
-set sram_x [expr {$spine_left + floor(($spine - $sram_width) / $site_width) * $site_width}]
+set sram_x [expr {$spine_left + (floor(($spine - $sram_width) / $site_width) - $sram_east_gap_sites) * $site_width}]
 set clock_pin [$partition_master findMTerm clk]
 set clock_pin_y [ord::dbu_to_microns [[$clock_pin getBBox] yMax]]
 set sram_low [expr {$partition_base + $partition_pitch + $clock_pin_y + $sram_halo + 2 * $row_height}]
 set sram_y [expr {$margin_y + ceil(($sram_low - $margin_y) / $row_height) * $row_height}]
+
+# Step up whole rows until its M4 pins lie on M4 tracks. Off them, the router
+# left 311 violations at its pins (off-grid wires and minimum area on M4).
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+set pin_box [lindex [[lindex [[[$sram getMaster] findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+for {set step 0} {$step < 8} {incr step} {
+  set pin_y [expr {[ord::microns_to_dbu $sram_y] + $pin_offset - $track_origin}]
+  if {$pin_y % $track_step == 0} break
+  set sram_y [expr {$sram_y + $row_height}]
+}
+require {$step < 8} "no row puts the SRAM's pins on M4 tracks"
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
 $sram setPlacementStatus FIRM
 
@@ -75,9 +92,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Pins
-# dsp_clk enters at the centre of the south edge, below the spine.
-set clock_x [expr {round($die_width / 2 / 0.048) * 0.048}]
-place_pin -pin_name dsp_clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.4}
+# dsp_clk enters at the centre of the south edge, below the spine, on an M5
+# track and at one of M5's allowed widths.
+set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [ord::dbu_to_microns $m5_origin]
+set m5_step [ord::dbu_to_microns $m5_step]
+set clock_x [expr {$m5_origin + round(($die_width / 2 - $m5_origin) / $m5_step) * $m5_step}]
+place_pin -pin_name dsp_clk -layer M5 -location [list $clock_x 0.2] -pin_size {0.024 0.4}
 
 # Samples
 # Each sample bit enters at the height of its partition pin, so that its
@@ -221,7 +243,7 @@ for {set index $partition_rows} {$index < 2 * $partition_rows} {incr index} {
     require {$x > [[$row getBBox] xMin] + 4 * [$site getWidth]} "no room for the driver of $port"
     set name "smp_drive_[string map {[ _ ] {}} $port]"
     set net [[$block findBTerm $port] getNet]
-    set driven [odb::dbNet_create $block $name]
+    set driven [odb::dbNet_create $block ${name}_out]
     set driver [odb::dbInst_create $block $driver_master $name]
     $iterm disconnect
     $iterm connect $driven

@@ -13,4 +13,7 @@ set sync_next_stage {.meta .q}
 
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_output_gate AND2x2_ASAP7_75t_R
-set scan_enable_fanout 32
+# The top's enable tree spans the die. With BUFx4 leaves of 32 loads and a
+# BUFx12 root, 157 pins saw over 320 ps of slew at SS on the routed top.
+set scan_enable_fanout 24
+set scan_enable_cells {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx24_ASAP7_75t_R}

@@ -36,6 +36,7 @@ set partition_rows 4
 set west_band_sites 40
 set east_band_sites 40
 set sram_halo 1.08
+set sram_east_gap_sites 10
 set macro_orients {R0 MY}
 set utilization_limit 0.52
 set signal_layers M2-M7
@@ -90,10 +91,11 @@ if {[info exists ::env(PARTITION_LIB_FAST)]} {
 }
 
 # Clock tree and repair after it
-# Ten BUFx2 cells bring the hclk registers' test clock close to gclk_top's
+# Twelve BUFx2 cells bring the hclk registers' test clock close to gclk_top's
 # registers at SS (see the tree script).
 set hclk_test_delay_cell BUFx2_ASAP7_75t_R
-set hclk_test_delay_cells 10
+set hclk_test_delay_cells 12
+set hclk_test_drive_cell BUFx12f_ASAP7_75t_L
 set repair_corners {slow fast}
 set setup_margin 10
 set hold_margin 10

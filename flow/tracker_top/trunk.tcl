@@ -98,6 +98,21 @@ proc fix_near {inst x y} {
   return [list $left $bottom]
 }
 
+# The root mux's select inverter stands beside it. Left to the placer, it
+# drove the select 0.46 ns slowly at SS from the middle of the spine.
+proc fix_select_inverter {mux} {
+  set select [[$mux findITerm A2] getNet]
+  set inverter ""
+  foreach iterm [$select getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inverter [$iterm getInst]
+    }
+  }
+  require {$inverter ne "" && [string match INV* [[$inverter getMaster] getName]]} "[$mux getName] has no select inverter"
+  set box [$mux getBBox]
+  fix_near $inverter [$box xMax] [$box yMin]
+}
+
 set trunk_count 0
 proc trunk_buffer {kind input x y} {
   set name clock_trunk_${kind}_$::trunk_count
@@ -194,6 +209,7 @@ set trunk_centre [expr {($y0 + $y3) / 2}]
 set pin [[lindex [[$block findBTerm dsp_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 fix_near $mux [expr {$pin_x - [[$mux getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
+fix_select_inverter $mux
 set root [trunk_buffer root $root_net $pin_x [expr {[height $mux] + $row_height}]]
 
 # Centre and pairs
@@ -211,11 +227,12 @@ foreach pair {0 1} {
 
 # Rules and protection
 # Every clock net of the top routes on M6 and M7, and the trunk at double
-# width and spacing. Its cells, the gates and the nets between them are kept
+# spacing. Double width (64 nm) is not among the widths that M6 and M7
+# allow. Its cells, the gates and the nets between them are kept
 # from the tree builder and from every repair, and so are the partition
 # gates' outputs, which reach only a partition's clock pin.
 set_routing_layers -clock M6-M7
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets [list $root_net]
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} {
