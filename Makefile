@@ -206,20 +206,22 @@ $(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/plac
 clock-top: $(TOP_DIR)/clock/$(TOP).odb
 .PHONY: clock-top
 
-# Top hold repair in shift, routing, repair on extracted wires, fill and the
-# final database. The detailed router starts only on global routes without
+# Top hold repair in shift, routing, repair on extracted wires, fill, a last
+# repair around the fill and the final database. The detailed router starts only on global routes without
 # overflow.
 TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 $(eval $(call layout_stage,$(TOP),shift_hold,flow/top_shift_hold_stage.tcl,$(TOP_DIR)/clock/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/clock/$(TOP)))
 $(eval $(call layout_stage,$(TOP),route_global,flow/top_route_global_stage.tcl,$(TOP_DIR)/shift_hold/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/shift_hold/$(TOP),.odb .def .guide))
 $(eval $(call layout_stage,$(TOP),route,flow/top_route_stage.tcl,$(TOP_DIR)/route_global/$(TOP).odb $(TOP_DIR)/route_global/$(TOP).guide,$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route_global/$(TOP)))
 $(eval $(call layout_stage,$(TOP),finish,flow/finish_stage.tcl,$(TOP_DIR)/route/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route/$(TOP)))
-$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/finish/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/finish/$(TOP),.odb .def .v .spef))
+$(eval $(call layout_stage,$(TOP),eco,flow/top_eco_stage.tcl,$(TOP_DIR)/finish/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/finish/$(TOP)))
+$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/eco/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/eco/$(TOP),.odb .def .v .spef))
 route-global-top: $(TOP_DIR)/route_global/$(TOP).odb
 route-top: $(TOP_DIR)/route/$(TOP).odb
 finish-top: $(TOP_DIR)/finish/$(TOP).odb
+eco-top: $(TOP_DIR)/eco/$(TOP).odb
 final-top: $(TOP_DIR)/final/$(TOP).def
-.PHONY: route-global-top route-top finish-top final-top
+.PHONY: route-global-top route-top finish-top eco-top final-top
 
 # Top GDS, with the partition's own GDS in each of its places
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -376,7 +378,7 @@ check-slvt:
 	tclsh tests/check_slvt.tcl $(TOP) $(TOP_CHECK_NETLIST) || failed=1; \
 	exit $$failed
 
-# Insertion delay, skew and gate arrival at the slow corner
+# Insertion delay, skew and gate arrival at the slow corner, or at CLOCK_CORNER
 # The partition is timed alone from its database, on its extracted
 # parasitics when SC_CHECK_SPEF names them and on the flow's estimate
 # otherwise. The top is timed flat with every partition in place, and needs
@@ -384,12 +386,13 @@ check-slvt:
 SC_CHECK_DB ?= $(SC_DIR)/$(SC_STAGE)/$(SC)
 SC_CHECK_SPEF ?= $(wildcard $(SC_CHECK_DB).spef)
 TOP_CHECK_SPEF ?= $(TOP_DIR)/$(TOP_STAGE)/$(TOP).spef
+CLOCK_CORNER ?= slow
 check-clock:
 	@failed=0; \
-	LEVEL=$(SC) IN=$(SC_CHECK_DB) SPEF=$(SC_CHECK_SPEF) SDC=$(SC_SDC) \
+	LEVEL=$(SC) CORNER=$(CLOCK_CORNER) IN=$(SC_CHECK_DB) SPEF=$(SC_CHECK_SPEF) SDC=$(SC_SDC) \
 	$(call PNR_RUN,tests/check_clock.tcl,$(SC_DIR)/check_clock) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(SC_DIR)/check_clock.log | sed 's/^/$(SC) /'; \
-	LEVEL=$(TOP) IN=$(basename $(TOP_CHECK_NETLIST)) SPEF=$(TOP_CHECK_SPEF) SDC=$(TOP_SDC) $(TOP_ENV) \
+	LEVEL=$(TOP) CORNER=$(CLOCK_CORNER) IN=$(basename $(TOP_CHECK_NETLIST)) SPEF=$(TOP_CHECK_SPEF) SDC=$(TOP_SDC) $(TOP_ENV) \
 	PARTITION_NETLIST=$(SC_CHECK_NETLIST) PARTITION_SPEF=$(or $(SC_CHECK_SPEF),$(SC_CHECK_DB).spef) \
 	$(call PNR_RUN,tests/check_clock.tcl,$(TOP_DIR)/check_clock) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(TOP_DIR)/check_clock.log | sed 's/^/$(TOP) /'; \

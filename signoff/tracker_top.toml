@@ -70,6 +70,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and no register field lies above bit 27, so write data bits 31:28 are never stored"
+
 # Scan is stitched in the layout flow, and its ports are tied off in the RTL.
 [[inserted]]
 hold = { scan_en = 0 }
@@ -84,11 +90,13 @@ from = ["dsp_rst_n", "hclk_rst_n"]
 modes = ["func"]
 reason = "each reset clears its own two-flop synchronizer asynchronously and is released on that domain's clock"
 
+# Partition scan outputs
 [[crossing]]
-scheme = "other"
-from = ["dsp_rst_n", "hclk_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronizers' clear inactive, so the reset pins reach no register in shift"
+scheme = "static"
+from = ["u_sc*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_en is 0 in func, so each partition's scan output gate holds its scan_out at 0, and its timing views carry no arc to them"
 
 # AHB handshake, hclk to dsp
 [[crossing]]

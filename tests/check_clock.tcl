@@ -1,4 +1,5 @@
-# Clock insertion delay, skew and regional gate arrival at the slow corner
+# Clock insertion delay, skew and regional gate arrival, at the slow corner
+# unless CORNER names another
 
 source flow/common.tcl
 source flow/$level/setup.tcl
@@ -26,12 +27,13 @@ proc ps {value} {
 # with every partition's netlist and parasitics in place, so that its sinks
 # are the partitions' registers and not their abstracts.
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 if {$level eq "tracker_sc"} {
   set database $::env(IN).odb
   if {![file exists $database]} {
     cannot_run "missing $database"
   }
-  read_libraries slow
+  read_libraries $corner
   read_db $database
 } else {
   set flow_extra_lef {}
@@ -45,7 +47,7 @@ if {$level eq "tracker_sc"} {
       cannot_run "missing [expr {$file eq "" ? "parasitics" : $file}]"
     }
   }
-  read_libraries slow
+  read_libraries $corner
   read_verilog $partition_netlist
   read_verilog $netlist
   link_design -hier $design

@@ -20,8 +20,8 @@ set core_width [expr {2 * $strip + 2 * $partition_width + $spine}]
 # from 12 nm above its lower edge as the top's do from the die's. Each
 # partition therefore starts on a multiple of 48 nm. Placed on the row grid
 # instead, 3,608 partition pins had no access point for the router. Rows of
-# partitions stand 72 nm apart, since at 24 nm their abstracts' M4 and M5
-# broke the spacing rule. The core takes one row more.
+# partitions stand 120 nm apart, since at 24 nm their abstracts' M4 and M5
+# broke the spacing rule. The core takes two rows more.
 set track_pitch 0.048
 proc on_tracks {value} {
   return [expr {ceil($value / $::track_pitch - 1e-6) * $::track_pitch}]

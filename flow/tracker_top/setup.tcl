@@ -100,6 +100,7 @@ set repair_corners {slow fast}
 set setup_margin 10
 set hold_margin 10
 set macro_hold_margin 50
+set eco_setup_margin 20
 
 # Routing
 # Every clock net routes on M6 and M7, as the trunk's and trees' wires were
