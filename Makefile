@@ -206,8 +206,8 @@ $(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/plac
 clock-top: $(TOP_DIR)/clock/$(TOP).odb
 .PHONY: clock-top
 
-# Top hold repair in shift, routing, repair on extracted wires, fill, a last
-# repair around the fill and the final database. The detailed router starts only on global routes without
+# Top hold repair in shift, routing, repair on extracted wires, fill, last
+# repairs around the fill in both modes and the final database. The detailed router starts only on global routes without
 # overflow.
 TOP_SHIFT_SDC := constraints/$(TOP)_shift.sdc
 $(eval $(call layout_stage,$(TOP),shift_hold,flow/top_shift_hold_stage.tcl,$(TOP_DIR)/clock/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/clock/$(TOP)))
@@ -215,7 +215,8 @@ $(eval $(call layout_stage,$(TOP),route_global,flow/top_route_global_stage.tcl,$
 $(eval $(call layout_stage,$(TOP),route,flow/top_route_stage.tcl,$(TOP_DIR)/route_global/$(TOP).odb $(TOP_DIR)/route_global/$(TOP).guide,$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route_global/$(TOP)))
 $(eval $(call layout_stage,$(TOP),finish,flow/finish_stage.tcl,$(TOP_DIR)/route/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route/$(TOP)))
 $(eval $(call layout_stage,$(TOP),eco,flow/top_eco_stage.tcl,$(TOP_DIR)/finish/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/finish/$(TOP)))
-$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/eco/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/eco/$(TOP),.odb .def .v .spef))
+$(eval $(call layout_stage,$(TOP),eco_shift,flow/top_eco_shift_stage.tcl,$(TOP_DIR)/eco/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/eco/$(TOP)))
+$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/eco_shift/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/eco_shift/$(TOP),.odb .def .v .spef))
 route-global-top: $(TOP_DIR)/route_global/$(TOP).odb
 route-top: $(TOP_DIR)/route/$(TOP).odb
 finish-top: $(TOP_DIR)/finish/$(TOP).odb
@@ -290,10 +291,15 @@ images: $(SC_DIR)/place/$(SC).def $(TOP_DIR)/place/$(TOP).def
 	LEVEL=$(TOP) IN=$(TOP_DIR)/place/$(TOP) $(TOP_ENV) RESOLUTION=0.08 AREA="75 60 118 230" \
 	  OUT=runs/$(RUN)_top_spine.png $(IMAGE)
 
-# Picture of the routed partition for the run records
+# Pictures of the routed levels for the run records
 image-sc: $(SC_DIR)/final/$(SC).def
 	LEVEL=$(SC) IN=$(SC_DIR)/final/$(SC) RESOLUTION=0.22 OUT=runs/$(RUN)_sc_routed.png $(IMAGE)
 .PHONY: image-sc
+
+# Picture of the routed top, on the routed partition's abstract
+image-top: $(TOP_DIR)/final/$(TOP).def
+	LEVEL=$(TOP) IN=$(TOP_DIR)/final/$(TOP) $(TOP_CLOCK_ENV) RESOLUTION=0.3 OUT=runs/$(RUN)_top_routed.png $(IMAGE)
+.PHONY: image-top
 
 # Maps of the globally routed levels for the run records
 maps: $(SC_DIR)/global_route/$(SC)_density.png $(TOP_DIR)/global_route/$(TOP)_density.png

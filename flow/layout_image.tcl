@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF, drawn by OpenROAD without a window
+# Picture of a level from its DEF, drawn by OpenROAD without a window
 
 source flow/common.tcl
 source flow/$level/setup.tcl

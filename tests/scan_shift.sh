@@ -14,10 +14,11 @@ broken=${4:-}
 cells=$PLATFORM_DIR/verilog/stdcell
 mkdir -p "$work"
 
-# Kit models are RVT only; the LVT cells have the same function.
+# Kit models are RVT only; the LVT and SLVT cells have the same function.
 for model in "$cells"/asap7sc7p5t_*.v "$cells"/empty.v; do
   cat "$model"
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model"
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$model"
 done > "$work/cells.v"
 
 if [ -n "$broken" ]; then

@@ -9,11 +9,13 @@ shift
 mkdir -p "$work"
 files=("$@")
 
-# The kit models the RVT cells only, and the LVT cells have the same function.
+# The kit models the RVT cells only, and the LVT and SLVT cells have the
+# same function.
 if [ -n "${KIT_CELLS:-}" ]; then
   for model in "$KIT_CELLS"/asap7sc7p5t_*.v "$KIT_CELLS"/empty.v; do
     cat "$model"
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model"
+    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$model"
   done > "$work/cells.v"
   files=("$work/cells.v" "${files[@]}")
 fi
