@@ -14,7 +14,6 @@ set route_layers [list -bottom_routing_layer $bottom_route_layer -top_routing_la
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-hold_port_tree $scan_enable
 set summary $::env(OUT).summary.rpt
 tee -file $summary {report_worst_slack -max}
 tee -append -file $summary {report_tns -max}
@@ -23,11 +22,14 @@ tee -append -file $summary {report_worst_slack -min}
 # Repair
 # The fill comes out so that new and resized cells find room, and goes back
 # in once they are routed. Setup aims at the ECO margin, since the finish
-# stage's repair left run30 5.7 ps short of its own margin of 10 ps.
+# stage's repair left run30 5.7 ps short of its own margin of 10 ps. The
+# scan enable tree's nets are open to the electrical repair here too.
 set sram_clocks [sram_clock_pins]
 set_clock_uncertainty -hold $macro_hold_margin $sram_clocks
 remove_fillers
+release_scan_enable_tree
 repair_on_extracted_wires $eco_setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] $route_layers
+hold_port_tree $scan_enable
 set_clock_uncertainty -hold 0 $sram_clocks
 filler_placement $fill_cells
 global_connect

@@ -33,18 +33,9 @@ tee -file $::env(OUT).route.rpt [list global_route -allow_congestion -verbose \
 estimate_parasitics -global_routing
 
 # Scan enable tree
-# Its nets span the die and are kept from the repairs, which would string
-# buffers onto a constant. On run30's routes its root reached the branches
-# with 1.1 ns of slew, so it gets the electrical repair here and is held
-# again.
-set block [ord::get_db_block]
-[[$block findBTerm $scan_enable] getNet] setDoNotTouch 0
-foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    [[$inst findITerm Y] getNet] setDoNotTouch 0
-  }
-}
+# On run30's routes its root reached the branches with 1.1 ns of slew, so it
+# gets the electrical repair here and is held again.
+release_scan_enable_tree
 repair_design
 hold_port_tree $scan_enable
 estimate_parasitics -global_routing

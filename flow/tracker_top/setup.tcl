@@ -102,6 +102,29 @@ set hold_margin 10
 set macro_hold_margin 50
 set eco_setup_margin 20
 
+# Scan enable tree
+# Its nets span the die and are kept from the repairs, which would string
+# buffers onto a constant, but they need the electrical repair on the
+# routes. This opens the nets to it. Its cells stay fixed in size: opened
+# too, they were sized down to BUFx2, and sign-off of run32 found 82 SE
+# pins over the slew limit.
+proc release_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $::scan_enable] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+
 # Routing
 # Every clock net routes on M6 and M7, as the trunk's and trees' wires were
 # estimated. Fill takes the fillers and decaps of every Vt in use.
