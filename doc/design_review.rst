@@ -20,8 +20,8 @@ checks pass at both levels (commits 9a4cb70 for the top and 0cac3a9 for the
 partition). Each surviving mutant is listed with the reason it stands in the
 run record Mutation checks. The partition is routed and its whole sign-off
 run passes (run8, commit f870bb7), gate-level runs included. The top is
-placed and globally routed only (run9, same commit), so every item that needs
-its clock tree, routes or netlist is not yet run.
+routed and has had a whole sign-off run (run32, commit bd74c5e), which is
+not a pass; the items below give what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +93,12 @@ its clock tree, routes or netlist is not yet run.
        for its clock-to-output and wire.
      - skew script over all sinks at both levels, and the gating checks at
        SS and FF with no exception
-     - Partition part passes. Its skew is 11.7 ps against the 45 ps budget
-       (run8, commit f870bb7). The skew across the hierarchy, the arrival at
-       the gates, the registers on the trunk and the gating checks wait for
-       the routed top and are not yet run.
+     - Passes. Inside the partition the skew is 11.7 ps against the 45 ps
+       budget (run8, commit f870bb7). On the routed top no register hangs on
+       the trunk, and the skew across every sink of the hierarchy is 84.0 ps
+       at SS with derates against 100 ps (run32, commit bd74c5e, flat with
+       every partition's netlist and parasitics). The gating checks at the
+       gates' enables are in sign-off's timing of run32.
    * - DR-6
      - Markers for B at edge 0 and C at edge 1 on one subcarrier needed an
        SRAM read and write in one cycle. With C at edge 2, A's state was
@@ -120,8 +122,8 @@ its clock tree, routes or netlist is not yet run.
      - ``resets`` and ``reset`` pass (commit 3bf0139). Sign-off's gate-level
        runs of the partition testbench, from three random starts and from
        all ones with the memories filled, pass on the synthesized and final
-       netlists (run8, commit f870bb7). The top's gate-level runs are not
-       yet run.
+       netlists (run8, commit f870bb7). The top's gate-level runs in its
+       whole sign-off run pass (run32, commit bd74c5e).
    * - DR-8
      - 25 ps of spread at the gates plus 80 ps inside a partition is 105 ps
        before derates and about 144 ps with 5% OCV on the 390 ps of unshared
@@ -130,9 +132,12 @@ its clock tree, routes or netlist is not yet run.
      - The 100 ps is split as 15 ps of spread at the gates, 45 ps within a
        partition and 40 ps of OCV.
      - skew script with derates on the routed design, at both levels
-     - Partition part passes. The skew inside the partition is 11.7 ps
-       against its 45 ps share (run8, commit f870bb7). The hierarchy part
-       and the 15 ps gate spread are not yet run.
+     - Passes. The skew inside the partition is 11.7 ps against its 45 ps
+       share (run8, commit f870bb7). On the routed top the gates spread by
+       4.0 ps at SS against 15 ps, and the hierarchy's skew with 5% OCV is
+       84.0 ps at SS, 71.5 ps at TT and 69.3 ps at FF against 100 ps (run32,
+       commit bd74c5e). The top's own tree, which the split does not name,
+       measures 45.2 ps.
    * - DR-9
      - The scan netlist's 3,721 um2 in 89 x 71 um was already 58.9% full, and
        the usual 8 to 24% growth to the routed design gives 63 to 72%.
@@ -144,7 +149,8 @@ its clock tree, routes or netlist is not yet run.
      - The partition has 16,475 cells at synthesis (baseline, commit
        2f5467d). The outline was re-derived from run1 as 79.22 x 72.36 um
        and placed at 50.6% in run2 (commit 0a32c8c). Routed, the partition
-       is 52.9% full against 58% (run8, commit f870bb7).
+       is 52.9% full against 58% (run8, commit f870bb7), and the utilization
+       script passes it on run32's build.
    * - DR-10
      - The top's cells, SRAM and repeaters filled 81 to 91% of a 12 x 291 um
        spine, with a 3.6 um sliver beside the SRAM.
@@ -161,8 +167,12 @@ its clock tree, routes or netlist is not yet run.
        by 323 tracks, with setup at -110.3 ps on the global routes (run9,
        commit f870bb7). Without the boxes and with SLVT cells allowed it
        overflows by 43 tracks over the router's reserve, with setup at
-       -41.0 ps on the global routes (run12, commit a3ac76a). The routed
-       utilization is not yet run.
+       -41.0 ps on the global routes (run12, commit a3ac76a). Fixed: with the
+       SRAM north of row 1's clock pins, 10 sites from the east column, and
+       the repairs kept off crosstalk, the global routes have no overflow
+       (run25 onwards). Routed, the top is 46.0% full against 52%, the spine
+       60.8%, the west strip 47.3% and the east strip 29.6%, and every
+       channel is within 12 um (run32, commit bd74c5e).
    * - DR-11
      - Restore and latency were counted from different points.
      - minor
@@ -211,7 +221,10 @@ its clock tree, routes or netlist is not yet run.
        reports the mean arrival and spread at the port registers
      - The partition's whole sign-off run passes its port budget checks,
        with the budgets counted from the mean clock arrival at its
-       registers (run8, commit f870bb7). The top's are not yet run.
+       registers (run8, commit f870bb7). The top's port budgets pass in
+       its whole sign-off run (run32, commit bd74c5e), except that the 32
+       scan outputs behind the partitions are unconstrained, since the
+       partition's views carry no arc to them.
    * - DR-15
      - A leaf's serving slot moved when the burst on its lowest subcarrier
        ended. The new slot could just have passed, so an error waited up to

@@ -273,29 +273,31 @@ Trunk plan
 The trunk is built by the top's clock stage on the placed top, ahead of the
 trees, and every cell on it is fixed and kept from repair. The root mux and a
 BUFx16f stand at the ``dsp_clk`` pin, and one wire of about 178 um climbs the
-spine to the centre of the H. There two BUFx12f each drive one branch, 80 um
-south and 72 um north, to a BUFx12f midway between two partition rows. That
-pair buffer drives the gates of both its rows directly. Every gate therefore
-sees the mux and three buffers, and 108.5 um of wire from the centre. The
-trunk cells are LVT, which is 30 ps faster than RVT over the trunk at SS.
-Its nets, and each partition gate's short net to the partition's clock pin,
-carry a rule of double width and double spacing. Every clock net of the top
-routes on M6 and M7, so the trunk runs on M7 up the spine and reaches the
-gates on M6.
+spine to the centre of the H. There two BUFx12f each drive one branch, about
+73 um south and 72 um north, to a BUFx12f midway between two partition
+rows. That pair buffer drives the gates of both its rows directly. Every gate
+therefore sees the mux and three buffers. The trunk cells are LVT, which is
+30 ps faster than RVT over the trunk at SS. Its nets, and each partition
+gate's short net to the partition's clock pin, carry a rule of double
+spacing. Double width (64 nm) is not among the widths that M6 and M7 allow.
+Every clock net of the top routes on M6 and M7, so the trunk runs on M7 up
+the spine and reaches the gates on M6.
 
-The partition's clock pin sits 2.7 um below its north edge, and the SRAM in
-the spine covers the pin height of row 1. The gates of rows 0, 2 and 3 stand
-beside their partition's pin, and those of ``u_sc1`` and ``u_sc5`` in the
-nearest free row, 15 um south of their pins at the SRAM's south edge. The
-gate of ``gclk_top`` stands beside them, which is the free place nearest the
-die centre, and hangs on the same pair net. Each node of the H stands midway
-between the outermost taps below it, so every path from the centre has the
-same length even though row 1's tap left its pin height. Because the pins
-sit near the partitions' north edges, the centre of the H lies 33 um north of
-the die centre. Nodes that would fall in a register box of the spine move
-2 um east of the spine's centre line.
+The root muxes are an inverter and an AO22 from the kit, with each clock on
+one input. Synthesis had built them from an OA222 with each clock on two
+inputs, whose arcs differ by up to 54 ps at SS, and timing then took one arc
+for the launch and the other for the capture with nothing credited back.
 
-.. list-table:: Trunk cells (lower left corner of the cell)
+The partition's clock pin sits 2.7 um below its north edge. Every partition
+gate stands in the spine beside its partition's pin, since the two-port SRAM
+now stands north of row 1's pin height. The gate of ``gclk_top`` stands at
+the free place nearest the die centre and hangs on the pair net of rows 0
+and 1. Each node of the H stands midway between the outermost taps below
+it, so every path from the centre has the same length. Because the pins sit
+near the partitions' north edges, the centre of the H lies 34 um north of
+the die centre, just above the SRAM.
+
+.. list-table:: Trunk cells in run32 (lower left corner of the cell)
    :header-rows: 1
 
    * - Cell
@@ -303,8 +305,8 @@ the die centre. Nodes that would fall in a register box of the spine move
      - Place (um)
      - Drives
    * - root mux
-     - OA222x2
-     - 96.34, 0.54
+     - AO22x2, with an INVx1 on its select beside it
+     - 96.39, 0.54
      - root buffer
    * - root buffer
      - BUFx16f (LVT)
@@ -312,19 +314,19 @@ the die centre. Nodes that would fall in a register box of the spine move
      - spine to the centre
    * - branch buffers
      - BUFx12f (LVT), two
-     - 96.17 and 97.15, 178.47
+     - 96.17 and 97.15, 179.55
      - one branch each
    * - pair buffer, rows 0 and 1
      - BUFx12f (LVT)
-     - 98.28, 98.55
+     - 96.17, 106.38
      - gates of ``u_sc0``, ``u_sc4``, ``u_sc1``, ``u_sc5`` and ``gclk_top``
    * - pair buffer, rows 2 and 3
      - BUFx12f (LVT)
-     - 98.28, 250.83
+     - 96.17, 251.37
      - gates of ``u_sc2``, ``u_sc6``, ``u_sc3`` and ``u_sc7``
    * - west gates
      - ICGx1
-     - 91.85, at y = 69.93, 127.17, 214.65 and 287.01
+     - 91.85, at y = 70.20, 142.56, 215.19 and 287.55
      - clock pin of ``u_sc0`` to ``u_sc3``
    * - east gates
      - ICGx1
@@ -332,101 +334,114 @@ the die centre. Nodes that would fall in a register box of the spine move
      - clock pin of ``u_sc4`` to ``u_sc7``
    * - ``gclk_top`` gate
      - ICGx1
-     - 98.82, 127.17
+     - 96.17, 143.37
      - the top's tree
 
 Below the gates, each partition gate drives only its partition's clock pin.
-The tree builder gives ``gclk_top`` a tree of 98 LVT buffers (BUFx12f to
-BUFx24) with its skew bounded at 45 ps, and the levels above the leaves carry
-its own spacing rule. Its latency is 214 to 228 ps at SS, against the
-partition's 193 ps. The same tree in RVT cells with its wires on M5 took 340
-to 360 ps. Each of the SRAM's two clock pins (25 fF each) hangs on a
+The tree builder gives ``gclk_top`` a tree of LVT buffers (BUFx12f to BUFx24)
+with its skew bounded at 45 ps, and the levels above the leaves carry its own
+spacing rule. Each of the SRAM's two clock pins (25 fF each) hangs on a
 BUFx16f fed from the net above the nearest leaf, which lands it with the
-registers. ``hclk`` gets a tree of three buffers.
+registers. ``hclk`` gets a small tree of its own.
 
-The figures below were measured in run11 on wires estimated from the
-placement, without derates, and must be measured again on the routed top.
+In test modes both roots take ``scan_clk``. The hclk mux stands by the AHB
+pins at the north edge, 278 um from the ``scan_clk`` pin. A BUFx12f at the
+pin drives that wire on the clock layers, kept from repair, and twelve BUFx2
+before the mux bring the hclk registers' test clock close to the dsp side's
+at SS.
 
-.. list-table:: Arrival at the gates' clock input in run11 (ps, estimated wires)
+.. list-table:: Arrival at the gates' clock input on the routed top of run32
+   (ps, extracted wires, without derates), against run11's estimate at SS
    :header-rows: 1
 
    * - Gate
      - SS
      - TT
      - FF
+     - SS, run11
    * - ``gclk_sc0``
+     - 184.0
+     - 144.6
+     - 122.8
      - 178.7
-     - 132.3
-     - 106.3
    * - ``gclk_sc1``
+     - 185.7
+     - 146.3
+     - 124.7
      - 179.0
-     - 132.6
-     - 106.7
    * - ``gclk_sc2``
+     - 181.7
+     - 143.0
+     - 121.5
      - 177.8
-     - 131.6
-     - 105.8
    * - ``gclk_sc3``
+     - 182.0
+     - 143.3
+     - 121.8
      - 177.8
-     - 131.6
-     - 105.7
    * - ``gclk_sc4``
+     - 184.0
+     - 144.6
+     - 122.8
      - 178.6
-     - 132.2
-     - 106.2
    * - ``gclk_sc5``
+     - 185.6
+     - 146.2
+     - 124.6
      - 178.9
-     - 132.5
-     - 106.6
    * - ``gclk_sc6``
+     - 181.7
+     - 143.0
+     - 121.5
      - 177.7
-     - 131.5
-     - 105.6
    * - ``gclk_sc7``
+     - 181.9
+     - 143.1
+     - 121.7
      - 177.7
-     - 131.5
-     - 105.6
    * - ``gclk_top``
+     - 185.5
+     - 146.1
+     - 124.4
      - 178.9
-     - 132.5
-     - 106.6
    * - spread
+     - 4.0
+     - 3.3
+     - 3.2
      - 1.3
-     - 1.1
-     - 1.1
 
-.. list-table:: Clock figures of run11 at SS (estimated wires)
+.. list-table:: Clock figures at SS with 5% OCV, routed top of run32
    :header-rows: 1
 
    * - Figure
      - Measured
      - Limit or budget
-   * - arrival at the gates
-     - 177.7 to 179.0 ps
-     - 230 ps budget
    * - spread at the gates
-     - 1.3 ps
+     - 4.0 ps
      - 15 ps budget, 25 ps limit
-   * - insertion delay, with 5% OCV
-     - 477.1 ps (SRAM of ``u_sc1``)
+   * - insertion delay
+     - 457.2 ps
      - 595 ps
-   * - skew of the top's own tree, with 5% OCV
-     - 38.5 ps
+   * - skew of the top's own tree
+     - 45.2 ps
      - 45 ps budget, 80 ps limit
-   * - skew across the hierarchy, with 5% OCV
-     - 124.3 ps
-     - 100 ps, missed
+   * - skew across the hierarchy
+     - 84.0 ps
+     - 100 ps
 
-The skew across the hierarchy misses for two reasons. The 15 um from the
-row 1 gates to their pins load the ICGx1 so that ``u_sc1`` and ``u_sc5`` get
-their clock 15 ps later at the pin, and their registers 27 ps later, than
-the other partitions. Without that delay the latest sink would be the top's
-SRAM, and the skew about 97 ps. Our clock check also credits no derate on
-the shared path, because the root mux takes ``dsp_clk`` on two pins and its
-stem ends at the port. The shared path from the pin to the root buffer's
-output carries 22 ps of derate. A fix for row 1 needs the partition's clock
-pin moved to the middle of its face, as the row taps above assume, or the
-SRAM moved off row 1's pin height.
+The figures come from ``make check-clock LEVEL_STAGE=final`` on run32
+(commit bd74c5e), with every partition's netlist and parasitics in place.
+The gates spread by 4.0 ps, where the estimate of run11 gave 1.3 ps: the
+gates of rows 0 and 1, which share their pair net with ``gclk_top``'s gate,
+arrive 2 to 4 ps after those of rows 2 and 3. The top's own tree is 0.2 ps over its 45 ps budget, inside the
+80 ps limit.
+
+The skew across the hierarchy missed in run11 (124.3 ps) for two reasons,
+both removed. The SRAM covered row 1's pin height, so the gates of ``u_sc1``
+and ``u_sc5`` stood 15 um from their pins and those partitions got their
+clock 27 ps late at their registers. And our clock check credited no derate
+on the shared path, because the synthesized root mux took ``dsp_clk`` on two
+pins and its stem ended at the port.
 
 Port budgets
 ------------
@@ -575,12 +590,14 @@ stitched yet, so their lengths are still open.
 Floorplan
 ---------
 
-The die is 193.32 um wide and 290.52 um tall (1.50:1), with its long edge
-west. The eight partitions stand in two columns of four abutted rows, with the
-spine between the columns and a strip along each long edge. The outline was
+The die is 193.32 um wide and 291.06 um tall (1.51:1), with its long edge
+west. The eight partitions stand in two columns of four rows, with the spine
+between the columns and a strip along each long edge. The outline was
 re-derived from the measured areas of run1 and first placed in run2 (commit
-0a32c8c), as shown under Sizes and margins. Coordinates below are from the
-die's south-west corner, and the core starts 0.54 um in from each edge.
+0a32c8c), as shown under Sizes and margins, and grew by two rows in run30,
+when the partition rows moved onto the M4 track grid. Coordinates below are
+from the die's south-west corner, and the core starts 0.54 um in from each
+edge.
 
 .. list-table:: Columns, from west to east
    :header-rows: 1
@@ -614,19 +631,19 @@ die's south-west corner, and the core starts 0.54 um in from each edge.
      - West column
      - East column
    * - 0
-     - 0.54 to 72.90
+     - 0.576 to 72.936
      - ``u_sc0``
      - ``u_sc4``
    * - 1
-     - 72.90 to 145.26
+     - 73.056 to 145.416
      - ``u_sc1``
      - ``u_sc5``
    * - 2
-     - 145.26 to 217.62
+     - 145.536 to 217.896
      - ``u_sc2``
      - ``u_sc6``
    * - 3
-     - 217.62 to 289.98
+     - 218.016 to 290.376
      - ``u_sc3``
      - ``u_sc7``
 
@@ -635,8 +652,10 @@ Placed as drawn in the east column, it faces the spine with its control pins.
 The west column is mirrored (MY), so its partitions face the spine as well,
 and each partition takes its samples on the outer side. The spine is the only
 channel between partitions. It is 222 sites (11.99 um) wide, just inside the
-specification's 12 um limit. The strips are 202 sites (10.91 um) wide, and
-the rows abut.
+specification's 12 um limit. The strips are 202 sites (10.91 um) wide. Each
+partition starts on a multiple of 48 nm, so that its M4 pins lie on the
+top's M4 tracks, and the rows stand 120 nm apart, since at 24 nm the
+abstracts' M4 and M5 broke the spacing rule.
 
 .. list-table:: Partition pin faces (as drawn)
    :header-rows: 1
@@ -690,7 +709,8 @@ markers, AHB and the east outputs run on M6 and M7 over the partitions, whose
 signals route on M2 to M5, with M1 used only for pins.
 
 The spine holds the rest of the top. The clock roots, reset synchronizers
-and scan ports sit at the south end, the two-port SRAM at the centre, and the
+and scan ports sit at the south end, the two-port SRAM north of row 1's
+partition clock pins, and the
 AHB slave with its end of the crossing at the north end, below the AHB pins.
 The placer keeps every cell out of a box that is not its own, so only
 registers are held, and their logic finds room beside them.
@@ -725,9 +745,13 @@ the west and the detectors to the east, and its pins face the loops and the
 control face. Its halo is 2.16 um (eight rows).
 
 The two-port SRAM (fakeregfile_128x64, 8.36 x 33.6 um, all pins on its west
-side on M4) stands upright in R0 at the centre of the spine, both ways, with
-its pins toward the west. It fills most of the spine's width, so no logic
-fits beside it, and its halo is 1.08 um (four rows).
+side on M4) stands upright in R0 in the spine at x = 93.74 um and y = 144.72
+um, with its pins toward the west. It stands 10 sites from the east column,
+which leaves its pins a channel of 3.1 um, where the SRAM centred in the
+spine left 1.8 um and the global routes overflowed beside it. Flush against
+the column it shut the router out of eleven pins of ``u_sc6`` behind it. Its
+lower edge is the first row above row 1's partition clock pins on which its
+pins lie on M4 tracks. Its halo is 1.08 um (four rows).
 
 Power grid and IR drop
 ----------------------
@@ -864,6 +888,43 @@ strip at least 10.70 um. The strips are made 202 sites (10.91 um) wide, which
 brings the die to 1.50:1. The core is then 192.24 by 289.44 um with
 9,784 um2 outside the partitions, and the margin gives a die of 193.32 by
 290.52 um.
+
+Outline from the routed areas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed design leaves room against both utilization targets: the
+partition is 52.9% full against 58% (run8) and the top 46.0% against 52%
+(run32). Sized again from those areas, with the same margins and the same
+partition proportions, the outline below meets 58% in the partition and
+gives the top a 1.50:1 die with its long edge west. It is the die-area goal
+for the next layout and has not been placed or routed.
+
+.. list-table:: Outline from the routed areas
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - partition cells and SRAM, routed (run8)
+     - 2,947 um2
+   * - partition core at 58%
+     - 5,081 um2 or more, 74.68 x 68.31 um (1,383 sites by 253 rows,
+       57.8%)
+   * - partition outline with the margin
+     - 75.76 x 69.39 um (1,403 sites by 257 rows)
+   * - partition rows on the M4 track grid, 120 nm apart
+     - core 278.10 um tall (1,030 rows)
+   * - top cells and SRAM, routed (run32)
+     - 4,547 um2
+   * - spine at the channel limit, strips
+     - 222 sites (11.99 um), 200 sites (10.80 um) each
+   * - top core outside the partitions
+     - 9,341 um2 (48.7%)
+   * - die
+     - 186.19 x 279.18 um (1.50:1), 51,981 um2
+
+At 1.50:1 the width follows from the height of four partition rows, so the
+top ends up under its 52%. Holding the top at 52% instead would narrow the
+strips to 9.73 um and the die to 1.52:1.
 
 Top utilization is measured as the top's cells and SRAM over the core area
 outside the partition footprints. Placed in run2, the partition is 50.6%

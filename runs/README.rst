@@ -258,6 +258,36 @@ its blocks and SRAM, fill and decaps.
      - not routed
      - not read
      - run12's placement, rebuilt from a clean checkout
+   * - run25
+     - top
+     - global route
+     - +7.6
+     - 0
+     - +10.3
+     - 0 overflow
+     - 3,608 partition pins without access
+     - not read
+     - SRAM moved, repairs off crosstalk
+   * - run30
+     - top
+     - routed, sign-off functions and timing
+     - -0.7
+     - -0.7
+     - +9.9
+     - 0 overflow
+     - 0
+     - not read
+     - 46.0%; 19 pins over the slew limit
+   * - run32
+     - top
+     - routed, whole sign-off run
+     - +15.8
+     - 0
+     - +9.6
+     - 0 overflow
+     - none judged; 87,841 markers in rules not judged
+     - 4,078
+     - 46.0%; 82 SE pins over the slew limit, 23.8% SLVT
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -266,7 +296,8 @@ the partition's scan, clock tree, routing and sign-off), ``top_rows.rst``
 (run9, the top with the status row stages), ``top_scan.rst`` (run10, the
 top's scan chains), ``top_clock.rst`` (run11, the top's clock trunk and
 trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
-global route). Run13 is ``make all grt-top clock-top`` from a clean checkout
+global route), and ``top_routing.rst`` (run14 to run34, the top's routing,
+ECO stages and sign-off). Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
 and then the clock stage on that placement, whose nine gates arrive within
 0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures
@@ -274,6 +305,7 @@ and then the clock stage on that placement, whose nine gates arrive within
 the maps ``run3_*.png`` from the global routes by ``make maps RUN=run3``,
 and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` and
 ``run12_top_*.png`` are the top's maps from ``make grt-top``. ``run8_sc_routed.png``
-shows the routed partition (``make image-sc RUN=run8``). ``signoff.csv``
-holds the figures of the last whole sign-off run of the partition
-(``make signoff-sc``).
+shows the routed partition (``make image-sc RUN=run8``) and
+``run32_top_routed.png`` the routed top (``make image-top RUN=run32``).
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+level (``make signoff-sc``, ``make signoff-top``), written by sign-off.

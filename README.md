@@ -10,67 +10,101 @@ eight live leaves in a time-shared master loop (PI filter and one-cycle NCO,
 state in a two-port SRAM), builds the delay and frequency commands, and has
 an AHB-Lite register slave. It is built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed subcarrier partition with its context SRAM](runs/run8_sc_routed.png)
+![Routed top with its eight partitions (run 32)](runs/run32_top_routed.png)
 
 The design documents are in `doc/`: the plan, the interface specification,
 the constraints and budgets, the review table and the integration notes.
+The records of the layout runs are under `runs/`.
 
 ## Targets and results
 
-The partition is signed off: a whole `signoff` run on its routed database
-and GDS gives SIGNOFF PASS (run 8 in the run table under `runs/`, commit
-`f870bb7`; figures in `runs/signoff.csv`). The top is placed, scan-stitched and
-globally routed (run 12, commit `a3ac76a`), and its clock trunk built on
-that placement from a clean checkout (run 13, commit `34a8127`), so its figures are estimates at SS with 5% OCV on
-estimated wires, and it is not signed off.
+Both levels are routed, filled and written to GDS, and each has had a whole
+`signoff` run. The partition's passes (SIGNOFF PASS, run 8, commit
+`f870bb7`; its final DEF is unchanged since). The top is not signed off.
+Its whole run on run 32 (commit `bd74c5e`) met setup and hold in both modes
+at every corner, and passed DRC, LVS, IR drop, equivalence, crossings, the
+gate-level runs and the check that the partition passed at its own level.
+Its verdict was SIGNOFF FAIL: the pending list of that commit still held
+the rows of the unplaced top, which sign-off fails once their items pass,
+and two items missed, 82 scan enable pins over the slew limit and 32
+unconstrained scan outputs. Run 34 (commit `a577b7f`) is the flow as it
+stands. It mends the slew, and a sign-off run of every group but DRC and
+the RTL-only ones (`--only`, not a whole run) passes all but the scan
+outputs, which stay open. Figures of both whole runs are in
+`runs/signoff.csv`, written by sign-off. Top figures below are sign-off's
+on run 32 unless marked as the project's own checks (`make check-clock`,
+`check-flat-timing`, `check-utilization`, `check-slvt`, on run 32).
 
-| Target (specification) | Limit | Partition, routed and signed off | Top, placed |
+| Target (specification) | Limit | Partition (run 8) | Top (run 32) |
 |---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | +28.8 ps placed, +9.6 ps after the trunk on estimated wires (run 13), -41.0 ps on the global routes before the trunk (open) |
-| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | +9.7 ps after the trunk (run 13); shift hold not repaired |
-| Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | |
+| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | +15.8 ps (func), +5.27 ns (shift) |
+| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | +10.4 ps (func, FF), +9.6 ps (shift, FF) |
+| Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) |
 | Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
 | Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
-| Insertion delay | 595 ps | 193 ps at SS | 477 ps to the latest partition sink (run 11) |
-| Skew | 80 ps in a partition, 100 ps across | 11.7 ps | 124.3 ps across the hierarchy with OCV (open) |
-| Arrival at the nine gates | 25 ps | | 0.6 ps spread at SS (run 13) |
-| Utilization | 58% partition, 52% top | 52.9% routed | 47.9% placed |
+| Insertion delay at SS | 595 ps | 193 ps | 457.2 ps (own check) |
+| Skew | 80 ps in a partition, 100 ps across | 11.7 ps | 84.0 ps across the hierarchy with 5% OCV (own check) |
+| Arrival at the nine gates | 25 ps | | 4.0 ps spread at SS (own check) |
+| Utilization | 58% partition, 52% top | 52.9% | 46.0% (own check) |
 | Channel between partitions | 12 um | | 11.99 um spine |
-| Top outline | 1.5:1, long edge west | | 193.3 x 290.5 um die |
+| Top outline | 1.5:1, long edge west | | 193.32 x 291.06 um die (1.51:1) |
 | Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 |
-| SLVT share | 35% | 0% | 19.6% |
-| Static IR drop | 1.0% partition, 2.0% top | 0.29% | not run |
-| Global-route overflow | none | 0 | 43 tracks over the router's reserve in the spine (open) |
-| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | about 19,500 own cells |
+| SLVT share | 35% | 0% | 23.8% (own check) |
+| Static IR drop | 1.0% partition, 2.0% top | 0.29% | 1.31% at the top's grid, on top of the partition's own |
+| Global-route overflow | none | 0 | 0 |
+| Router violations | none | 0 | 0 |
+| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,961 own cells; about 150,600 in all |
 
 ## Status
+
+RTL freeze: the RTL is frozen at commit `b0fcc9d`, the last change to
+`rtl/`. After it, an RTL change needs a reason from a report, a review or a
+failing test.
 
 Closed:
 - Interface specification, bit-accurate reference model and generated test
   vectors (`model/`, `tests/cases/`).
 - The whole RTL at full size (`rtl/`). Both benches (`tb/`) pass every run,
-  and sign-off's bench, coverage and mutation checks pass at both levels
-  (survivors and why each stands are recorded under `runs/`).
+  and sign-off's bench, coverage (over 90% of lines and branches) and
+  mutation checks pass at both levels and run in CI (survivors and why each
+  stands are recorded under `runs/`).
 - Constraints of both levels in both modes, with port budgets from the mean
   clock arrival (`constraints/`), and the early constraint check of both
-  levels.
-- The partition from RTL to GDS with scan chains, clock tree and routing, and
-  its hand-off views; its whole sign-off run passes.
-- Both levels placed at 941 ps within the 5% target on floorplans sized from
-  measured areas; the placed partition proved equal to its RTL.
-- The top's scan chains are stitched and shift through all 36 chains; its
-  planned clock trunk reaches the nine regional gates within 1.3 ps.
-- The own checks: power-up from any state, the four-state reset check, scan
-  shift through every partition chain, utilization and channels, SLVT share,
-  insertion delay and skew (partition).
+  levels in CI.
+- The partition from RTL to GDS with scan chains, clock tree and routing,
+  and its hand-off views, one corner a session; its whole sign-off run
+  passes.
+- The top from RTL to GDS: scan chains, the planned clock trunk and the
+  trees below its gates, global routes without overflow, detailed routing
+  without violations, ECO stages in both modes on the routed database,
+  fill and GDS with the partition's GDS in place.
+- The own checks, each seen to fail on a bad input: power-up from any
+  state, the four-state reset check (RTL and final netlists), scan shift
+  through every chain (partition and top, final netlists), utilization and
+  channels, SLVT share, insertion delay, skew and gate arrival across the
+  hierarchy, and flat timing of the whole hierarchy in both modes at SS and
+  FF.
+- `make signoff` rebuilds both levels from a clean checkout to GDS and runs
+  both whole sign-off runs and the own checks.
 
 Open (each stands in `signoff/pending` with its reason):
-- The top's global routes miss setup by 41 ps and overflow by 43 tracks in
-  the spine, so it is not yet detail-routed; its trunk gives 124 ps of skew
-  across the hierarchy against 100 ps; shift-mode hold is not repaired; its
-  routing, GDS and sign-off are not built.
-- Flat timing across the hierarchy, and the skew and gate-arrival checks of
-  the whole block, wait for the routed top.
+- The top is not signed off. Its last whole sign-off run is of run 32, and
+  run 34, which mends that run's slew miss, has had every group but DRC and
+  the RTL-only ones.
+- The partition's timing views are written with `scan_en` held at 0, so
+  they carry no arc to `scan_out`, and the top's 32 scan outputs behind the
+  partitions are unconstrained in both modes. The flat check times those
+  paths and meets them. Views written without the enable held would close
+  this.
+- Flat timing of the hierarchy in shift at FF misses hold by 3.8 ps on
+  seven scan flops' D pins, which shift does not capture; the top's own
+  timing and sign-off meet them (see `runs/top_routing.rst`).
+- The top's own tree has 45.2 ps of skew against the 45 ps that the plan
+  gives a partition (80 ps limit); the skew across the hierarchy is 84.0 ps
+  against 100 ps.
+- The top's die is 193.32 x 291.06 um. The outline that the utilization
+  targets set from the routed areas, 186.19 x 279.18 um with a partition of
+  75.76 x 69.39 um, is derived in the plan and not yet laid out.
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
@@ -86,8 +120,14 @@ The test command, run by CI:
 
     make ci
 
-Other targets: `make all` (both levels through placement and the floorplan
-check), `make signoff-sc` (the partition to GDS and its whole sign-off run), `make grt-sc grt-top` (global routing and maps), `make early-sc
-early-top`, `make powerup` (the reset run from any power-up state),
-`python3 model/gen_cases.py` (regenerates `tests/cases/`). Results go to
+Other targets: `make signoff` (both levels from the committed files to GDS,
+both whole sign-off runs and the own checks on the final layouts; outside
+CI, about three hours), `make all` (both levels through placement
+and the floorplan check), `make signoff-sc` and `make signoff-top` (one
+level to GDS and its whole sign-off run), `make gds-top` (the top to GDS),
+`make grt-sc grt-top` (global routing and maps), `make early-sc early-top`,
+`make powerup` (the reset run from any power-up state), the own checks
+`make check-utilization check-slvt check-clock check-flat-timing check-xprop
+scan-shift-sc scan-shift-top` (`LEVEL_STAGE=final` for the routed levels),
+and `python3 model/gen_cases.py` (regenerates `tests/cases/`). Results go to
 `build/`, which may be a link to a cache folder.
