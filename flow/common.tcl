@@ -275,3 +275,29 @@ proc check_supplies {} {
     }
   }
 }
+
+# Constraints for a partition's timing views
+# The views leave out the port drivers, which write_timing_model would add
+# to every arc. They leave scan_en free too, so that they carry the arcs
+# into the chain heads and out of scan_out, and the top can time its chains
+# in both modes. The top holds scan_en by its own case analysis.
+proc write_view_constraints {sdc out} {
+  set source [open $sdc]
+  set lines [split [read $source] \n]
+  close $source
+  set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
+  set lines [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis\s.*scan_en}]
+  set copy [open $out w]
+  puts $copy [join $lines \n]
+  close $copy
+}
+
+# Every scan_out pin of a written view must have a timing arc
+proc require_scan_arcs {lib} {
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  set pins [regexp -all -inline {pin\("scan_out\[\d+\]"\) \{[^\}]*?related_pin} $text]
+  set count [llength [get_ports -quiet scan_out*]]
+  require {$count > 0 && [llength $pins] == $count} "$lib: [llength $pins] of $count scan_out pins have a timing arc"
+}

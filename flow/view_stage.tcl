@@ -7,13 +7,7 @@ set corner $::env(CORNER)
 read_libraries $corner
 read_db $::env(IN).odb
 
-# The views leave out the port drivers, which write_timing_model would add to every arc
-set source [open $::env(SDC)]
-set text [read $source]
-close $source
-set copy [open $::env(OUT)_$corner.sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
-close $copy
+write_view_constraints $::env(SDC) $::env(OUT)_$corner.sdc
 
 # Clocks propagated through the routed tree, on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -24,3 +18,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT).lef
 }
 write_timing_model -library_name ${design}_$corner $::env(OUT)_$corner.lib
+require_scan_arcs $::env(OUT)_$corner.lib

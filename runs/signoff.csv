@@ -1,17 +1,17 @@
 name,figure,value
 tracker_sc,bench_cycles,1807
-tracker_sc,cell_area_um2,2555.1
-tracker_sc,core_area_um2,5569.68
-tracker_sc,die_area_um2,5732.21
+tracker_sc,cell_area_um2,2563.95
+tracker_sc,core_area_um2,5125.45
+tracker_sc,die_area_um2,5281.46
 tracker_sc,excepted_endpoints,0
 tracker_sc,exceptions,4
-tracker_sc,hold_slack_ns,0.011428
+tracker_sc,hold_slack_ns,0.010106
 tracker_sc,period_ns,0.941
-tracker_sc,power_mw,13.4063
-tracker_sc,setup_slack_ns,0.015648
+tracker_sc,power_mw,13.5178
+tracker_sc,setup_slack_ns,0.0151
 tracker_sc,synth_cells,16459
 tracker_sc,timed_endpoints,7780
-tracker_sc,wire_length_um,76552.8
+tracker_sc,wire_length_um,77363
 tracker_top,bench_cycles,1600
 tracker_top,bench_symbols_per_clock,4
 tracker_top,cell_area_um2,4078.03

@@ -25,3 +25,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the partition's routed cells and SRAM at 58%,
+# about 75.8 x 69.4 um, with room for two more rows.
+[[goal]]
+figure = "die_area_um2"
+max = 5300

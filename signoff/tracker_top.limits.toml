@@ -77,3 +77,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_clock"
 min = 4.0
+
+# Outline at RTL freeze: the smallest 1.5:1 die with the partitions at 58%
+# and the top's own cells and SRAM at 52% of the core outside them, about
+# 185 x 277 um, with about 1% for rows added in closure.
+[[goal]]
+figure = "die_area_um2"
+max = 51800

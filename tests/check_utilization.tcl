@@ -61,6 +61,18 @@ verdict utilization-$level [expr {$utilization <= $limit}] [format %.1f%% $utili
 puts [format "note: %.0f um2 of cells and SRAM in %.0f um2 of core%s" [expr {$cell_area / $dbu / $dbu}] [expr {$room / $dbu / $dbu}] \
   [expr {[llength $partitions] > 0 ? " outside the partitions" : ""}]]
 
+# Outline of the top
+# The die must be 1.5 times as tall as it is wide, with its long edge west,
+# within 1% for the row and site grids.
+if {[llength $partition_masters] > 0} {
+  set die [$block getDieArea]
+  set width [expr {([$die xMax] - [$die xMin]) / $dbu}]
+  set height [expr {([$die yMax] - [$die yMin]) / $dbu}]
+  set aspect [expr {$height / $width}]
+  verdict outline-aspect-$level [expr {abs($aspect / 1.5 - 1) <= 0.01}] [format %.3f:1 $aspect] 1.5:1
+  puts [format "note: die %.2f by %.2f um, %.0f um2" $width $height [expr {$width * $height}]]
+}
+
 # Channels between partitions
 # Every pair of partitions that face each other across a gap, with no third
 # one between them, forms a channel. Abutted rows give a gap of zero.

@@ -50,8 +50,18 @@ $sram setPlacementStatus FIRM
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Clock pin
+# It sits on the control face 2.7 um below the north edge, on an M4 track,
+# where the top's trunk plan puts the partition gates beside it.
+lassign [$m4_tracks getGridPatternY 0] track_origin track_count track_step
+set clock_y [ord::microns_to_dbu [expr {$die_height - $clock_pin_depth}]]
+set clock_y [expr {$track_origin + round(double($clock_y - $track_origin) / $track_step) * $track_step}]
+place_pin -pin_name clk -layer $pin_layer -location [list 0 [ord::dbu_to_microns $clock_y]] \
+  -pin_size {0.084 0.024} -force_to_die_boundary
+
 # Pins
 foreach {prefix side} $pin_sides {
+  if {$prefix eq "clk"} continue
   set ports [get_ports -quiet ${prefix}*]
   if {[llength $ports] == 0} continue
   set edge [dict get {west left east right} $side]

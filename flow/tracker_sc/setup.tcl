@@ -9,15 +9,14 @@ set partition_masters {}
 set scan_enable scan_en
 
 # Floorplan
-# 1,467 sites by 268 rows, 79.22 by 72.36 um, sized from the partition
-# placed at 941 ps on the last outline: 2,473 um2 of cells (taps and repair
-# buffers included) grown 16% for the tree, hold and routing repair is
-# 2,869 um2, and with the 361 um2 SRAM 3,230 um2, which at 58% needs
-# 5,569 um2. The core inside the margin of 10 sites and 2 rows is 78.14 by
-# 71.28 um, 5,570 um2. The height is what makes four rows of partitions, the
-# spine and the strips a 1.5:1 die.
-set die_sites 1467
-set die_rows 268
+# 1,415 sites by 256 rows, 76.41 by 69.12 um (5,281 um2, under the 5,300 um2
+# outline goal). Routed in run8, the partition's cells and SRAM took
+# 2,947 um2, which at 58% need 5,081 um2 of core. The core inside the margin
+# of 10 sites and 2 rows is 75.33 by 68.04 um, 5,125 um2, so 57.5% full.
+# Its proportions set the top: four rows of partitions make a 1.5:1 die
+# with the top at 51% (plan, "Outline from the routed areas").
+set die_sites 1415
+set die_rows 256
 set core_margin_sites 10
 set core_margin_rows 2
 set sram_halo 2.16
@@ -27,6 +26,7 @@ set signal_layers M2-M5
 set top_layer M5
 set supply_pin_layer M5
 set pin_layer M4
+set clock_pin_depth 2.7
 
 # Wire estimates
 # The partition's nets are short and route on M2 to M5 like those of the
