@@ -4,6 +4,11 @@ THREADS ?= 8
 
 SYNTH_RUN = gatesyn --run-record $(1)/run.json tools/synth.tcl
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2).log $(1)
+
+# Layout stages run at one fixed thread count, since the place-and-route
+# tool's results change with it
+LAYOUT_THREADS := 8
+PNR_LAYOUT_RUN = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2).log $(1)
 EQUIV_RUN = tools/equivalence.sh
 
 # Cells that synthesis must not map to
