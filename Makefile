@@ -71,7 +71,7 @@ $(eval $(call stamp_rule,$(BUILD)/$(1)/$(2).stamp,$(1) $(2) $(6),$(4) $(3) $(5))
 $(BUILD)/$(1)/$(2)/done: $(BUILD)/$(1)/$(2).stamp
 	rm -rf $(BUILD)/$(1)/$(2) && mkdir -p $(BUILD)/$(1)/$(2)
 	LEVEL=$(1) OUT=$(BUILD)/$(1)/$(2)/$(1) $(6) \
-	$$(call PNR_RUN,$(3),$(BUILD)/$(1)/$(2)/$(2)) > /dev/null 2>&1 \
+	$$(call PNR_LAYOUT_RUN,$(3),$(BUILD)/$(1)/$(2)/$(2)) > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|FLW-' $(BUILD)/$(1)/$(2)/$(2).log | head -20; tail -5 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
 	touch $$@
 $(addprefix $(BUILD)/$(1)/$(2)/$(1),$(or $(7),.odb .def .v)): $(BUILD)/$(1)/$(2)/done
