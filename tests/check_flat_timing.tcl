@@ -68,12 +68,74 @@ foreach partition $partitions {
   read_spef -path $partition $partition_spef
 }
 
+# Checks under the mode's case analysis
+# A scan flop's D checks hold only with SE low, but its default check, which
+# has no condition, stays under case analysis. In shift the defaults are
+# dropped, so that scan_en at 1 turns the D checks off. Func keeps them,
+# because the conditional tables alone give the regional gates and many D
+# pins up to 25 ps more slack than sign-off. OpenSTA itself would also drop
+# a flop's CLK to QN arc, which has no condition. The timer here keeps it,
+# and the SI check below would catch the loss.
+if {$mode eq "shift"} {
+  set ::sta_cond_default_arcs_enabled 0
+}
+
+# Port delay reference
+# The top's constraints count port delays from the register nearest the mean
+# clock arrival. In the top's own session the partitions are macros, so that
+# mean covers the top's registers alone, and the chip's neighbours align to
+# the top's port registers too. Read flat it would take in every partition
+# register on scan_clk, so the constraints are read from a copy in which the
+# reference is taken over the top's registers only.
+proc top_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set top {}
+  set sum 0.0
+  set all {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} continue
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set name [get_full_name $pin]
+    lappend all $arrival
+    if {[lindex [split $name /] 0] ni $::partitions} {
+      lappend top [list $name $arrival $pin]
+      set sum [expr {$sum + $arrival}]
+    }
+  }
+  if {[llength $top] == 0} {
+    cannot_run "no register of the top on $clock"
+  }
+  set mean [expr {$sum / [llength $top]}]
+  set nearest {}
+  foreach register [lsort -index 0 $top] {
+    if {$nearest eq "" || abs([lindex $register 1] - $mean) < abs([lindex $nearest 1] - $mean)} {
+      set nearest $register
+    }
+  }
+  lassign $nearest name arrival pin
+  set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  puts "note: port delays on $clock count from $name at [ps $arrival], for the mean [ps $mean] of the top's [llength $top] registers (all [llength $all] registers [ps $all_mean])"
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # Constraints
 # The port budgets count from the built tree, so they are read after the
 # parasitics. Their port loads take effect only once the top's SPEF is read
 # again.
+set file [open $sdc]
+set text [read $file]
+close $file
+regsub -all {\[at_mean_arrival\s+([^]\s]+)\]} $text {[top_reference \1]} text
+if {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
+  cannot_run "a clock arrival in $sdc that the check cannot take over"
+}
+set file [file tempfile copy flat_constraints.sdc]
+puts -nonewline $file $text
+close $file
 set ::clock_tree_built 1
-read_constraints $sdc
+read_constraints $copy
+file delete $copy
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -193,10 +255,71 @@ foreach partition $partitions {
 }
 verdict partition-mode [expr {$loads > 0 && $held == $loads}] $held $loads
 
+# Checks that the mode turns off
+# In shift, scan_en at 1 takes the checks off every scan flop's D and every
+# clock gate's enable. Any other pin left without a check fails, and so does
+# a scan flop's SI that no path reaches.
+set mode_off [dict create]
+if {$mode eq "shift"} {
+  set off_pins [dict create data {} enable {} other {}]
+  foreach pin [sta::endpoints] {
+    set enabled 0
+    set defaults 0
+    set dropped {}
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {setup hold recovery removal} || [$edge is_disabled_constraint]} continue
+      if {[$edge is_disabled_constant]} {
+        lappend dropped "[$edge role] when [$edge cond] false"
+      } elseif {[$edge is_disabled_cond_default]} {
+        lappend dropped "[$edge role] default dropped"
+        incr defaults
+      } else {
+        incr enabled
+      }
+    }
+    $edges finish
+    set pin_name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    set lib_pin [get_property $pin lib_pin_name]
+    set scan_flop [string match SDF* [get_property $cell ref_name]]
+    if {$enabled > 0 || $defaults == 0} {
+      set slack [get_property $pin slack_min]
+      if {$scan_flop && $lib_pin eq "SI" && !([string is double -strict $slack] && abs($slack) < 1e6)} {
+        dict lappend off_pins other $pin_name
+      }
+      continue
+    }
+    dict set mode_off $pin_name $dropped
+    if {$scan_flop && $lib_pin eq "D"} {
+      dict lappend off_pins data $pin_name
+    } elseif {$lib_pin eq "ENA" && [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+      dict lappend off_pins enable $pin_name
+    } else {
+      dict lappend off_pins other $pin_name
+    }
+  }
+  set data [dict get $off_pins data]
+  set enables [dict get $off_pins enable]
+  set others [dict get $off_pins other]
+  puts "note: checks off under the case analysis at [llength $data] scan flops' D ([listing $data])"
+  puts "note: checks off under the case analysis at [llength $enables] clock gates' enables ([listing $enables])"
+  if {[llength $data] > 0} {
+    puts "note: [lindex $data 0] [join [dict get $mode_off [lindex $data 0]] {, }]"
+  }
+  verdict mode-checks [expr {[llength $others] == 0}] [llength $others] 0
+  if {[llength $others] > 0} {
+    puts "note: pins without a check or path [listing $others]"
+  }
+}
+
 set timed [dict create]
+set off [dict create]
 set untimed [dict create]
 foreach partition $partitions {
   dict set timed $partition 0
+  dict set off $partition 0
   dict set untimed $partition {}
 }
 set inner_setup 1e6
@@ -205,6 +328,10 @@ foreach pin [sta::endpoints] {
   set pin_name [get_full_name $pin]
   set prefix [lindex [split $pin_name /] 0]
   if {![dict exists $timed $prefix]} continue
+  if {[dict exists $mode_off $pin_name]} {
+    dict incr off $prefix
+    continue
+  }
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
     dict incr timed $prefix
@@ -221,7 +348,7 @@ set counts [dict values $timed]
 set least [tcl::mathfunc::min {*}$counts]
 set most [tcl::mathfunc::max {*}$counts]
 verdict partition-endpoints [expr {$least > 0 && $least == $most}] $least $most
-puts "note: timed endpoints in each partition $least, untimed [llength [dict get $untimed u_sc0]] ([listing [dict get $untimed u_sc0]])"
+puts "note: timed endpoints in each partition $least, off under the case analysis [dict get $off u_sc0], untimed [llength [dict get $untimed u_sc0]] ([listing [dict get $untimed u_sc0]])"
 puts "note: worst slack at the partitions' endpoints, setup [ps $inner_setup], hold [ps $inner_hold]"
 foreach partition $partitions {
   puts "untimed endpoints in $partition:\n[join [dict get $untimed $partition] \n]"
@@ -240,20 +367,6 @@ foreach {check delay} {setup max hold min} {
   set end [get_full_name [get_property $path endpoint]]
   verdict $check [expr {$worst >= 0}] [ps $worst] 0ps
   puts "note: $name-$check $failing failing endpoints, worst from $start to $end"
-  # The scan flop's checks on D hold only with SE low, but the timer keeps
-  # them under the shift mode's case analysis. They still fail the check and
-  # are counted apart here.
-  if {$failing > 0 && $mode eq "shift"} {
-    set data_pins 0
-    foreach pin [sta::endpoints] {
-      set slack [get_property $pin slack_$delay]
-      if {[string is double -strict $slack] && $slack < 0 && [get_property $pin lib_pin_name] eq "D"
-          && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        incr data_pins
-      }
-    }
-    puts "note: $name-$check $data_pins of the failing endpoints are scan flops' D pins, whose checks apply only with SE low"
-  }
   if {$failing > 0} {
     report_checks -path_delay $delay -slack_max 0 -group_path_count $failing -endpoint_path_count 1 -format end
     report_checks -path_delay $delay -fields {fanout capacitance slew}
