@@ -68,18 +68,6 @@ foreach partition $partitions {
   read_spef -path $partition $partition_spef
 }
 
-# Checks under the mode's case analysis
-# A scan flop's D checks hold only with SE low, but its default check, which
-# has no condition, stays under case analysis. In shift the defaults are
-# dropped, so that scan_en at 1 turns the D checks off. Func keeps them,
-# because the conditional tables alone give the regional gates and many D
-# pins up to 25 ps more slack than sign-off. OpenSTA itself would also drop
-# a flop's CLK to QN arc, which has no condition. The timer here keeps it,
-# and the SI check below would catch the loss.
-if {$mode eq "shift"} {
-  set ::sta_cond_default_arcs_enabled 0
-}
-
 # Port delay reference
 # The top's constraints count port delays from the register nearest the mean
 # clock arrival. In the top's own session the partitions are macros, so that
@@ -255,71 +243,10 @@ foreach partition $partitions {
 }
 verdict partition-mode [expr {$loads > 0 && $held == $loads}] $held $loads
 
-# Checks that the mode turns off
-# In shift, scan_en at 1 takes the checks off every scan flop's D and every
-# clock gate's enable. Any other pin left without a check fails, and so does
-# a scan flop's SI that no path reaches.
-set mode_off [dict create]
-if {$mode eq "shift"} {
-  set off_pins [dict create data {} enable {} other {}]
-  foreach pin [sta::endpoints] {
-    set enabled 0
-    set defaults 0
-    set dropped {}
-    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
-    while {[$edges has_next]} {
-      set edge [$edges next]
-      if {[$edge role] ni {setup hold recovery removal} || [$edge is_disabled_constraint]} continue
-      if {[$edge is_disabled_constant]} {
-        lappend dropped "[$edge role] when [$edge cond] false"
-      } elseif {[$edge is_disabled_cond_default]} {
-        lappend dropped "[$edge role] default dropped"
-        incr defaults
-      } else {
-        incr enabled
-      }
-    }
-    $edges finish
-    set pin_name [get_full_name $pin]
-    set cell [get_cells -of_objects $pin]
-    set lib_pin [get_property $pin lib_pin_name]
-    set scan_flop [string match SDF* [get_property $cell ref_name]]
-    if {$enabled > 0 || $defaults == 0} {
-      set slack [get_property $pin slack_min]
-      if {$scan_flop && $lib_pin eq "SI" && !([string is double -strict $slack] && abs($slack) < 1e6)} {
-        dict lappend off_pins other $pin_name
-      }
-      continue
-    }
-    dict set mode_off $pin_name $dropped
-    if {$scan_flop && $lib_pin eq "D"} {
-      dict lappend off_pins data $pin_name
-    } elseif {$lib_pin eq "ENA" && [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
-      dict lappend off_pins enable $pin_name
-    } else {
-      dict lappend off_pins other $pin_name
-    }
-  }
-  set data [dict get $off_pins data]
-  set enables [dict get $off_pins enable]
-  set others [dict get $off_pins other]
-  puts "note: checks off under the case analysis at [llength $data] scan flops' D ([listing $data])"
-  puts "note: checks off under the case analysis at [llength $enables] clock gates' enables ([listing $enables])"
-  if {[llength $data] > 0} {
-    puts "note: [lindex $data 0] [join [dict get $mode_off [lindex $data 0]] {, }]"
-  }
-  verdict mode-checks [expr {[llength $others] == 0}] [llength $others] 0
-  if {[llength $others] > 0} {
-    puts "note: pins without a check or path [listing $others]"
-  }
-}
-
 set timed [dict create]
-set off [dict create]
 set untimed [dict create]
 foreach partition $partitions {
   dict set timed $partition 0
-  dict set off $partition 0
   dict set untimed $partition {}
 }
 set inner_setup 1e6
@@ -328,10 +255,6 @@ foreach pin [sta::endpoints] {
   set pin_name [get_full_name $pin]
   set prefix [lindex [split $pin_name /] 0]
   if {![dict exists $timed $prefix]} continue
-  if {[dict exists $mode_off $pin_name]} {
-    dict incr off $prefix
-    continue
-  }
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
     dict incr timed $prefix
@@ -348,13 +271,14 @@ set counts [dict values $timed]
 set least [tcl::mathfunc::min {*}$counts]
 set most [tcl::mathfunc::max {*}$counts]
 verdict partition-endpoints [expr {$least > 0 && $least == $most}] $least $most
-puts "note: timed endpoints in each partition $least, off under the case analysis [dict get $off u_sc0], untimed [llength [dict get $untimed u_sc0]] ([listing [dict get $untimed u_sc0]])"
+puts "note: timed endpoints in each partition $least, untimed [llength [dict get $untimed u_sc0]] ([listing [dict get $untimed u_sc0]])"
 puts "note: worst slack at the partitions' endpoints, setup [ps $inner_setup], hold [ps $inner_hold]"
 foreach partition $partitions {
   puts "untimed endpoints in $partition:\n[join [dict get $untimed $partition] \n]"
 }
 
 # Setup and hold
+# Scan flops' D checks stay timed in shift, as sign-off times them.
 foreach {check delay} {setup max hold min} {
   set failing [sta::endpoint_violation_count $delay]
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
