@@ -301,6 +301,15 @@ image-top: $(TOP_DIR)/final/$(TOP).def
 	LEVEL=$(TOP) IN=$(TOP_DIR)/final/$(TOP) $(TOP_CLOCK_ENV) RESOLUTION=0.3 OUT=runs/$(RUN)_top_routed.png $(IMAGE)
 .PHONY: image-top
 
+# The README's floorplan picture, drawn from the final top's DEF, with the
+# partition's SRAM placed from the partition's own DEF
+PYTHON_EXE ?= python3
+FLOORPLAN_LEFS = $(TOP_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+image-floorplan: $(TOP_DIR)/final/$(TOP).def $(SC_DIR)/final/$(SC).def flow/floorplan_image.py
+	$(PYTHON_EXE) flow/floorplan_image.py --def $(TOP_DIR)/final/$(TOP).def --partition-def $(SC_DIR)/final/$(SC).def \
+	  $(addprefix --lef ,$(FLOORPLAN_LEFS)) --out doc/floorplan.png
+.PHONY: image-floorplan
+
 # Maps of the globally routed levels for the run records
 maps: $(SC_DIR)/global_route/$(SC)_density.png $(TOP_DIR)/global_route/$(TOP)_density.png
 	for map in density congestion_M2-M5; do cp $(SC_DIR)/global_route/$(SC)_$$map.png runs/$(RUN)_sc_$$map.png; done
