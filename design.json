@@ -51,7 +51,8 @@
       "+test=latency",
       "+test=gating",
       "+test=resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=consecutive"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,7 +23,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 10,
-    "plusargs": ["+test=stream", "+test=context", "+test=reset"]
+    "plusargs": ["+test=stream", "+test=context", "+test=reset", "+test=consecutive"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tracker_model/partition.py",

@@ -18,8 +18,8 @@ from tracker_model.scenario import NOMINAL_DELAY, REGISTER_ADDRESSES  # noqa: E4
 from tracker_model.top import SUBCARRIERS, Top, TopInputs  # noqa: E402
 from tracker_model import vectors  # noqa: E402
 
-TOP_CASES = ["workload", "markers", "multi", "backtoback", "latency", "gating", "reset"]
-SC_CASES = ["stream", "context", "reset"]
+TOP_CASES = ["workload", "markers", "multi", "backtoback", "latency", "gating", "reset", "consecutive"]
+SC_CASES = ["stream", "context", "reset", "consecutive"]
 
 
 def read_rows(path):

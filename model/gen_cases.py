@@ -194,6 +194,46 @@ def case_backtoback(table):
     return scenario
 
 
+def case_consecutive(table):
+    scenario = TopScenario(table, 800)
+    for s in range(SUBCARRIERS):
+        scenario.samples(s, 0, 800, NAMES[s], phase=5 * s)
+    # long bursts on other subcarriers, so that the runs find few free slots
+    for s, leaf in ((0, 100), (1, 101), (2, 102), (6, 106), (7, 107)):
+        scenario.burst(s, leaf, 8 + s, 700, NAMES[s], phase=5 * s)
+    scenario.burst(4, 60, 20, 80, "e", end=False)
+    # starts on every cycle of subcarrier 4, the last one staying live
+    for offset, leaf in enumerate(range(61, 69)):
+        scenario.marker(4, 100 + offset, True, leaf)
+    # two runs side by side through saved, superseded, shared and repeated
+    # leaves, sometimes one leaf on both subcarriers in one cycle
+    run4 = (62, 100, 60, 63, 64, 101, 65, 62, 66, 100, 67, 60)
+    run5 = (70, 71, 62, 72, 73, 101, 74, 65, 75, 76, 77, 78)
+    for offset, (leaf4, leaf5) in enumerate(zip(run4, run5)):
+        scenario.marker(4, 200 + offset, True, leaf4)
+        scenario.marker(5, 200 + offset, True, leaf5)
+    # start and end markers alternating on every cycle
+    for offset, leaf in enumerate((80, 81, 82, 83, 60)):
+        scenario.marker(4, 300 + 2 * offset, True, leaf)
+        scenario.marker(4, 301 + 2 * offset, False)
+    # twenty starts on every cycle from a small pool, ending on a leaf that
+    # was only ever superseded
+    generator = random.Random(11)
+    pool = [60, 61, 62, 70, 71, 80, 100, 106]
+    scenario.marker(4, 400, True, 60)
+    for offset in range(1, 19):
+        scenario.marker(4, 400 + offset, True, generator.choice(pool))
+    scenario.marker(4, 419, True, 64)
+    # restores of leaves from the runs on subcarrier 5
+    for cycle, leaf in ((480, 66), (540, 63), (600, 81), (660, 62)):
+        scenario.marker(5, cycle, True, leaf)
+    scenario.marker(4, 740, False)
+    scenario.marker(5, 740, False)
+    require(longest_start_run(scenario, 4) >= 20, "consecutive: no run of 20 start markers on subcarrier 4")
+    scenario.notes.append("subcarrier 4 takes start markers on every cycle in runs of 8, 12 and 20 cycles")
+    return scenario
+
+
 def case_latency(table):
     scenario = TopScenario(table, 900)
     # integrators insensitive to small positive errors, so commands stay flat until the step
@@ -322,6 +362,7 @@ TOP_CASES = [
     ("latency", case_latency, check_latency, {"bypass": 1}),
     ("gating", case_gating, None, {"disable": 2, "enable": 2, "ignored": 1}),
     ("reset", case_reset, None, {"eight_starts": 2}),
+    ("consecutive", case_consecutive, None, {"bypass": 17, "supersede": 52, "swap": 14, "save": 7}),
 ]
 
 
@@ -538,11 +579,85 @@ def case_sc_reset(table):
     return scenario
 
 
+def case_sc_consecutive(table):
+    scenario = PartitionScenario(table, 900)
+    scenario.reset(0, 3)
+    scenario.samples(3, 897, "g")
+    scenario.configure(3, dif_kt=1, dif_kf=1)
+    masters(scenario, 3, 897, 1, phase=2)
+    masters(scenario, 3, 897, 17, phase=6)
+    # leaves 1 and 2 with saved words, leaf 1 loaded
+    start(scenario, 10, 1)
+    start(scenario, 50, 2)
+    start(scenario, 90, 1)
+    # starts on every cycle: each one overwrites the staging register, and
+    # only the last swaps (leaf 1 saved, leaf 17 loaded)
+    for offset, leaf in enumerate(range(10, 18)):
+        start(scenario, 130 + offset, leaf)
+    # a longer run through saved, cold and loaded leaves with a gap in the
+    # samples, ending on leaf 1
+    for offset, leaf in enumerate((2, 20, 1, 21, 17, 22, 2, 23, 17, 24, 2, 1)):
+        start(scenario, 180 + offset, leaf)
+    for cycle in range(183, 187):
+        scenario.cycles[cycle].valid = 0
+    # start and end markers alternating on every cycle; the last start is a
+    # burst one cycle long
+    for offset, leaf in enumerate((30, 31, 32, 33, 2)):
+        start(scenario, 230 + 2 * offset, leaf)
+        end(scenario, 231 + 2 * offset)
+    start(scenario, 260, 1)
+    # a run of starts cut by a flush, then the quiet time after it
+    for offset, leaf in enumerate(range(40, 46)):
+        start(scenario, 300 + offset, leaf)
+    scenario.command(307, CMD_FLUSH)
+    # one leaf restarted on every cycle while nothing is loaded, then
+    # restarted between other leaves while it is loaded
+    for offset in range(6):
+        start(scenario, 330 + offset, 2)
+    for offset, leaf in enumerate((2, 50, 2, 51, 2, 52, 50, 2)):
+        start(scenario, 380 + offset, leaf)
+    # twenty starts on every cycle from a small pool, ending on a leaf that
+    # was only ever superseded
+    generator = random.Random(7)
+    pool = [1, 2, 10, 11, 17, 20, 21, 40, 50, 60]
+    for offset in range(19):
+        start(scenario, 430 + offset, generator.choice(pool))
+    start(scenario, 449, 12)
+    # the next start five cycles after a run, and four cycles after one
+    for offset, leaf in enumerate((61, 62, 63, 64, 65, 66)):
+        start(scenario, 500 + offset, leaf)
+    start(scenario, 510, 17)
+    for offset, leaf in enumerate((67, 68, 69, 70, 71, 72)):
+        start(scenario, 540 + offset, leaf)
+    start(scenario, 549, 1)
+    # restores of leaves from the runs: saved, superseded or never loaded
+    for cycle, leaf in ((580, 66), (620, 10), (660, 40), (700, 72), (740, 2), (780, 17), (820, 12)):
+        start(scenario, cycle, leaf)
+    end(scenario, 860)
+    require(longest_start_run(scenario) >= 20, "consecutive: no run of 20 starts on consecutive cycles")
+    return scenario
+
+
+def longest_start_run(scenario, subcarrier=None):
+    """Longest run of start markers (or commands) on consecutive cycles."""
+    longest = run = 0
+    for cycle in scenario.cycles:
+        if subcarrier is None:
+            started = cycle.cmd == CMD_START
+        else:
+            started = cycle.markers[subcarrier] is not None and cycle.markers[subcarrier][0] == 1
+        run = run + 1 if started else 0
+        longest = max(longest, run)
+    return longest
+
+
 SC_CASES = [
     ("stream", case_stream, {"skew": 100}),
     ("context", case_context, {"swap": 6, "supersede": 3, "keep": 3, "flush": 3, "save": 5,
                                "dropped": 1, "supersede_flush": 6}),
     ("reset", case_sc_reset, {"swap": 4, "save": 3}),
+    ("consecutive", case_sc_consecutive, {"swap": 19, "supersede": 70, "keep": 1, "flush": 1, "save": 18,
+                                          "read": 90, "dropped": 60, "supersede_flush": 1}),
 ]
 
 

@@ -481,7 +481,7 @@ module tracker_sc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "stream";
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "stream", "context", "reset": begin
+      "stream", "context", "reset", "consecutive": begin
         run_case(test_name);
         if (errors == 0) run_own_stream();
       end

@@ -2441,7 +2441,7 @@ module tracker_top_tb;
     repeat (3) @(negedge hclk);
 
     case (test_name)
-      "ahb", "workload", "markers", "multi", "backtoback", "latency", "gating", "resets": begin
+      "ahb", "workload", "markers", "multi", "backtoback", "latency", "gating", "resets", "consecutive": begin
         phase = PHASE_MAIN;
         wait (phase == PHASE_DONE);
       end
