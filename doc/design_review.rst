@@ -6,14 +6,18 @@ working concrete cases through it step by step: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the hazards of the design. Only faults that could be shown
 with a failing case were kept. DR-1 to DR-12 came from that review, and DR-13
-to DR-16 from a second reading of the fixed plan. Each fix is now part of the
-plan or the interface specification.
+to DR-16 from a second reading of the fixed plan. DR-17 gives markers on
+every cycle of one subcarrier a row of their own, with the rule that the
+interface specification states for them. Each fix is now part of the plan or
+the interface specification.
 
 Tests are runs of the top testbench (``+test=workload``, ``markers``,
-``multi``, ``backtoback``, ``latency``, ``gating``, ``resets``, ``ahb``), runs
-of the partition testbench (``+test=stream``, ``context``, ``reset``), or
-flow checks. Every run of both testbenches passes in the simulator (commit
-3bf0139), and the status column names the runs that show each fix. Layout
+``multi``, ``backtoback``, ``latency``, ``gating``, ``resets``, ``ahb``,
+``consecutive``), runs of the partition testbench (``+test=stream``,
+``context``, ``reset``, ``consecutive``), or flow checks. Every run of both
+testbenches passes in the simulator (commit 3bf0139, and commit 172b9f8 for
+the two ``consecutive`` runs, which came later), and the status column names
+the runs that show each fix. Layout
 runs are named as in the run table. Both testbenches now build under the
 simulator options that sign-off uses, and sign-off's coverage and mutant
 checks pass at both levels (commits 9a4cb70 for the top and 0cac3a9 for the
@@ -251,3 +255,33 @@ not a pass; the items below give what it showed.
      - partition ``context`` (restart gaps of 1 to 6 cycles, a leaf
        returning after another leaf's short burst) and top ``backtoback``
      - Both pass (commit 3bf0139).
+   * - DR-17
+     - Subcarrier 4 takes a start marker on every cycle for eight cycles,
+       for leaves 61 to 68. The partition has one staging register and one
+       SRAM port, and each read ahead overwrites the word staged for the
+       start before it. A start that swapped at the loop stage would load a
+       younger leaf's word, and its save would fall in the cycle of a younger
+       start's read ahead.
+     - serious
+     - A start followed within four cycles by another start or a flush is
+       superseded (Interface and behaviour, Context SRAM and valid flags). It
+       saves and loads nothing, sets no valid flag in the partition, and its
+       errors are dropped. Only the last start of a run swaps, with the word
+       that its own read ahead staged, and its save never meets a read,
+       because a start close enough to read in that cycle would have
+       superseded it.
+     - partition ``consecutive`` (starts on every cycle in runs of 8, 12 and
+       20, start and end alternating on every cycle, a run cut by a flush,
+       the loaded leaf restarted inside a run, the next start four and five
+       cycles after a run, then restores of the leaves from the runs) and
+       top ``consecutive`` (runs of 8, 12 and 20 on subcarrier 4, one of
+       them beside a run on subcarrier 5 that shares leaves)
+     - Both pass (commit 172b9f8), in the simulator and in sign-off's bench
+       group at both levels. Before them the longest run of markers on
+       consecutive cycles of one subcarrier was three (top ``backtoback``,
+       partition ``context``), apart from the random markers of top
+       ``latency``, which meet on consecutive cycles only by chance. A
+       partition whose staging register ignores a start directly behind
+       another passes the partition's other runs and every other top run
+       but ``latency`` (9 mismatches), and fails partition and top
+       ``consecutive`` with 459 and 980 mismatches.
