@@ -423,3 +423,5 @@ check-flat-timing:
 	$(call PNR_RUN,tests/check_flat_timing.tcl,$(FLAT_DIR)/$(mode)_$(corner)) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(FLAT_DIR)/$(mode)_$(corner).log | sed 's/^/$(TOP) /';)) \
 	exit $$failed
+
+include handoff.mk
