@@ -5,41 +5,112 @@ Integration notes
 frequency of eight subcarriers. It takes samples and burst markers from the
 subcarrier demultiplexer on its west edge, returns delay and frequency
 commands on the same edge, and sends lock and frequency to carrier recovery
-on its east edge. The chip carries two instances, one for each group of eight
-subcarriers. The block runs on ``dsp_clk`` at 1.0625 GHz, with an AHB-Lite
-slave on ``hclk`` for configuration. What is seen at the ports and registers
-is stated in the interface specification.
+on its east edge. Configuration comes over an AHB-Lite slave on the north
+edge, and clocks, resets and test enter on the south edge. The block runs on
+``dsp_clk`` at 1.0625 GHz (941 ps) and ``hclk`` at 400 MHz, and the chip
+carries two instances, one for each group of eight subcarriers. What is seen
+at the ports and registers is stated in Interface and behaviour.
 
-Placement of the block
-----------------------
+Inside, eight copies of the partition ``tracker_sc`` stand in two columns of
+four rows, with a spine of shared logic between the columns and a strip of
+port registers along each long edge (Plan of the upstream tracker, section
+Floorplan). The outline is 185.76 um wide and 278.10 um tall, with
+partitions of 76.41 x 69.12 um, set from the routed areas in the plan,
+section Outline from the routed areas. The routed layout measured for these
+notes is the top's run34 with the partition's run8. It still has the
+previous outline, a die of 193.32 x 291.06 um with partitions of
+79.22 x 72.36 um, so its positions show the arrangement and will move with
+the final layout.
 
-The outline is 208 um wide and 312 um tall. It is an estimate until RTL
-freeze, when it is re-derived from measured areas. The views describe the
-block as drawn, with its long edge west.
+Pins
+----
 
-.. list-table:: Pin faces
+Every signal pin sits on an edge, on M4 or M6 along the west and east edges
+and on M5 or M7 along the north and south edges. The sign-off constraints
+drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with
+5 fF, and the chip's drivers and loads should stay within that.
+
+.. list-table:: Pin groups (positions from run34)
    :header-rows: 1
 
-   * - Edge
-     - Faces
+   * - Group
      - Ports
-   * - west
-     - subcarrier demultiplexer
-     - ``smp_``, ``mrk_``, ``cmd_`` (2,512 pins)
-   * - east
-     - carrier recovery
-     - ``crx_`` (160 pins)
-   * - north
-     - AHB fabric
-     - ``ahb_``, ``hclk``, ``hclk_rst_n`` (88 pins)
-   * - south
-     - DSP PLL and test
-     - ``dsp_clk`` at the centre (x = 104 um), ``dsp_rst_n``, ``scan_clk``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (77 pins)
+     - Pins
+     - Edge
+     - Layers
+     - Order and place
+   * - samples
+     - ``smp_data``, ``smp_valid``
+     - 2,056
+     - west
+     - M4 for subcarriers 0 to 3, M6 for 4 to 7
+     - each bit at the height of its pin on the partition, inside the row
+       span of its subcarrier, so the order follows the partition's sample
+       face and not the bit index
+   * - markers and commands
+     - ``mrk_valid``, ``mrk_start``, ``mrk_leaf``, ``cmd_delay``,
+       ``cmd_freq``
+     - 456 (57 a subcarrier)
+     - west
+     - M4 and M6
+     - inside the row span of its subcarrier, in the order that the pin
+       placer chose
+   * - carrier recovery
+     - ``crx_lock``, ``crx_freq``
+     - 160 (20 a subcarrier)
+     - east
+     - M4 and M6
+     - inside the row span of its subcarrier
+   * - AHB
+     - ``ahb_*``, ``hclk``, ``hclk_rst_n``
+     - 88
+     - north
+     - M5 and M7
+     - above the spine, x = 93.0 to 101.7 um, except the unread inputs
+       ``ahb_htrans[0]`` and ``ahb_hwdata[31:28]`` at the corners
+   * - clock, reset and test control
+     - ``dsp_clk``, ``dsp_rst_n``, ``scan_clk``, ``scan_en``,
+       ``test_mode``
+     - 5
+     - south
+     - M5 (``test_mode`` M7)
+     - below the spine, x = 93.6 to 97.1 um, ``dsp_clk`` at the centre
+       (x = 96.68 um)
+   * - scan chains
+     - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 72
+     - south
+     - M5 and M7
+     - below the spine, x = 89.6 to 103.8 um, except ``scan_in[35:32]`` at
+       the corners (x = 0.73, 0.88, 0.98 and 192.40 um)
 
-The exact pin positions are in the LEF. The block uses M1 to M7 over its whole outline, so chip wiring over it must stay
-on M8 and above. A mirrored placement changes nothing inside the block, but
-the chip must then reach the mirrored pin positions with the same budgets.
+Subcarrier s belongs to partition ``u_sc<s>``, which stands in row s mod 4,
+in the west column for s below 4 and in the east column otherwise. Its
+marker and command pins, and its east outputs, must stay inside the span of
+that row. Its marker capture and command output registers stand in the west
+strip beside the row, and a pin outside the span would add a run along the
+edge to paths that have under 300 ps inside the block. The floorplan script
+holds the pins there, and the chip should bring each subcarrier's wires in
+at the same height.
+
+.. list-table:: Row spans in run34 (y from the die's south edge)
+   :header-rows: 1
+
+   * - Row
+     - Subcarriers
+     - y (um)
+   * - 0
+     - 0, 4
+     - 0.58 to 72.94
+   * - 1
+     - 1, 5
+     - 73.06 to 145.42
+   * - 2
+     - 2, 6
+     - 145.54 to 217.90
+   * - 3
+     - 3, 7
+     - 218.02 to 290.38
 
 Clocks
 ------
@@ -48,224 +119,441 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Frequency
-     - Source and use
+     - Root
    * - ``dsp_clk``
+     - south edge at the centre, on M5 (x = 96.68 um in run34)
      - 1.0625 GHz
-     - DSP PLL, main clock of the block
+     - ``u_clock_trunk.u_dsp_mux``, then a trunk to nine regional gates
+       (``gclk_sc0`` to ``gclk_sc7`` and ``gclk_top``)
    * - ``hclk``
-     - 400 MHz
-     - AHB fabric, asynchronous to ``dsp_clk``
+     - north edge, on M7 (x = 96.72 um in run34)
+     - 400 MHz, asynchronous to ``dsp_clk``
+     - ``u_clock_trunk.u_hclk_mux``, then a small tree
    * - ``scan_clk``
-     - 100 MHz
-     - tester, scan shift only, with ``test_mode`` at 1
+     - south edge, on M5 (x = 97.07 um in run34)
+     - 100 MHz, shift only
+     - both muxes with ``test_mode`` at 1
 
-Inside the block ``dsp_clk`` reaches each flop and SRAM through a trunk and
-nine regional gates, in about 520 ps (budget) against a limit of 595 ps. The
-port budgets below are measured from the mean clock arrival at the block's
-port registers, not from the clock pin. Our constraints model each
-neighbour's clock as a virtual clock with that latency. The chip must
-therefore clock the demultiplexer's and carrier recovery's interface
-registers at the same time as our port registers, and the AHB fabric's
-registers at the same time as our ``hclk`` port registers. Any offset between
-the two comes out of the outside budget, for setup in one direction and for
-hold in the other. The measured mean and spread of the arrival at each group
-of port registers are delivered with the trunk plan after routing.
+Each root mux is an inverter and an AO22 from the kit, with each clock on one
+input, and ``test_mode`` is its select. The ``dsp_clk`` mux stands at the
+clock pin and the ``hclk`` mux by the AHB pins. ``scan_clk`` reaches the
+``hclk`` mux over 278 um through a BUFx12f at the pin and twelve BUFx2 cells,
+which bring the hclk registers' test clock close to the dsp side's.
+
+.. list-table:: Root muxes
+   :header-rows: 1
+
+   * - Mux
+     - Cells
+     - Place in run34 (um)
+     - ``test_mode`` = 0
+     - ``test_mode`` = 1
+   * - ``u_clock_trunk.u_dsp_mux``
+     - INVx1 and AO22x2
+     - 96.39, 0.54
+     - ``dsp_clk``
+     - ``scan_clk``
+   * - ``u_clock_trunk.u_hclk_mux``
+     - INVx1 and AO22x2
+     - 96.71, 278.10
+     - ``hclk``
+     - ``scan_clk``
+
+Outside shift, ``scan_clk`` must be held low. In shift, ``dsp_clk`` and
+``hclk`` must be held low, as the constraints of each mode assume.
+
+Neighbour clock alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pins. The chip must clock the demultiplexer's
+and carrier recovery's interface registers at the mean arrival of
+``gclk_top``, the AHB fabric's at that of ``hclk``, and the tester strobes in
+shift at that of ``scan_clk``. Each figure below is the time from the edge at
+the clock pin to the mean arrival, on extracted wires, with the clock pin
+driven by a ``BUFx2_ASAP7_75t_R`` as the constraints drive it.
+
+.. list-table:: Mean clock arrival at the port registers (ps, run34, from the
+   headers that ``make handoff`` writes into the SDC files)
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Ports counted from it
+     - SS
+     - TT
+     - FF
+   * - ``gclk_top``
+     - ``dsp_clk``
+     - ``smp_``, ``mrk_``, ``cmd_``, ``crx_``, chains 0 to 34 in ``func``
+     - 408.4
+     - 312.8
+     - 260.0
+   * - ``hclk``
+     - ``hclk``
+     - ``ahb_``, chain 35 in ``func``
+     - 111.0
+     - 80.2
+     - 63.0
+   * - ``scan_clk``
+     - ``scan_clk``
+     - every data port in ``shift``
+     - 420.3
+     - 320.5
+     - 265.0
+
+A neighbour clocked away from this arrival takes the difference out of its
+own side of the budget. For example, if the demultiplexer's register that
+drives ``smp_data`` is clocked 20 ps before our mean arrival at SS (388.4 ps
+after the edge at our ``dsp_clk`` pin), it has 445 ps for setup instead of
+425 ps, and its minimum delay to our pin must be 20 ps to keep the 0 ps hold
+point. A register that captures ``cmd_delay`` clocked 20 ps early
+loses 20 ps of the 612 ps for setup and gains it for hold.
 
 .. list-table:: Port budgets outside the block, from the aligned clock
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Maximum delay outside
-     - Minimum delay outside
+     - Clock
+     - Maximum
+     - Minimum
    * - ``smp_data``, ``smp_valid``
      - in
+     - ``gclk_top``
      - 425 ps
      - 0
    * - ``mrk_valid``, ``mrk_start``, ``mrk_leaf``
      - in
+     - ``gclk_top``
      - 612 ps
      - 0
    * - ``cmd_delay``, ``cmd_freq``
      - out
+     - ``gclk_top``
      - 612 ps
      - 0
    * - ``crx_lock``, ``crx_freq``
      - out
+     - ``gclk_top``
      - 470 ps
      - 0
    * - ``ahb_*``
      - in and out
-     - 1.0 ns on ``hclk``
+     - ``hclk``
+     - 1.0 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - in, out
+     - ``gclk_top`` (chain 35 ``hclk``)
+     - 300 ps
      - 0
 
 The marker and command budgets leave under 300 ps inside the block, and the
-demultiplexer's fixed loop latency leaves no room for a register on its side
-of the edge. The split of each path
-inside the block is in the plan, section Port budgets.
-
-Samples, markers and commands
------------------------------
-
-Subcarrier s takes 256 bits of ``smp_data`` and one bit of ``smp_valid`` per
-cycle, and its marker on ``mrk_valid[s]``, ``mrk_start[s]`` and the 7-bit
-leaf ID in ``mrk_leaf``. A burst starts with a start marker in the cycle of
-its first sample and ends with an end marker in the cycle after its last
-sample. A start marker on a subcarrier that still carries a burst ends that
-burst and starts the new one in the same cycle, which keeps the subcarrier
-busy without a gap. The bit layout and the arithmetic are in the interface
-specification, sections Top ports and Partition datapath.
-
-The commands of subcarrier s are ``cmd_delay`` and ``cmd_freq`` (24 bits
-each), and the east outputs are ``crx_lock[s]`` and ``crx_freq`` (19 bits,
-the upper bits of the frequency command). All are registered. The example
-below shows a burst of leaf L that starts on subcarrier s in cycle 0, counted
-at the pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - At the pins
-   * - 0
-     - start marker for L with the first sample of its burst
-   * - 6 to 13
-     - first command that carries L's restored master state, depending on
-       the slot that L is given
-   * - 10
-     - first command that carries L's differential state, updated by the
-       sample of cycle 0
-   * - 14 to 21
-     - first command that carries the master loop's response to the sample
-       of cycle 0, depending on the slot alignment
-
-A west-edge sample thus reaches its command within 21 cycles, inside the
-22-cycle bound of the nested loops. A burst shorter than five cycles that is
-followed at once by another start is superseded. Its samples are counted, but
-it updates no loop state. An idle subcarrier keeps its last command.
-
-A subcarrier is switched off and on through its bit in ``SC_ENABLE``. While
-it is not in the ON state, which ``SC_STATE`` shows, its markers are ignored
-and its commands hold, so the demultiplexer should send it bursts only once
-it reads ON again.
-
-AHB interface
--------------
-
-The slave decodes a 4 KB window (``ahb_haddr[11:0]``) and takes 32-bit word
-transfers only. A transfer of another size or with ``ahb_haddr[1:0]`` not zero
-ends with a two-cycle ERROR response. IDLE and BUSY get a zero-wait OKAY. The
-registers live in the dsp domain, so any other transfer waits with
-``ahb_hreadyout`` low while it crosses to ``dsp_clk`` and back. The number of
-wait states depends on the phase of the two clocks and will be recorded after
-the first run of the AHB test. The register map is in the interface
-specification, section Registers.
+demultiplexer's fixed loop latency leaves no register on its side of the
+edge. The split of each path inside the block is in the plan, section Port
+budgets. A west-edge sample reaches the command that it causes within 21
+cycles from port to port, against the 22 that the nested loops allow, and
+functional outputs are registered.
 
 Resets
 ------
 
-``dsp_rst_n`` resets the dsp domain, with the partitions and the
-configuration, and ``hclk_rst_n`` resets the AHB slave. Both are active low,
-asserted asynchronously and released through synchronizers inside the block.
-Each may be asserted alone. Hold each reset low for at least four ``hclk``
-cycles (10 ns) with both clocks running, so that the reset reaches all
-partitions and the other domain sees it through its synchronizer.
+Both resets are active low and asynchronous at the pins. Each must be held
+low for at least four cycles of its own clock with both clocks running. Each
+passes a two-flop synchronizer on its own clock, which asserts at once and
+releases on the clock. The dsp synchronizer's output is registered once more
+for the top and once beside each partition, so the top and all eight
+partitions leave reset at the same edge. Either reset may be asserted
+alone.
 
-The dsp logic leaves reset at the third rising edge of ``dsp_clk`` after
-``dsp_rst_n`` rises, and a marker or sample in the cycle that begins there is
-accepted like any other. While the dsp domain is in reset, samples and
-markers are ignored, commands and east outputs are held at zero, and AHB
-transfers end with ERROR. The slave sees the end of a dsp reset through its
-synchronizer, up to three ``hclk`` cycles later.
+.. list-table::
+   :header-rows: 1
 
-The release of ``hclk_rst_n`` passes a two-flop synchronizer, so the AHB
-slave leaves reset at the second or third rising edge of ``hclk`` after the
-pin rises. Until then it answers as an idle slave and performs nothing, and
-the fabric must start no transfer to the block before the third edge. A
-reset of ``hclk`` alone keeps the configuration.
+   * - Reset
+     - Pin
+     - Leaves reset at
+     - A reset of this domain alone
+     - First access after it
+   * - ``dsp_rst_n``
+     - south, M5
+     - the third rising edge of ``dsp_clk`` after the pin rises, which begins
+       cycle 0
+     - returns the top's dsp logic and every partition, configuration
+       included, to reset values and opens every partition's clock gate.
+       SRAM contents are kept but every leaf's valid flag clears. Samples
+       and markers are ignored, commands and east outputs are held at 0, and
+       from within three ``hclk`` cycles the AHB slave answers every NONSEQ
+       or SEQ transfer with ERROR.
+     - a marker or sample in cycle 0 is accepted like any other. AHB
+       transfers get ERROR until the slave sees the dsp side ready, which
+       rises eight dsp cycles after cycle 0 and crosses a two-flop
+       synchronizer on ``hclk``. In the top testbench (``+test=ahb``, RTL)
+       the first transfer answered OKAY started in cycle 14.
+   * - ``hclk_rst_n``
+     - north, M7
+     - the second rising edge of ``hclk`` after the pin rises
+     - restarts the AHB slave and its handshake. The configuration is kept
+       and tracking goes on. A request in flight is performed once or not at
+       all, never replayed. While in reset the slave looks idle
+       (``ahb_hreadyout`` high, ``ahb_hresp`` low).
+     - a transfer whose address phase is in the cycle that begins at that
+       edge is accepted. Its data phase waits until the slave's
+       synchronizers have settled, three ``hclk`` cycles, and the dsp side
+       has seen it ready, and then ends with OKAY.
 
-Test mode and scan
-------------------
+A transfer cut off by a dsp reset ends with ERROR, even where its write was
+performed, since the reset clears the register anyway. The resets are timed
+only to the clear of their synchronizers, with one ``dsp_clk`` period for the
+wire, and need no relation to either clock. In shift ``test_mode`` holds the
+synchronizers' clear inactive, so the reset pins have no effect there. The
+full statement is in Interface and behaviour, sections Resets and AHB-Lite
+slave and crossings.
 
-``test_mode`` is static. It is 0 in use and 1 for scan, where it selects
-``scan_clk`` at both clock roots and holds the reset synchronizers inactive.
-``scan_en`` is the shift enable and also opens the clock gates. The block
-has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, shifted at up to
-100 MHz. Chains 4s to 4s+3 belong to partition s, chains 32 to 35 to the
-top. Each partition's chains hold 461, 461, 461 and 462 flops. The top's
-chain lengths will be delivered after its scan insertion.
+Configuration
+-------------
 
-The tester drives and strobes the scan ports with 4.0 ns on each side of the
-block's edge in a 10 ns ``scan_clk`` period, measured like the functional
-budgets from the mean clock arrival at the port registers. Only the shift
-mode is timed. Capture cycles with ``scan_en`` low run the
-functional paths on ``scan_clk`` and are not a separately constrained mode.
-The nine SRAMs are outside the chains, and the block has no memory
-self-test.
+The AHB slave decodes a 4 KB window (``ahb_haddr[11:0]``) and takes 32-bit
+word transfers only. Any other size, or an address with ``ahb_haddr[1:0]``
+not zero, ends with a two-cycle ERROR, and IDLE and BUSY get a zero-wait
+OKAY. The registers live in the dsp domain, so every other transfer waits
+with ``ahb_hreadyout`` low while it crosses to ``dsp_clk`` and back. A
+subcarrier is switched off and on through its bit in ``SC_ENABLE``. While
+``SC_STATE`` does not show it ON, its markers are ignored and its command
+holds, so the demultiplexer should send it bursts only once it reads ON
+again. The register map is in Interface and behaviour, section Registers.
 
-Power supplies
---------------
+Scan and test
+-------------
 
-The block has one supply domain, ``VDD`` and ``VSS``, with its supply pins on
-the M7 straps. Timing is signed off at SS (0.63 V, 100 C) and, for hold, also
-at FF. The block holds its static drop within 3% per rail from its M7 pins,
-shared as 1.0% in the partitions and 2.0% in the top, with each SRAM taken at
-1.2 mW. The drop in the chip's grid up to those pins is outside this budget. The
-block's power will be recorded after the first power analysis on the
-workload's activity.
+Both levels have full scan with 36 chains. Chains 4s to 4s+3 belong to
+partition s and chains 32 to 35 to the top, where chain 35 holds the hclk
+side of the AHB slave alone so that no chain crosses from one clock tree to
+another. The scan flops (SDFH) pass QN on, so a chain gives back each bit
+inverted once per flop. A chain of odd length returns its bits inverted and
+one of even length returns them as sent.
+
+.. list-table:: Chains (partition run8, top run34)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Flops each
+     - Clock tree in shift
+     - Bit at ``scan_out``
+   * - 4s, 4s+1, 4s+2 (s = 0 to 7)
+     - ``scan_in[4s+c]``, ``scan_out[4s+c]``
+     - 461
+     - partition s, through its regional gate
+     - inverted
+   * - 4s+3
+     - as above
+     - 462
+     - partition s, through its regional gate
+     - as sent
+   * - 32 and 34
+     - ``scan_in[32]``, ``scan_out[32]`` and so on
+     - 1,051
+     - ``gclk_top``
+     - inverted
+   * - 33
+     - ``scan_in[33]``, ``scan_out[33]``
+     - 1,049
+     - ``gclk_top``
+     - inverted
+   * - 35
+     - ``scan_in[35]``, ``scan_out[35]``
+     - 85
+     - ``hclk`` root
+     - inverted
+
+The block holds 17,996 scan flops (8 x 1,845 in the partitions and 3,236 in
+the top). The longest chain takes 1,051 shifts, 10.5 us at 100 MHz. The
+nine SRAMs and the four reset synchronizer flops are outside the chains,
+and the block has no memory self-test.
+
+.. list-table:: Test control at the ports
+   :header-rows: 1
+
+   * - Port
+     - In ``func``
+     - In ``shift``
+     - Timing
+   * - ``test_mode``
+     - 0
+     - 1, selects ``scan_clk`` at both roots and holds the reset
+       synchronizers' clear inactive
+     - static, set before the first shift and held for the whole test
+   * - ``scan_en``
+     - 0, and every ``scan_out`` is held at 0 by a gate with it
+     - 1, shifts the chains and holds every clock gate open
+     - held by case analysis in both modes, so not timed at the port.
+       Change it with ``scan_clk`` low and a whole ``scan_clk`` period
+       before the next rising edge.
+   * - ``scan_in``, ``scan_out``
+     - 300 ps outside, from the mean arrival of ``gclk_top`` (chain 35
+       ``hclk``)
+     - 4.0 ns outside on each side of the block edge, from the mean arrival
+       of ``scan_clk``, in a 10 ns period
+     - minimum 0 in both modes
+
+Only shift is timed. Capture cycles with ``scan_en`` low run the functional
+paths on ``scan_clk`` and are not a separately constrained mode. Every other
+data port is also constrained with 4.0 ns on each side in shift.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are
+the top's M7 straps, 19 for each net, 0.544 um wide at a pitch of 10.8 um,
+running the full height of the die. The chip's grid must reach every strap
+from M8.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Supply pins
+   * - partition
+     - M1 and M2 rails on the rows, M3 straps over the rails (0.09 um at
+       10.8 um), M5 straps (0.12 um at 5.4 um) that also reach the SRAM's M4
+       pins
+     - M5 straps
+   * - top
+     - rails and M5 straps (0.12 um at 5.4 um) in the spine and strips, M6
+       straps across the die joining the partitions' M5 (0.288 um at
+       5.4 um), M7 straps (0.544 um at 10.8 um)
+     - M7 straps
+
+The specification allows 3% of static drop per rail. Because the drops of
+the two levels add, the partition takes 1.0% from its M5 pins to its cells
+and SRAM, and the top 2.0% from its M7 pins to the partitions' M5 and its own
+cells. Sign-off feeds each rail over all of its M7 pins, so the drop in the
+chip's grid up to those pins is outside this budget.
+
+.. list-table:: Static IR drop at the workload's power, each SRAM at 1.2 mW
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - partition
+     - 1.0%
+     - 0.29% (2.0 mV)
+     - run8
+   * - top
+     - 2.0%
+     - 1.31% on ``VDD``, 1.30% on ``VSS``
+     - run32
+   * - both, added
+     - 3%
+     - 1.60% at most
+     -
+
+Power is sign-off's, at TT on the final netlists with extracted wires, from
+the activity of each level's workload run at 941 ps. The top's figure counts
+each partition with the power of its own sign-off run.
+
+.. list-table:: Workload power at TT
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - each partition, with its SRAM
+     - 13.4 mW
+     - run8
+   * - eight partitions
+     - 107.3 mW
+     - run8
+   * - the top's own logic, with its SRAM
+     - 22.9 mW
+     - run32, less the partitions
+   * - block
+     - 130.1 mW
+     - run32
+   * - nine SRAMs, included above
+     - 10.8 mW (1.2 mW each)
+     - taken, not analysed
 
 Hand-off views
 --------------
 
-The build makes these views from the routed databases of both levels. The
-block's views need the routed top, which does not exist yet, so none of them
-has been made. The partition's views, listed after them, are already build
-products of its routed database.
+``make handoff`` builds the views from the final databases of both levels
+into ``build/handoff/``, with a manifest that names the level, view, corner
+or mode, run and commit of each file. It stops and names the input when a
+database or view is missing, and it stops when the partition's timing views
+carry no arc at ``scan_out``.
 
-.. list-table:: Views of the block
+.. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
+   * - database and DEF
+     - ``tracker_top.odb``, ``.def``, ``tracker_sc.odb``, ``.def``
+     - the final databases of both levels
    * - GDS
-     - merged layout of ``tracker_top`` with its eight partitions
+     - ``tracker_top.gds``, ``tracker_sc.gds``
+     - the top with the partition's GDS in all eight places, and the
+       partition alone
    * - LEF
-     - outline, pins on their faces, obstruction on M1 to M7, supply pins
-       on M7
+     - ``tracker_top.lef``, ``tracker_sc.lef``
+     - abstracts with pins, obstructions over the whole outline on every
+       routing layer in use (M1 to M7 at the top, M1 to M5 in the partition)
+       and supply pins (M7 at the top, M5 in the partition)
    * - Liberty
-     - timing model of ``tracker_top`` in ``func``, at SS and FF
+     - ``tracker_top_{slow,typical,fast}.lib``, ``tracker_sc_*.lib``
+     - timing models at SS, TT and FF in ``func``, each written in a session
+       of its own corner, the top's on the partition's views
    * - netlist
-     - routed Verilog netlist, with ``tracker_sc`` as a separate module
+     - ``tracker_top.v``, ``tracker_sc.v``
+     - final netlists with the scan chains stitched and the trunk cells in
+       place. The top instantiates ``tracker_sc`` eight times, and the
+       partition's netlist defines it.
    * - SPEF
-     - parasitics of each level at each corner
+     - ``tracker_top_*.spef``, ``tracker_sc_*.spef``
+     - parasitics at each corner that sign-off extracts, SS, TT and FF
    * - SDC
-     - one file per mode (``func`` and ``shift``), with the virtual clocks
-       that carry the port budgets
-   * - trunk plan
-     - gate latencies and the arrival at the port registers, measured on the
-       routed design
+     - ``tracker_top.sdc``, ``tracker_top_shift.sdc`` and the partition's
+     - the committed constraints of both modes, headed by the mean clock
+       arrivals that the neighbours must be aligned to (see Clocks)
 
-.. list-table:: Views of the partition ``tracker_sc``
+The corners are the ASAP7 libraries' SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C). ASAP7 has one set of extraction rules,
+so the three SPEF files of a level carry the same resistances and
+capacitances. The LEF obstructs every routing layer in use over the whole
+outline, so chip wiring over the block must stay on M8 and above.
+
+Estimates
+---------
+
+These figures rest on typical-only SRAM views or on abstracts, and are
+estimates.
+
+.. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-     - Made by
-   * - GDS
-     - merged layout, written without time stamps
-     - ``make signoff-sc``
-   * - netlist
-     - routed Verilog netlist
-     - ``make signoff-sc``
-   * - SPEF
-     - parasitics extracted from the routed layout, one file with one rule
-       set for every corner
-     - ``make signoff-sc``
-   * - LEF
-     - outline, pins, obstruction on the layers in use
-     - ``make views-sc``
-   * - Liberty
-     - timing model in ``func`` on extracted wires, one file each at SS, TT
-       and FF
-     - ``make views-sc``
+   * - Figure
+     - Rests on
+   * - timing through either SRAM, at every level and corner, and the
+       Liberty models of both levels
+     - ``fakeram7_128x64`` and ``fakeregfile_128x64`` have a typical view
+       only, used at every corner with a 10% derate. Each model's header
+       comment and ``comment`` attribute say so.
+   * - the top's slack, its timing model and the mean arrivals above
+     - the partitions' timing views, written from the routed partition.
+       Paths inside a partition are timed there and not at the top, and the
+       mean arrival counts only the top's own registers.
+   * - power and IR drop of the SRAMs
+     - 1.2 mW taken for each SRAM, with no power model
+   * - the partitions' share of the top's power and drop
+     - each partition's own workload run, not the top's activity
+   * - SRAM layout
+     - the kit's SRAMs have no layout, so each stands in the GDS as an empty
+       cell, and the chip must merge the real macro's layout
