@@ -16,16 +16,23 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # Layers and capacity
-# M2 to M5 keep a quarter of their tracks for the detailed router, as the
-# platform does. M6 and M7 carry no pins. With a tenth held on both, run21's
-# routes after the setup repair ended two tracks over on M7 beside the
-# SRAM's north edge, where the trunk's branch passes, and with a twentieth
-# run23's ended one over. M7 carries a sixth of its tracks, so it keeps none
-# back.
+# M2 to M4 keep a quarter of their tracks for the detailed router, as the
+# platform does, since the cells' M1 pins are reached through M2 and M3 and
+# the SRAM's and the partitions' pins lie on M4. M5 carries no pins and
+# keeps a fifth, and M6 and M7 none. On the smaller partitions of run40 the
+# east column's sample wires fill M6 over those partitions, and with a
+# twentieth held there its routes ended 37 tracks over, nearly all on M6.
+# With none held on M6 and M7, run41's routes ended two tracks over, in the
+# SRAM's pin channel and in the west strip by the port pins, and with a
+# fifth on M5 as well, run43's ended one over in the west strip. With a
+# tenth held on M6 and M7, run21's routes ended two tracks over on M7 beside
+# the SRAM's north edge, where the trunk's branch passes, with the SRAM
+# against the east column.
 set_routing_layers -signal $signal_layers
 set_routing_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 hold_long_nets $long_net_layers $long_net_span
 tee -file $::env(OUT).route.rpt [list global_route -allow_congestion -verbose \

@@ -9,19 +9,21 @@ set partitions [lmap name [lsort -dictionary [lmap inst [instances_of tracker_sc
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
-set strip [expr {$strip_sites * $site_width}]
+set west_strip [expr {$west_strip_sites * $site_width}]
+set east_strip [expr {$east_strip_sites * $site_width}]
 set spine [expr {$spine_sites * $site_width}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
-set core_width [expr {2 * $strip + 2 * $partition_width + $spine}]
+set core_width [expr {$west_strip + $east_strip + 2 * $partition_width + $spine}]
 
 # Partition rows
 # The partition's pins lie on its own M4 tracks, which repeat every 48 nm
 # from 12 nm above its lower edge as the top's do from the die's. Each
 # partition therefore starts on a multiple of 48 nm. Placed on the row grid
 # instead, 3,608 partition pins had no access point for the router. Rows of
-# partitions stand 120 nm apart, since at 24 nm their abstracts' M4 and M5
-# broke the spacing rule. The core takes two rows more.
+# partitions stand two tracks or more apart (96 nm, 120 nm on the first
+# outline), since at 24 nm their abstracts' M4 and M5 broke the spacing
+# rule. The core takes two rows more.
 set track_pitch 0.048
 proc on_tracks {value} {
   return [expr {ceil($value / $::track_pitch - 1e-6) * $::track_pitch}]
@@ -45,7 +47,7 @@ set index 0
 foreach partition $partitions {
   set column [expr {$index / $partition_rows}]
   set row [expr {$index % $partition_rows}]
-  set x [expr {$margin_x + $strip + $column * ($partition_width + $spine)}]
+  set x [expr {$margin_x + $west_strip + $column * ($partition_width + $spine)}]
   set y [expr {$partition_base + $row * $partition_pitch}]
   set orient [expr {$column == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$partition getName] -location [list $x $y] -orientation $orient -exact
@@ -65,7 +67,7 @@ foreach partition $partitions {
 set sram [lindex [instances_of fakeregfile_*] 0]
 set sram_width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
-set spine_left [expr {$margin_x + $strip + $partition_width}]
+set spine_left [expr {$margin_x + $west_strip + $partition_width}]
 set sram_x [expr {$spine_left + (floor(($spine - $sram_width) / $site_width) - $sram_east_gap_sites) * $site_width}]
 set clock_pin [$partition_master findMTerm clk]
 set clock_pin_y [ord::dbu_to_microns [[$clock_pin getBBox] yMax]]
@@ -92,13 +94,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Pins
-# dsp_clk enters at the centre of the south edge, below the spine, on an M5
+# dsp_clk enters the south edge below the middle of the spine, on an M5
 # track and at one of M5's allowed widths.
 set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$m5_tracks getGridPatternX 0] m5_origin m5_count m5_step
 set m5_origin [ord::dbu_to_microns $m5_origin]
 set m5_step [ord::dbu_to_microns $m5_step]
-set clock_x [expr {$m5_origin + round(($die_width / 2 - $m5_origin) / $m5_step) * $m5_step}]
+set spine_middle [expr {$spine_left + $spine / 2}]
+set clock_x [expr {$m5_origin + round(($spine_middle - $m5_origin) / $m5_step) * $m5_step}]
 place_pin -pin_name dsp_clk -layer M5 -location [list $clock_x 0.2] -pin_size {0.024 0.4}
 
 # Samples
@@ -158,8 +161,11 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
 # the row that their pins face. The combiner has no region: held in one box
 # south of the SRAM it missed the clock by 900 ps and drew the error buses of
 # all eight partitions into the crowded spine. Each rule is a register name,
-# the bits per subcarrier and the subcarriers, where a width of 0 takes every
-# register of that name. The status row stages and the slot table have no
+# the values of its first index per subcarrier and the subcarriers, where 0
+# takes every register of that name. The marker leaves are an array by
+# subcarrier, one index each. Up to run39 they were counted as seven bits,
+# which put six subcarriers' leaf registers in row 0's band, up to 170 um
+# from their pins. The status row stages and the slot table have no
 # boxes. Boxed, they routed 7 to 53 ps worse on each of four placements, with
 # 5 to 13 times the overflow.
 proc region {name box rules} {
@@ -187,9 +193,9 @@ proc region {name box rules} {
 
 # The tap step cuts the rows back by the halo from every block, the
 # partitions included, so each band starts where the rows of its strip end.
-set west_band_high [expr {$margin_x + $strip - $sram_halo}]
+set west_band_high [expr {$margin_x + $west_strip - $sram_halo}]
 set west_band_low [expr {$west_band_high - $west_band_sites * $site_width}]
-set east_band_low [expr {$margin_x + $core_width - $strip + $sram_halo}]
+set east_band_low [expr {$margin_x + $core_width - $east_strip + $sram_halo}]
 set east_band_high [expr {$east_band_low + $east_band_sites * $site_width}]
 for {set row 0} {$row < $partition_rows} {incr row} {
   set pair [list $row [expr {$row + $partition_rows}]]
@@ -197,7 +203,7 @@ for {set row 0} {$row < $partition_rows} {incr row} {
   set high [expr {$low + $partition_height}]
   region west$row [list $west_band_low $low $west_band_high $high] \
     [list u_ctx_manager.mark_valid 1 $pair u_ctx_manager.mark_start 1 $pair \
-      u_ctx_manager.mark_leaf 7 $pair u_cmd_builder.cmd_* 24 $pair]
+      u_ctx_manager.mark_leaf 1 $pair u_cmd_builder.cmd_* 24 $pair]
   region east$row [list $east_band_low $low $east_band_high $high] \
     [list u_cmd_builder.crx_lock 1 $pair u_cmd_builder.crx_freq 19 $pair]
 }
@@ -213,7 +219,7 @@ set driver_sites [expr {[$driver_master getWidth] / [$site getWidth] + 1}]
 set strip_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= [ord::microns_to_dbu [expr {$margin_x + $strip}]]} {
+  if {[$box xMax] <= [ord::microns_to_dbu [expr {$margin_x + $west_strip}]]} {
     dict set strip_rows [$box yMin] $row
   }
 }

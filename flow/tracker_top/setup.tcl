@@ -12,18 +12,23 @@ set partition_masters {tracker_sc}
 set scan_enable scan_en
 
 # Floorplan
-# Two columns of four abutting partitions of 79.22 by 72.36 um, a spine of
-# 222 sites (11.99 um, the channel limit) between them and a strip of 202
-# sites (10.91 um) on each long edge. The top's placed cells measured
-# 4,744 um2 (1,483 um2 of them repair buffers) and its SRAM 281 um2, which
-# at 52% need 9,663 um2 outside the partitions. The core is 4 x 72.36 =
-# 289.44 um tall, so the spine and strips together must be 33.39 um wide and
-# each strip at least 10.70 um. Two more sites than that bring the die to
-# 1.5:1. The core is then 192.24 by 289.44 um with 9,784 um2 for the top. A
-# margin of 10 sites and 2 rows keeps the grid's rails off the die edge,
-# where they would become supply pins, and gives a die of 193.32 by
-# 290.52 um.
-set strip_sites 202
+# Two columns of four partitions of 76.41 by 69.12 um, a spine of 222 sites
+# (11.99 um, within the channel limit) between them and a strip on each long
+# edge. Routed in run32, the top's cells and SRAM took 4,547 um2, which at
+# 52% need 8,744 um2 outside the partitions. Four partition rows on the M4
+# track grid make a core of 1,026 rows (277.02 um), so at 1.5:1 the die is
+# about 185.4 um wide, and strips of 368 sites together give a core of
+# 184.68 um with 8,909 um2 for the top (51.0%). With a margin of 10 sites
+# and 2 rows the die is 185.76 by 278.10 um (1.497:1, 51,659 um2, under the
+# 51,800 um2 outline goal). The west strip takes the samples, markers and
+# commands, their port registers, the 1,028 drivers of the east column's
+# samples and the slot table, and the east strip only the carrier recovery
+# outputs. At 184 sites each, run45's west strip was 53% full and its
+# east strip 36%, and the slot table's paths there routed 2.5 times their
+# span, so the west strip takes 200 sites (10.80 um) and the east 168
+# (9.07 um).
+set west_strip_sites 200
+set east_strip_sites 168
 set spine_sites 222
 set core_margin_sites 10
 set core_margin_rows 2
@@ -72,9 +77,7 @@ set place_options {-timing_driven -routability_driven}
 set place_density 0.7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
-# The partitions tie scan_out low until their chains are stitched, so their
-# abstract has no arc to it and the top's scan_out[31:0] stay untimed.
-set unconstrained_allowed {scan_out*}
+set unconstrained_allowed {}
 
 # Partition views by corner
 # Once the partition is routed, each corner reads the partition's view of
@@ -99,7 +102,13 @@ set hclk_test_drive_cell BUFx12f_ASAP7_75t_L
 set repair_corners {slow fast}
 set setup_margin 10
 set hold_margin 10
-set macro_hold_margin 50
+
+# The SRAM's clock pins carry a hold uncertainty of 20 ps in place of 8
+# during repair, for its typical-only view. Its 50 ps hold time already
+# stands at every corner, and a memory's hold time only shrinks at FF. At
+# 50 ps each of its inputs took five or six hold buffers, which crowded its
+# 3 um pin channel in the spine, and run36's global routes overflowed there.
+set macro_hold_margin 20
 set eco_setup_margin 20
 
 # Scan enable tree

@@ -8,8 +8,21 @@ set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# The trunk runs up the middle of the spine, which the strips' widths put
+# east of the die's centre line.
+set spine_west [$die xMin]
+set spine_east [$die xMax]
+foreach partition [instances_of tracker_sc] {
+  set box [$partition getBBox]
+  if {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax]} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+}
+set centre_x [expr {($spine_west + $spine_east) / 2}]
 
 # Cells of the trunk
 # Each level of the H has one cell size, so that every gate sees the same
@@ -157,7 +170,8 @@ foreach gate [dict values $gates] {
 
 # Each partition gate stands in the spine beside its partition's clock pin,
 # or in the nearest free row where the SRAM covers that height. The gate of
-# gclk_top goes to the free place nearest the die centre, which the SRAM
+# gclk_top goes to the free place nearest the spine's middle at half the
+# die's height, which the SRAM
 # also covers.
 set taps {}
 dict for {region gate} $gates {
