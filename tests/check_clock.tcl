@@ -204,7 +204,7 @@ proc group_skew {indices credit} {
 }
 
 set skew_limit 80.0
-set partition_budget 45.0
+set tree_budget 45.0
 set hierarchy_limit 100.0
 
 if {$level eq "tracker_sc"} {
@@ -254,7 +254,7 @@ if {$level eq "tracker_sc"} {
     verdict skew-$name [expr {$skew <= $skew_limit}] [ps $skew] [ps $skew_limit]
   }
   set skew [group_skew [dict get $groups top] [shared_derate [lindex [get_property [get_clocks gclk_top] sources] 0]]]
-  puts "note: skew of the top's own tree [ps $skew]"
+  verdict skew-top [expr {$skew <= $skew_limit}] [ps $skew] [ps $skew_limit]
   set skew [group_skew [dict get $groups dsp] [shared_derate [get_ports dsp_clk]]]
   verdict skew-hierarchy [expr {$skew <= $hierarchy_limit}] [ps $skew] [ps $hierarchy_limit]
 }
@@ -266,11 +266,11 @@ set early [arrivals $sinks max]
 
 if {$level eq "tracker_sc"} {
   set skew [group_skew $indices 0.0]
-  verdict skew-budget-$level [expr {$skew <= $partition_budget}] [ps $skew] [ps $partition_budget]
+  verdict skew-budget-$level [expr {$skew <= $tree_budget}] [ps $skew] [ps $tree_budget]
 } else {
-  foreach name $partitions {
+  foreach name [concat $partitions top] {
     set skew [group_skew [dict get $groups $name] 0.0]
-    verdict skew-budget-$name [expr {$skew <= $partition_budget}] [ps $skew] [ps $partition_budget]
+    verdict skew-budget-$name [expr {$skew <= $tree_budget}] [ps $skew] [ps $tree_budget]
   }
 
   # Arrival at the nine regional gates

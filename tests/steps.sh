@@ -6,15 +6,16 @@ failures=""
 
 step() {
   local name=$1
+  local started=$SECONDS
   shift
   echo "== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "== $name: pass"
+    echo "== $name: pass ($((SECONDS - started)) s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "== $name: FAIL"
+    echo "== $name: FAIL ($((SECONDS - started)) s)"
   fi
 }
 
