@@ -90,14 +90,6 @@ from = ["dsp_rst_n", "hclk_rst_n"]
 modes = ["func"]
 reason = "each reset clears its own two-flop synchronizer asynchronously and is released on that domain's clock"
 
-# Partition scan outputs
-[[crossing]]
-scheme = "static"
-from = ["u_sc*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_en is 0 in func, so each partition's scan output gate holds its scan_out at 0, and its timing views carry no arc to them"
-
 # AHB handshake, hclk to dsp
 [[crossing]]
 scheme = "synchroniser"
