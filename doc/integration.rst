@@ -16,11 +16,9 @@ four rows, with a spine of shared logic between the columns and a strip of
 port registers along each long edge (Plan of the upstream tracker, section
 Floorplan). The outline is 185.76 um wide and 278.10 um tall, with
 partitions of 76.41 x 69.12 um, set from the routed areas in the plan,
-section Outline from the routed areas. The routed layout measured for these
-notes is the top's run34 with the partition's run8. It still has the
-previous outline, a die of 193.32 x 291.06 um with partitions of
-79.22 x 72.36 um, so its positions show the arrangement and will move with
-the final layout.
+section Outline from the routed areas. The positions and arrivals in these
+notes are measured on the routed top of run46 (commit 812369b) with the
+partition of run35 in all eight places.
 
 Pins
 ----
@@ -30,7 +28,7 @@ and on M5 or M7 along the north and south edges. The sign-off constraints
 drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with
 5 fF, and the chip's drivers and loads should stay within that.
 
-.. list-table:: Pin groups (positions from run34)
+.. list-table:: Pin groups (positions from run46)
    :header-rows: 1
 
    * - Group
@@ -66,7 +64,7 @@ drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with
      - 88
      - north
      - M5 and M7
-     - above the spine, x = 93.0 to 101.7 um, except the unread inputs
+     - above the spine, x = 90.1 to 98.9 um, except the unread inputs
        ``ahb_htrans[0]`` and ``ahb_hwdata[31:28]`` at the corners
    * - clock, reset and test control
      - ``dsp_clk``, ``dsp_rst_n``, ``scan_clk``, ``scan_en``,
@@ -74,15 +72,15 @@ drive every input with a ``BUFx2_ASAP7_75t_R`` and load every output with
      - 5
      - south
      - M5 (``test_mode`` M7)
-     - below the spine, x = 93.6 to 97.1 um, ``dsp_clk`` at the centre
-       (x = 96.68 um)
+     - below the spine, x = 90.2 to 93.9 um, ``dsp_clk`` below the
+       spine's middle (x = 93.76 um)
    * - scan chains
      - ``scan_in[35:0]``, ``scan_out[35:0]``
      - 72
      - south
      - M5 and M7
-     - below the spine, x = 89.6 to 103.8 um, except ``scan_in[35:32]`` at
-       the corners (x = 0.73, 0.88, 0.98 and 192.40 um)
+     - below the spine, x = 86.7 to 100.8 um, except ``scan_in[35:32]``
+       at the south-west corner (x = 0.73 to 1.02 um)
 
 Subcarrier s belongs to partition ``u_sc<s>``, which stands in row s mod 4,
 in the west column for s below 4 and in the east column otherwise. Its
@@ -93,7 +91,7 @@ edge to paths that have under 300 ps inside the block. The floorplan script
 holds the pins there, and the chip should bring each subcarrier's wires in
 at the same height.
 
-.. list-table:: Row spans in run34 (y from the die's south edge)
+.. list-table:: Row spans in run46 (y from the die's south edge)
    :header-rows: 1
 
    * - Row
@@ -101,16 +99,16 @@ at the same height.
      - y (um)
    * - 0
      - 0, 4
-     - 0.58 to 72.94
+     - 0.58 to 69.70
    * - 1
      - 1, 5
-     - 73.06 to 145.42
+     - 69.79 to 138.91
    * - 2
      - 2, 6
-     - 145.54 to 217.90
+     - 139.01 to 208.13
    * - 3
      - 3, 7
-     - 218.02 to 290.38
+     - 208.22 to 277.34
 
 Clocks
 ------
@@ -123,16 +121,16 @@ Clocks
      - Frequency
      - Root
    * - ``dsp_clk``
-     - south edge at the centre, on M5 (x = 96.68 um in run34)
+     - south edge below the spine's middle, on M5 (x = 93.76 um in run46)
      - 1.0625 GHz
      - ``u_clock_trunk.u_dsp_mux``, then a trunk to nine regional gates
        (``gclk_sc0`` to ``gclk_sc7`` and ``gclk_top``)
    * - ``hclk``
-     - north edge, on M7 (x = 96.72 um in run34)
+     - north edge, on M5 (x = 93.90 um in run46)
      - 400 MHz, asynchronous to ``dsp_clk``
      - ``u_clock_trunk.u_hclk_mux``, then a small tree
    * - ``scan_clk``
-     - south edge, on M5 (x = 97.07 um in run34)
+     - south edge, on M7 (x = 93.90 um in run46)
      - 100 MHz, shift only
      - both muxes with ``test_mode`` at 1
 
@@ -147,17 +145,17 @@ which bring the hclk registers' test clock close to the dsp side's.
 
    * - Mux
      - Cells
-     - Place in run34 (um)
+     - Place in run46 (um)
      - ``test_mode`` = 0
      - ``test_mode`` = 1
    * - ``u_clock_trunk.u_dsp_mux``
      - INVx1 and AO22x2
-     - 96.39, 0.54
+     - 93.47, 0.54
      - ``dsp_clk``
      - ``scan_clk``
    * - ``u_clock_trunk.u_hclk_mux``
      - INVx1 and AO22x2
-     - 96.71, 278.10
+     - 93.64, 266.22
      - ``hclk``
      - ``scan_clk``
 
@@ -175,7 +173,7 @@ shift at that of ``scan_clk``. Each figure below is the time from the edge at
 the clock pin to the mean arrival, on extracted wires, with the clock pin
 driven by a ``BUFx2_ASAP7_75t_R`` as the constraints drive it.
 
-.. list-table:: Mean clock arrival at the port registers (ps, run34, from the
+.. list-table:: Mean clock arrival at the port registers (ps, run46, from the
    headers that ``make handoff`` writes into the SDC files)
    :header-rows: 1
 
@@ -188,25 +186,25 @@ driven by a ``BUFx2_ASAP7_75t_R`` as the constraints drive it.
    * - ``gclk_top``
      - ``dsp_clk``
      - ``smp_``, ``mrk_``, ``cmd_``, ``crx_``, chains 0 to 34 in ``func``
-     - 408.4
-     - 312.8
-     - 260.0
+     - 412.8
+     - 316.5
+     - 263.2
    * - ``hclk``
      - ``hclk``
      - ``ahb_``, chain 35 in ``func``
-     - 111.0
-     - 80.2
-     - 63.0
+     - 112.8
+     - 81.2
+     - 63.7
    * - ``scan_clk``
      - ``scan_clk``
      - every data port in ``shift``
-     - 420.3
-     - 320.5
-     - 265.0
+     - 424.4
+     - 323.9
+     - 267.9
 
 A neighbour clocked away from this arrival takes the difference out of its
 own side of the budget. For example, if the demultiplexer's register that
-drives ``smp_data`` is clocked 20 ps before our mean arrival at SS (388.4 ps
+drives ``smp_data`` is clocked 20 ps before our mean arrival at SS (392.8 ps
 after the edge at our ``dsp_clk`` pin), it has 445 ps for setup instead of
 425 ps, and its minimum delay to our pin must be 20 ps to keep the 0 ps hold
 point. A register that captures ``cmd_delay`` clocked 20 ps early
@@ -335,7 +333,7 @@ another. The scan flops (SDFH) pass QN on, so a chain gives back each bit
 inverted once per flop. A chain of odd length returns its bits inverted and
 one of even length returns them as sent.
 
-.. list-table:: Chains (partition run8, top run34)
+.. list-table:: Chains (partition run35, top run46)
    :header-rows: 1
 
    * - Chains
@@ -353,14 +351,14 @@ one of even length returns them as sent.
      - 462
      - partition s, through its regional gate
      - as sent
-   * - 32 and 34
+   * - 32 and 33
      - ``scan_in[32]``, ``scan_out[32]`` and so on
-     - 1,051
+     - 1,050
      - ``gclk_top``
-     - inverted
-   * - 33
-     - ``scan_in[33]``, ``scan_out[33]``
-     - 1,049
+     - as sent
+   * - 34
+     - ``scan_in[34]``, ``scan_out[34]``
+     - 1,051
      - ``gclk_top``
      - inverted
    * - 35

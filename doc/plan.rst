@@ -159,13 +159,14 @@ and ``scan_clk`` in ``shift``.
 Clock trunk and regional gates
 ------------------------------
 
-The trunk carries ``dsp_clk`` from its pin at the centre of the south edge up
-the spine to the die centre. From there it splits twice along the spine,
-first to the quarter points of the height (72.36 um either way) and then to
-the centres of the four partition rows (36.18 um either way). Each row tap
-therefore lies about 254 um of trunk wire from the pin
-(145.26 + 72.36 + 36.18 um). The branches run
-side by side on M7 in the spine with a double-width, double-space rule, and
+The trunk carries ``dsp_clk`` from its pin on the south edge, below the
+middle of the spine, up the spine to the centre of an H. From there it
+splits twice along the spine, first to a pair buffer between two partition
+rows and then to the gates of those rows at the partitions' clock pins. On
+the routed top of run46 the centre stands at 173.07 um, the pair buffers
+at 101.52 and 239.76 um, and the gates 34.6 um above and below them, so each
+gate lies about 277 um of trunk wire from the pin (173 + 69 + 35 um). The
+branches run side by side on M7 in the spine with a double-space rule, and
 the taps reach the gates on M6. Trunk buffers are placed by script at the same
 positions along every branch, so that each gate sees the same wire and buffer
 count. No register hangs on the trunk.
@@ -254,6 +255,11 @@ that arrival.
      - 100 ps
      - 100 ps
 
+The 45 ps share of a tree is its nominal skew, since OCV has its own line,
+and the project's clock check measures each partition and the top's own
+tree that way against it. With derates each tree is held to the
+specification's 80 ps, and the whole hierarchy with derates to 100 ps.
+
 The shared part of the clock paths runs from the pin to the die centre,
 about 130 ps. The remaining 390 ps is not shared between two partitions, and
 5% of it on both the launch and the capture side comes to 39 ps, which we
@@ -288,16 +294,19 @@ one input. Synthesis had built them from an OA222 with each clock on two
 inputs, whose arcs differ by up to 54 ps at SS, and timing then took one arc
 for the launch and the other for the capture with nothing credited back.
 
-The partition's clock pin sits 2.7 um below its north edge. Every partition
-gate stands in the spine beside its partition's pin, since the two-port SRAM
-now stands north of row 1's pin height. The gate of ``gclk_top`` stands at
-the free place nearest the die centre and hangs on the pair net of rows 0
-and 1. Each node of the H stands midway between the outermost taps below
-it, so every path from the centre has the same length. Because the pins sit
-near the partitions' north edges, the centre of the H lies 34 um north of
-the die centre, just above the SRAM.
+The partition's clock pin sits 2.7 um below its north edge, where the
+partition's floorplan places it. Every partition gate stands in the spine
+beside its partition's pin, since the two-port SRAM stands north of row 1's
+pin height. The trunk runs up the middle of the spine, which the wider west
+strip puts 0.86 um east of the die's centre line, and ``dsp_clk`` enters
+the south edge below it. The gate of ``gclk_top`` stands at the free place
+nearest the spine's middle at half the die's height and hangs on the pair
+net of rows 0 and 1. Each node of the H stands midway between the outermost
+taps below it, so every path from the centre has the same length. Because
+the pins sit near the partitions' north edges, the centre of the H lies
+34 um north of the die's half height, just above the SRAM.
 
-.. list-table:: Trunk cells in run32 (lower left corner of the cell)
+.. list-table:: Trunk cells in run46 (lower left corner of the cell)
    :header-rows: 1
 
    * - Cell
@@ -306,36 +315,40 @@ the die centre, just above the SRAM.
      - Drives
    * - root mux
      - AO22x2, with an INVx1 on its select beside it
-     - 96.39, 0.54
+     - 93.47, 0.54
      - root buffer
    * - root buffer
      - BUFx16f (LVT)
-     - 96.07, 0.81
+     - 93.15, 0.81
      - spine to the centre
    * - branch buffers
      - BUFx12f (LVT), two
-     - 96.17 and 97.15, 179.55
+     - 93.26 and 94.23, 173.07
      - one branch each
    * - pair buffer, rows 0 and 1
      - BUFx12f (LVT)
-     - 96.17, 106.38
+     - 93.26, 101.52
      - gates of ``u_sc0``, ``u_sc4``, ``u_sc1``, ``u_sc5`` and ``gclk_top``
    * - pair buffer, rows 2 and 3
      - BUFx12f (LVT)
-     - 96.17, 251.37
+     - 93.26, 239.76
      - gates of ``u_sc2``, ``u_sc6``, ``u_sc3`` and ``u_sc7``
    * - west gates
      - ICGx1
-     - 91.85, at y = 70.20, 142.56, 215.19 and 287.55
+     - 88.94, at y = 66.96, 136.08, 205.20 and 274.59
      - clock pin of ``u_sc0`` to ``u_sc3``
    * - east gates
      - ICGx1
-     - 100.49, at the same heights
+     - 97.58, at the same heights
      - clock pin of ``u_sc4`` to ``u_sc7``
    * - ``gclk_top`` gate
      - ICGx1
-     - 96.17, 143.37
+     - 93.26, 136.89
      - the top's tree
+   * - hclk root mux
+     - AO22x2, with an INVx1 on its select beside it
+     - 93.64, 266.22
+     - the hclk tree
 
 Below the gates, each partition gate drives only its partition's clock pin.
 The tree builder gives ``gclk_top`` a tree of LVT buffers (BUFx12f to BUFx24)
@@ -350,91 +363,120 @@ pin drives that wire on the clock layers, kept from repair, and twelve BUFx2
 before the mux bring the hclk registers' test clock close to the dsp side's
 at SS.
 
-.. list-table:: Arrival at the gates' clock input on the routed top of run32
-   (ps, extracted wires, without derates), against run11's estimate at SS
+.. list-table:: Arrival at the gates' clock input on the routed top of run46
+   (ps, extracted wires, without derates), against run32 at SS
    :header-rows: 1
 
    * - Gate
      - SS
      - TT
      - FF
-     - SS, run11
+     - SS, run32
    * - ``gclk_sc0``
+     - 191.6
+     - 151.7
+     - 129.6
      - 184.0
-     - 144.6
-     - 122.8
-     - 178.7
    * - ``gclk_sc1``
+     - 192.8
+     - 152.9
+     - 131.0
      - 185.7
-     - 146.3
-     - 124.7
-     - 179.0
    * - ``gclk_sc2``
+     - 189.3
+     - 150.3
+     - 128.7
      - 181.7
-     - 143.0
-     - 121.5
-     - 177.8
    * - ``gclk_sc3``
+     - 189.1
+     - 150.1
+     - 128.5
      - 182.0
-     - 143.3
-     - 121.8
-     - 177.8
    * - ``gclk_sc4``
+     - 191.4
+     - 151.5
+     - 129.4
      - 184.0
-     - 144.6
-     - 122.8
-     - 178.6
    * - ``gclk_sc5``
+     - 192.8
+     - 152.9
+     - 130.9
      - 185.6
-     - 146.2
-     - 124.6
-     - 178.9
    * - ``gclk_sc6``
+     - 188.9
+     - 149.9
+     - 128.2
      - 181.7
-     - 143.0
-     - 121.5
-     - 177.7
    * - ``gclk_sc7``
+     - 188.7
+     - 149.7
+     - 128.0
      - 181.9
-     - 143.1
-     - 121.7
-     - 177.7
    * - ``gclk_top``
+     - 192.6
+     - 152.7
+     - 130.7
      - 185.5
-     - 146.1
-     - 124.4
-     - 178.9
    * - spread
-     - 4.0
+     - 4.1
      - 3.3
-     - 3.2
-     - 1.3
+     - 3.0
+     - 4.0
 
-.. list-table:: Clock figures at SS with 5% OCV, routed top of run32
+.. list-table:: Clock figures with 5% OCV, routed top of run46
    :header-rows: 1
 
    * - Figure
-     - Measured
+     - SS
+     - TT
+     - FF
      - Limit or budget
-   * - spread at the gates
-     - 4.0 ps
+   * - spread at the gates (nominal)
+     - 4.1 ps
+     - 3.3 ps
+     - 3.0 ps
      - 15 ps budget, 25 ps limit
-   * - insertion delay
-     - 457.2 ps
+   * - insertion delay, latest sink (a partition's SRAM)
+     - 467.5 ps
+     - 358.1 ps
+     - 299.8 ps
      - 595 ps
-   * - skew of the top's own tree
-     - 45.2 ps
-     - 45 ps budget, 80 ps limit
-   * - skew across the hierarchy
-     - 84.0 ps
+   * - skew of the top's own tree, nominal
+     - 30.1 ps
+     - 28.3 ps
+     - 28.6 ps
+     - 45 ps budget
+   * - skew of the top's own tree, with derates
+     - 52.8 ps
+     - 45.7 ps
+     - 42.5 ps
+     - 80 ps limit
+   * - skew within each partition, nominal
+     - 27.6 ps
+     - 19.7 ps
+     - 15.3 ps
+     - 45 ps budget
+   * - skew within each partition, with derates
+     - 57.4 ps
+     - 40.1 ps
+     - 30.3 ps
+     - 80 ps limit
+   * - skew across the hierarchy, with derates
+     - 89.6 ps
+     - 75.9 ps
+     - 72.6 ps
      - 100 ps
 
-The figures come from ``make check-clock LEVEL_STAGE=final`` on run32
-(commit bd74c5e), with every partition's netlist and parasitics in place.
-The gates spread by 4.0 ps, where the estimate of run11 gave 1.3 ps: the
-gates of rows 0 and 1, which share their pair net with ``gclk_top``'s gate,
-arrive 2 to 4 ps after those of rows 2 and 3. The top's own tree is 0.2 ps over its 45 ps budget, inside the
-80 ps limit.
+The figures come from ``make check-clock LEVEL_STAGE=final`` with
+``CLOCK_CORNER`` at slow, typical and fast on run46 (commit 812369b), with
+every partition's netlist and parasitics in place. The gates spread by
+4.1 ps at SS: the gates of rows 0 and 1, which share their pair net with
+``gclk_top``'s gate, arrive 2 to 4 ps after those of rows 2 and 3. The
+trunk arrives 6 to 7 ps later than in run32, since the partitions are
+smaller and the pins and gates lie on a tighter H. The partition's own tree
+spreads by 27.6 ps at SS, with its SRAM 16.6 ps after the registers' mean
+(run35), where run8's spread was 11.7 ps; it stays inside its budget, and
+the hierarchy inside its 100 ps.
 
 The skew across the hierarchy missed in run11 (124.3 ps) for two reasons,
 both removed. The SRAM covered row 1's pin height, so the gates of ``u_sc1``
@@ -652,9 +694,10 @@ Placed as drawn in the east column, it faces the spine with its control pins.
 The west column is mirrored (MY), so its partitions face the spine as well,
 and each partition takes its samples on the outer side. The spine is the only
 channel between partitions. It is 222 sites (11.99 um) wide, just inside the
-specification's 12 um limit. The strips are 202 sites (10.91 um) wide. Each
+specification's 12 um limit. The west strip is 200 sites (10.80 um) wide
+and the east strip 168 sites (9.07 um). Each
 partition starts on a multiple of 48 nm, so that its M4 pins lie on the
-top's M4 tracks, and the rows stand 120 nm apart, since at 24 nm the
+top's M4 tracks, and the rows stand 96 nm apart, since at 24 nm the
 abstracts' M4 and M5 broke the spacing rule.
 
 .. list-table:: Partition pin faces (as drawn)
@@ -892,39 +935,55 @@ brings the die to 1.50:1. The core is then 192.24 by 289.44 um with
 Outline from the routed areas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed design leaves room against both utilization targets: the
-partition is 52.9% full against 58% (run8) and the top 46.0% against 52%
-(run32). Sized again from those areas, with the same margins and the same
-partition proportions, the outline below meets 58% in the partition and
-gives the top a 1.50:1 die with its long edge west. It is the die-area goal
-for the next layout and has not been placed or routed.
+At RTL freeze the outline was sized again from the routed design, which left
+room against both utilization targets: the partition was 52.9% full (run8)
+and the top 46.0% (run32). The outline is now the die-area goal of each
+level in the locked limits, 5,300 um2 for the partition and 51,800 um2 for
+the top, and both levels are laid out to it.
 
-.. list-table:: Outline from the routed areas
+The partition's proportions are free, and they set the top. Four rows of
+partitions on the M4 track grid fix the core's height, and a 1.5:1 die then
+fixes its width, so the strips take what is left beside two partitions and
+the spine. At the proportions of the first derivation (75.76 x 69.39 um)
+the four rows were too tall for a 1.5:1 die at the top's 52%, and the top
+came to 48.7%. A partition that is a little wider and shorter gives both
+levels their targets.
+
+.. list-table:: Outline as laid out
    :header-rows: 1
 
    * - Item
      - Value
    * - partition cells and SRAM, routed (run8)
-     - 2,947 um2
-   * - partition core at 58%
-     - 5,081 um2 or more, 74.68 x 68.31 um (1,383 sites by 253 rows,
-       57.8%)
-   * - partition outline with the margin
-     - 75.76 x 69.39 um (1,403 sites by 257 rows)
-   * - partition rows on the M4 track grid, 120 nm apart
-     - core 278.10 um tall (1,030 rows)
+     - 2,947 um2, which need 5,081 um2 of core at 58%
+   * - partition outline
+     - 76.41 x 69.12 um (1,415 sites by 256 rows), 5,281 um2
+   * - partition core inside 10 sites and 2 rows of margin
+     - 75.33 x 68.04 um, 5,125 um2 (57.5% for 2,947 um2)
+   * - partition rows on the M4 track grid, 96 nm apart
+     - core 277.02 um tall (1,026 rows)
    * - top cells and SRAM, routed (run32)
-     - 4,547 um2
-   * - spine at the channel limit, strips
-     - 222 sites (11.99 um), 200 sites (10.80 um) each
+     - 4,547 um2, which need 8,744 um2 outside the partitions at 52%
+   * - spine, within the channel limit
+     - 222 sites (11.99 um)
+   * - strips
+     - 368 sites together, 200 (10.80 um) west and 168 (9.07 um) east
    * - top core outside the partitions
-     - 9,341 um2 (48.7%)
+     - 8,909 um2 (51.0% for 4,547 um2)
    * - die
-     - 186.19 x 279.18 um (1.50:1), 51,981 um2
+     - 185.76 x 278.10 um (1.497:1, long edge west), 51,660 um2
 
-At 1.50:1 the width follows from the height of four partition rows, so the
-top ends up under its 52%. Holding the top at 52% instead would narrow the
-strips to 9.73 um and the die to 1.52:1.
+Strips of 366 sites together would bring the die to 1.498:1 with the top
+at 51.2%, and 364 sites to 1.499:1 at 51.4%. We keep 368, which leaves the
+top a point under its target for the hold buffers and repair that the
+smaller die adds, and the die 0.3% under its goal. The partition keeps half
+a point against its 58% for the same reason. The west strip holds the
+sample, marker and command ports with their port registers, the drivers of
+the east column's samples and most of the slot table, and the east strip
+only the carrier recovery outputs. Split evenly, the west strip was 53% full
+and the east 36% (run45), and the slot table's paths in the west strip
+routed at 2.5 times their span, so the west strip takes 200 sites and the
+east 168 (run46).
 
 Top utilization is measured as the top's cells and SRAM over the core area
 outside the partition footprints. Placed in run2, the partition is 50.6%

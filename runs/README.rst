@@ -288,6 +288,66 @@ its blocks and SRAM, fill and decaps.
      - none judged; 87,841 markers in rules not judged
      - 4,078
      - 46.0%; 82 SE pins over the slew limit, 23.8% SLVT
+   * - run35
+     - partition
+     - routed, whole sign-off run
+     - +15.1
+     - 0
+     - +10.1
+     - 0 overflow
+     - none judged
+     - 2,564
+     - 57.6% of 76.41 x 69.12 um
+   * - run36
+     - top
+     - global route
+     - -4.9
+     - not read
+     - not read
+     - 18 overflow
+     - not routed
+     - not read
+     - first run at 185.76 x 278.10 um
+   * - run39
+     - top
+     - global route
+     - -67.6
+     - not read
+     - +2.3
+     - 0 overflow
+     - not routed
+     - not read
+     - SRAM hold uncertainty 20 ps; marker leaves in row 0's band
+   * - run40
+     - top
+     - global route
+     - +8.1
+     - 0
+     - +10.4
+     - 37 overflow
+     - not routed
+     - not read
+     - marker leaves boxed by subcarrier
+   * - run45
+     - top
+     - routed, ECO
+     - -11.0
+     - -89.7
+     - +10.1
+     - 0 overflow
+     - 0
+     - not read
+     - strips 184 sites each; M3 and M5 keep a fifth
+   * - run46
+     - top
+     - routed, ECO, own checks
+     - +20.6
+     - 0
+     - +10.5
+     - 0 overflow
+     - 0
+     - not read
+     - 48.6%; strips 200 and 168 sites, flow's extracted figures
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -296,8 +356,9 @@ the partition's scan, clock tree, routing and sign-off), ``top_rows.rst``
 (run9, the top with the status row stages), ``top_scan.rst`` (run10, the
 top's scan chains), ``top_clock.rst`` (run11, the top's clock trunk and
 trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
-global route), and ``top_routing.rst`` (run14 to run34, the top's routing,
-ECO stages and sign-off). Run13 is ``make all grt-top clock-top`` from a clean checkout
+global route), ``top_routing.rst`` (run14 to run34, the top's routing,
+ECO stages and sign-off) and ``outline_closure.rst`` (run35 to run46, both
+levels at the outline goal). Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
 and then the clock stage on that placement, whose nine gates arrive within
 0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures
@@ -306,6 +367,7 @@ the maps ``run3_*.png`` from the global routes by ``make maps RUN=run3``,
 and ``run4_top_*.png`` by ``make maps RUN=run4``. ``run9_top_*.png`` and
 ``run12_top_*.png`` are the top's maps from ``make grt-top``. ``run8_sc_routed.png``
 shows the routed partition (``make image-sc RUN=run8``) and
-``run32_top_routed.png`` the routed top (``make image-top RUN=run32``).
+``run32_top_routed.png`` and ``run46_top_routed.png`` the routed top
+(``make image-top RUN=run46``).
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 level (``make signoff-sc``, ``make signoff-top``), written by sign-off.

@@ -231,8 +231,10 @@ The flat check's shift-mode miss is on seven marker capture registers'
 D pins at FF. These are scan flops, whose D is not captured in shift, and
 the top's own timing on the partition's views meets them by 10.3 ps. In
 the flat read the port delays count from the mean clock arrival over every
-register, the partitions' included, which lies later than the top's own
-mean, so the inputs leave less hold in hand there.
+register, the partitions' included, which lies earlier than the top's own
+mean (247.5 against 265.0 ps at FF), so the inputs leave less hold in hand
+there. This record first said later; the cause and the fix are in
+``outline_closure.rst``.
 
 Shift mode
 ----------
