@@ -1,7 +1,7 @@
 # Hand-off views of both final levels, for chip integration
 # HANDOFF_SC_DB and HANDOFF_TOP_DB name the final databases, with their DEF,
-# netlist and GDS beside them. RUN names the run in the manifest, which
-# otherwise gives each database's stage.
+# netlist and GDS beside them. SC_RUN and TOP_RUN name each level's run in
+# the manifest, RUN both, and each otherwise gives its database's stage.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -21,7 +21,7 @@ HANDOFF_INPUTS = $(call handoff_files,$(HANDOFF_SC_DB)) $(call handoff_files,$(H
   $(HANDOFF_SC_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SC_LIB_$(corner))) $(HANDOFF_SDC) $(HANDOFF_RULES)
 
 # Run and commit for the manifest and the constraints' headers
-handoff_run = $(if $(filter file undefined,$(origin RUN)),$(notdir $(patsubst %/,%,$(dir $(1)))),$(RUN))
+handoff_run = $(or $(2),$(if $(filter file undefined,$(origin RUN)),$(notdir $(patsubst %/,%,$(dir $(1)))),$(RUN)))
 HANDOFF_COMMIT = $$(cat $(HANDOFF_DIR)/work/commit)
 
 # One session of a level in one mode at one corner
@@ -67,25 +67,25 @@ handoff:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SC),shift,$(corner),$(HANDOFF_SC_DB),constraints/$(SC)_shift.sdc,))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP),func,$(corner),$(HANDOFF_TOP_DB),$(TOP_SDC),$(call TOP_HANDOFF_ENV,$(corner))))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP),shift,$(corner),$(HANDOFF_TOP_DB),$(TOP_SHIFT_SDC),$(call TOP_HANDOFF_ENV,$(corner))))
-	$(call handoff_sdc,$(SC),func,$(SC_SDC),$(call handoff_run,$(HANDOFF_SC_DB)))
-	$(call handoff_sdc,$(SC),shift,constraints/$(SC)_shift.sdc,$(call handoff_run,$(HANDOFF_SC_DB)))
-	$(call handoff_sdc,$(TOP),func,$(TOP_SDC),$(call handoff_run,$(HANDOFF_TOP_DB)))
-	$(call handoff_sdc,$(TOP),shift,$(TOP_SHIFT_SDC),$(call handoff_run,$(HANDOFF_TOP_DB)))
+	$(call handoff_sdc,$(SC),func,$(SC_SDC),$(call handoff_run,$(HANDOFF_SC_DB),$(SC_RUN)))
+	$(call handoff_sdc,$(SC),shift,constraints/$(SC)_shift.sdc,$(call handoff_run,$(HANDOFF_SC_DB),$(SC_RUN)))
+	$(call handoff_sdc,$(TOP),func,$(TOP_SDC),$(call handoff_run,$(HANDOFF_TOP_DB),$(TOP_RUN)))
+	$(call handoff_sdc,$(TOP),shift,$(TOP_SHIFT_SDC),$(call handoff_run,$(HANDOFF_TOP_DB),$(TOP_RUN)))
 
 # Databases, layouts and netlists as the final stages left them
 	$(foreach level,SC TOP,$(foreach type,.odb .def .v .gds,cp $(basename $(HANDOFF_$(level)_DB))$(type) $(HANDOFF_DIR)/$($(level))$(type);))
 	cp $(HANDOFF_SC_LEF) $(HANDOFF_DIR)/$(SC).lef
 
 	echo "# file level view corner_or_mode run commit" > $(HANDOFF_DIR)/manifest.txt
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).odb,$($(level)),database,-,$(call handoff_run,$(HANDOFF_$(level)_DB))))
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).def,$($(level)),def,-,$(call handoff_run,$(HANDOFF_$(level)_DB))))
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).gds,$($(level)),gds,-,$(call handoff_run,$(HANDOFF_$(level)_DB))))
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).lef,$($(level)),lef,-,$(call handoff_run,$(HANDOFF_$(level)_DB))))
-	$(foreach level,SC TOP,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$($(level))_$(corner).lib,$($(level)),liberty,$(corner),$(call handoff_run,$(HANDOFF_$(level)_DB)))))
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).v,$($(level)),netlist,-,$(call handoff_run,$(HANDOFF_$(level)_DB))))
-	$(foreach level,SC TOP,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$($(level))_$(corner).spef,$($(level)),spef,$(corner),$(call handoff_run,$(HANDOFF_$(level)_DB)))))
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).sdc,$($(level)),sdc,func,$(call handoff_run,$(HANDOFF_$(level)_DB))))
-	$(foreach level,SC TOP,$(call handoff_entry,$($(level))_shift.sdc,$($(level)),sdc,shift,$(call handoff_run,$(HANDOFF_$(level)_DB))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).odb,$($(level)),database,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).def,$($(level)),def,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).gds,$($(level)),gds,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).lef,$($(level)),lef,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
+	$(foreach level,SC TOP,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$($(level))_$(corner).lib,$($(level)),liberty,$(corner),$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN)))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).v,$($(level)),netlist,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
+	$(foreach level,SC TOP,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,$($(level))_$(corner).spef,$($(level)),spef,$(corner),$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN)))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).sdc,$($(level)),sdc,func,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
+	$(foreach level,SC TOP,$(call handoff_entry,$($(level))_shift.sdc,$($(level)),sdc,shift,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
 
 # The partition's timing views must carry its scan arcs, to scan_out among them.
 	@failed=0; for corner in $(HANDOFF_CORNERS); do \
