@@ -102,9 +102,10 @@ Port budgets at the top
 -----------------------
 
 A port delay is counted from the mean clock arrival at the registers behind
-the ports, not from the clock pin. The insertion delay of the trunk and the
-regional trees is about 520 ps, so a budget counted from the ``dsp_clk`` pin
-would give the outside 520 ps that it does not have. Before the clock tree
+the ports, not from the clock pin. The mean arrival at the top's registers
+is 412.8 ps after the ``dsp_clk`` pin at SS on the routed top (run46, 520 ps
+in the plan's budget), so a budget counted from the pin would give the
+outside over 400 ps that it does not have. Before the clock tree
 is built the budgets count from the clock's edge, and once it is built they
 count from the register whose arrival is nearest the mean, through the
 sign-off's helper for this rule.
@@ -286,7 +287,7 @@ Caveats
 The gate of ``gclk_top`` has its enable tied high. OpenSTA passes no rising
 edge through a gating cell that is held open, so a timer that reads the
 kit's Liberty unchanged gives ``gclk_top`` no trunk latency and measures the
-top's mean arrival near 0 instead of about 520 ps (seen on the first
+top's mean arrival near 0 instead of about 400 ps (seen on the first
 synthesized top with propagated clocks). Sign-off corrects the cell's arc
 before timing. The layout flow must do the same, or the port budgets and
 the balance between ``gclk_top`` and the partitions' clocks are wrong there

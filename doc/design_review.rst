@@ -23,9 +23,11 @@ simulator options that sign-off uses, and sign-off's coverage and mutant
 checks pass at both levels (commits 9a4cb70 for the top and 0cac3a9 for the
 partition). Each surviving mutant is listed with the reason it stands in the
 run record Mutation checks. The partition is routed and its whole sign-off
-run passes (run8, commit f870bb7), gate-level runs included. The top is
-routed and has had a whole sign-off run (run32, commit bd74c5e), which is
-not a pass; the items below give what it showed.
+run passes (run8, commit f870bb7), gate-level runs included, and so does
+its run at the outline goal (run35). Both levels were rebuilt from a clean
+checkout at commit c6e95df by ``make signoff`` (the closing run), whose
+layouts are those of run35 and run46; the items below give what its
+sign-off runs and own checks showed.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +99,14 @@ not a pass; the items below give what it showed.
        for its clock-to-output and wire.
      - skew script over all sinks at both levels, and the gating checks at
        SS and FF with no exception
-     - Passes. Inside the partition the skew is 11.7 ps against the 45 ps
-       budget (run8, commit f870bb7). On the routed top no register hangs on
-       the trunk, and the skew across every sink of the hierarchy is 84.0 ps
-       at SS with derates against 100 ps (run32, commit bd74c5e, flat with
-       every partition's netlist and parasitics). The gating checks at the
-       gates' enables are in sign-off's timing of run32.
+     - Passes. Inside the partition the nominal skew is 27.6 ps against the
+       45 ps budget (run35). On the routed top no register hangs on the
+       trunk, and the skew across every sink of the hierarchy is 89.6 ps at
+       SS with derates against 100 ps (run46, flat with every partition's
+       netlist and parasitics). Sign-off's gating checks at the eight
+       partition gates' enables pass with no exception, by 219 ps or more
+       for setup at SS and 189 ps or more for hold at FF (run46);
+       ``gclk_top``'s enable is tied to 1 and has no check.
    * - DR-6
      - Markers for B at edge 0 and C at edge 1 on one subcarrier needed an
        SRAM read and write in one cycle. With C at edge 2, A's state was
@@ -126,8 +130,8 @@ not a pass; the items below give what it showed.
      - ``resets`` and ``reset`` pass (commit 3bf0139). Sign-off's gate-level
        runs of the partition testbench, from three random starts and from
        all ones with the memories filled, pass on the synthesized and final
-       netlists (run8, commit f870bb7). The top's gate-level runs in its
-       whole sign-off run pass (run32, commit bd74c5e).
+       netlists (run8, and run35 in the closing run). The top's gate-level
+       runs in its whole sign-off run pass (run32).
    * - DR-8
      - 25 ps of spread at the gates plus 80 ps inside a partition is 105 ps
        before derates and about 144 ps with 5% OCV on the 390 ps of unshared
@@ -136,12 +140,13 @@ not a pass; the items below give what it showed.
      - The 100 ps is split as 15 ps of spread at the gates, 45 ps within a
        partition and 40 ps of OCV.
      - skew script with derates on the routed design, at both levels
-     - Passes. The skew inside the partition is 11.7 ps against its 45 ps
-       share (run8, commit f870bb7). On the routed top the gates spread by
-       4.0 ps at SS against 15 ps, and the hierarchy's skew with 5% OCV is
-       84.0 ps at SS, 71.5 ps at TT and 69.3 ps at FF against 100 ps (run32,
-       commit bd74c5e). The top's own tree, which the split does not name,
-       measures 45.2 ps.
+     - Passes. The nominal skew inside the partition is 27.6 ps against its
+       45 ps share (run35). On the routed top the gates spread by 4.1 ps at
+       SS against 15 ps, and the hierarchy's skew with 5% OCV is 89.6 ps at
+       SS, 75.9 ps at TT and 72.6 ps at FF against 100 ps (run46). The top's
+       own tree takes the same 45 ps share as a partition, measured without
+       derates like it, and its nominal skew is 30.1 ps (52.8 ps with
+       derates against 80 ps).
    * - DR-9
      - The scan netlist's 3,721 um2 in 89 x 71 um was already 58.9% full, and
        the usual 8 to 24% growth to the routed design gives 63 to 72%.
@@ -153,8 +158,9 @@ not a pass; the items below give what it showed.
      - The partition has 16,475 cells at synthesis (baseline, commit
        2f5467d). The outline was re-derived from run1 as 79.22 x 72.36 um
        and placed at 50.6% in run2 (commit 0a32c8c). Routed, the partition
-       is 52.9% full against 58% (run8, commit f870bb7), and the utilization
-       script passes it on run32's build.
+       was 52.9% full against 58% (run8). At the outline goal of
+       76.41 x 69.12 um it is 57.6% full (run35), and the top 48.6% of
+       51,660 um2 (run46), both by the utilization script.
    * - DR-10
      - The top's cells, SRAM and repeaters filled 81 to 91% of a 12 x 291 um
        spine, with a 3.6 um sliver beside the SRAM.
@@ -174,9 +180,10 @@ not a pass; the items below give what it showed.
        -41.0 ps on the global routes (run12, commit a3ac76a). Fixed: with the
        SRAM north of row 1's clock pins, 10 sites from the east column, and
        the repairs kept off crosstalk, the global routes have no overflow
-       (run25 onwards). Routed, the top is 46.0% full against 52%, the spine
-       60.8%, the west strip 47.3% and the east strip 29.6%, and every
-       channel is within 12 um (run32, commit bd74c5e).
+       (run25 onwards). Routed at the outline goal, the top is 48.6% full
+       against 52%, the spine 60.3%, the west strip (200 sites) 51.2% and
+       the east strip (168 sites) 31.8%, and every channel is within 12 um
+       (run46).
    * - DR-11
      - Restore and latency were counted from different points.
      - minor
@@ -225,10 +232,10 @@ not a pass; the items below give what it showed.
        reports the mean arrival and spread at the port registers
      - The partition's whole sign-off run passes its port budget checks,
        with the budgets counted from the mean clock arrival at its
-       registers (run8, commit f870bb7). The top's port budgets pass in
-       its whole sign-off run (run32, commit bd74c5e), except that the 32
-       scan outputs behind the partitions are unconstrained, since the
-       partition's views carry no arc to them.
+       registers (run8, run35). The top's port budgets pass in sign-off's
+       timing of run46, and its 32 scan outputs behind the partitions are
+       constrained in both modes, since the partition's views now carry
+       arcs to them (run46, sign-off's constrained check).
    * - DR-15
      - A leaf's serving slot moved when the burst on its lowest subcarrier
        ended. The new slot could just have passed, so an error waited up to

@@ -441,15 +441,15 @@ chip's grid up to those pins is outside this budget.
      - Run
    * - partition
      - 1.0%
-     - 0.29% (2.0 mV)
-     - run8
+     - 0.35% on ``VDD`` (2.4 mV), 0.36% on ``VSS``
+     - run35
    * - top
      - 2.0%
-     - 1.31% on ``VDD``, 1.30% on ``VSS``
-     - run32
+     - 1.57% on ``VDD``, 1.63% on ``VSS``
+     - run46
    * - both, added
      - 3%
-     - 1.60% at most
+     - 1.92% on ``VDD``, 1.99% on ``VSS``
      -
 
 Power is sign-off's, at TT on the final netlists with extracted wires, from
@@ -463,20 +463,24 @@ each partition with the power of its own sign-off run.
      - Power
      - Run
    * - each partition, with its SRAM
-     - 13.4 mW
-     - run8
+     - 13.5 mW
+     - run35
    * - eight partitions
-     - 107.3 mW
-     - run8
+     - 108.1 mW
+     - run35
    * - the top's own logic, with its SRAM
-     - 22.9 mW
-     - run32, less the partitions
+     - 22.1 mW
+     - run46, less the partitions
    * - block
-     - 130.1 mW
-     - run32
+     - 130.3 mW
+     - run46
    * - nine SRAMs, included above
      - 10.8 mW (1.2 mW each)
      - taken, not analysed
+
+The figures of run35 and run46 come from the sign-off runs of the closing
+``make signoff`` run (commit c6e95df), whose layouts are those of these two
+runs.
 
 Hand-off views
 --------------

@@ -992,7 +992,7 @@ full and the top 50.9%, and setup at SS (ideal clocks, 5% OCV) closes with
 west strip is 49% full and the east strip 39%, and the spine is 66% full
 south of the SRAM and 59% north of it (run3's record, commit df89b30).
 
-.. list-table:: Margins
+.. list-table:: Margins on the final layouts (partition run35, top run46)
    :header-rows: 1
 
    * - Quantity
@@ -1000,26 +1000,46 @@ south of the SRAM and 59% north of it (run3's record, commit df89b30).
      - Limit
      - Margin
      - Basis
-   * - insertion delay
-     - 520 ps
+   * - insertion delay, latest sink at SS
+     - 467.5 ps
      - 595 ps
-     - 75 ps
-     - budget, no tree in the top yet
+     - 127.5 ps
+     - own clock check, run46
    * - insertion delay, partition clock pin to its sinks
-     - 193 ps mean at SS
+     - 202.9 ps mean at SS, 230.5 ps latest (its SRAM)
      - 260 ps budget
-     - 67 ps
-     - run8
+     - 29.5 ps
+     - own clock check, run35
    * - arrival spread at the gates
-     - 15 ps
-     - 25 ps
-     - 10 ps
-     - budget, no tree in the top yet
-   * - skew within a partition
-     - 11.7 ps
-     - 45 ps budget, 80 ps limit
-     - 33 ps on the budget
-     - run8
+     - 4.1 ps at SS
+     - 15 ps budget, 25 ps limit
+     - 10.9 ps on the budget
+     - own clock check, run46
+   * - skew within a partition, nominal
+     - 27.6 ps at SS
+     - 45 ps budget
+     - 17.4 ps
+     - own clock check, run35
+   * - skew of the top's own tree, nominal
+     - 30.1 ps at SS
+     - 45 ps budget
+     - 14.9 ps
+     - own clock check, run46
+   * - skew across the hierarchy, with derates
+     - 89.6 ps at SS
+     - 100 ps
+     - 10.4 ps
+     - own clock check, run46
+   * - setup at SS, func
+     - +15.1 ps partition, +28.1 ps top
+     - 0
+     - as measured
+     - sign-off, run35 and run46
+   * - hold at FF
+     - +10.1 ps partition, +8.3 ps top (shift)
+     - 0
+     - as measured
+     - sign-off, run35 and run46
    * - latency, port to port
      - 21 cycles
      - 22 cycles
@@ -1034,59 +1054,31 @@ south of the SRAM and 59% north of it (run3's record, commit df89b30).
      - 11.99 um
      - 12 um
      - 0.01 um
-     - run2
+     - run46
    * - partition utilization
-     - 58.0% as sized, 52.9% routed
+     - 57.6%
      - 58%
-     - 5.1 points routed
-     - run1 and run8
+     - 0.4 point
+     - utilization script, run35
    * - top utilization
-     - 51.4% as sized, 47.8% placed
+     - 48.6%
      - 52%
-     - 0.6 point as sized
-     - run1 and run9, routed figure not yet measured
+     - 3.4 points
+     - utilization script, run46
+   * - die area
+     - 5,281 um2 partition, 51,660 um2 top
+     - 5,300 and 51,800 um2
+     - 0.4% and 0.3%
+     - run35 and run46
 
-The partition was sized to its utilization target with 16% growth counted
-in and grew less, so it has room to spare when routed. The spine sits on its
-width limit and has none.
+The SRAMs of both levels have typical views only, derated by 10% in place
+of 5%. Every setup and hold figure that runs through an SRAM pin, and the
+power and IR drop, rest on those views and are estimates. The top's
+timing also reads the partitions through their timing views, so the flat
+check of the whole hierarchy is what confirms the figures across the
+boundary: it meets setup by 20.5 ps at SS and hold by 10.3 ps at FF in
+shift (run46).
 
-The partition is routed and signed off. Its whole sign-off run on the routed
-database and GDS of run8 (commit f870bb7) ends in SIGNOFF PASS. The figures
-below, and its skew, insertion delay and utilization among the margins above,
-are measured on that layout, with timing on extracted wires and propagated
-clocks.
-
-.. list-table:: Routed partition (run8, commit f870bb7)
-   :header-rows: 1
-
-   * - Figure
-     - Measured
-     - Limit
-   * - setup slack, worst corner (SS)
-     - +15.6 ps
-     - 0
-   * - hold slack, worst corner (FF)
-     - +11.4 ps
-     - 0
-   * - power on the workload
-     - 13.4 mW
-     -
-   * - static IR drop
-     - 0.29% (2.0 mV)
-     - 1.0%
-   * - SLVT share
-     - 0%
-     - 35%
-
-The top is not routed. In run12 (commit a3ac76a), with its scan chains
-stitched, the register boxes dropped and SLVT cells allowed (19.6% of its
-cells), it meets setup by 28.8 ps as placed and misses by 41.0 ps on its
-global routes, both with ideal clocks, and the routes overflow by 43 tracks
-over the router's reserve in the spine beside the SRAM. The spine therefore
-does not fit yet. The run records Spine congestion at global route, Status
-rows and slot table at global route and Top setup and overflow at global
-route give the causes and what to try next, and the design review keeps the
-item open as DR-10.
 
 Size at first synthesis
 -----------------------

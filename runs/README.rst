@@ -348,6 +348,16 @@ its blocks and SRAM, fill and decaps.
      - 0
      - not read
      - 48.6%; strips 200 and 168 sites, flow's extracted figures
+   * - closing
+     - both
+     - ``make signoff`` from a clean checkout (c6e95df), whole sign-off runs
+     - +28.1
+     - 0
+     - +8.3
+     - 0 overflow
+     - none judged; 78,026 markers in rules not judged
+     - 3,870
+     - SIGNOFF PASS at both levels; run35 and run46 rebuilt byte for byte
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -357,8 +367,9 @@ the partition's scan, clock tree, routing and sign-off), ``top_rows.rst``
 top's scan chains), ``top_clock.rst`` (run11, the top's clock trunk and
 trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
 global route), ``top_routing.rst`` (run14 to run34, the top's routing,
-ECO stages and sign-off) and ``outline_closure.rst`` (run35 to run46, both
-levels at the outline goal). Run13 is ``make all grt-top clock-top`` from a clean checkout
+ECO stages and sign-off), ``outline_closure.rst`` (run35 to run46, both
+levels at the outline goal) and ``closing_run.rst`` (the closing
+``make signoff`` run). Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
 and then the clock stage on that placement, whose nine gates arrive within
 0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures

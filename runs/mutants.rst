@@ -27,7 +27,9 @@ Survivors
 ---------
 
 Each survivor was read, and a test was added where the fault can show at the
-ports. These remain:
+ports. These remain, and the closing ``make signoff`` run (commit
+``c6e95df``, with the consecutive-marker tests in both benches) named the
+same ones:
 
 .. list-table::
    :header-rows: 1

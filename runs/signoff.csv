@@ -14,16 +14,16 @@ tracker_sc,timed_endpoints,7780
 tracker_sc,wire_length_um,77363
 tracker_top,bench_cycles,1600
 tracker_top,bench_symbols_per_clock,4
-tracker_top,cell_area_um2,4078.03
-tracker_top,core_area_um2,55745.8
-tracker_top,die_area_um2,56267.7
+tracker_top,cell_area_um2,3870.03
+tracker_top,core_area_um2,51160.1
+tracker_top,die_area_um2,51659.9
 tracker_top,excepted_endpoints,158
 tracker_top,exceptions,12
-tracker_top,hold_slack_ns,0.009595
+tracker_top,hold_slack_ns,0.008313
 tracker_top,max_delays_ns,0.941
 tracker_top,period_ns,0.941
-tracker_top,power_mw,130.12
-tracker_top,setup_slack_ns,0.015768
+tracker_top,power_mw,130.265
+tracker_top,setup_slack_ns,0.028089
 tracker_top,synth_cells,18952
-tracker_top,timed_endpoints,19328
-tracker_top,wire_length_um,646720
+tracker_top,timed_endpoints,19392
+tracker_top,wire_length_um,606818

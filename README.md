@@ -10,50 +10,56 @@ eight live leaves in a time-shared master loop (PI filter and one-cycle NCO,
 state in a two-port SRAM), builds the delay and frequency commands, and has
 an AHB-Lite register slave. It is built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Routed top with its eight partitions (run 32)](runs/run32_top_routed.png)
+![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
 The design documents are in `doc/`: the plan, the interface specification,
 the constraints and budgets, the review table and the integration notes.
-The records of the layout runs are under `runs/`.
+The records of the layout runs are under `runs/`, with the routed top in
+`runs/run46_top_routed.png`.
 
 ## Targets and results
 
-Both levels are routed, filled and written to GDS, and each has had a whole
-`signoff` run. The partition's passes (SIGNOFF PASS, run 8, commit
-`f870bb7`; its final DEF is unchanged since). The top is not signed off.
-Its whole run on run 32 (commit `bd74c5e`) met setup and hold in both modes
-at every corner, and passed DRC, LVS, IR drop, equivalence, crossings, the
-gate-level runs and the check that the partition passed at its own level.
-Its verdict was SIGNOFF FAIL: the pending list of that commit still held
-the rows of the unplaced top, which sign-off fails once their items pass,
-and two items missed, 82 scan enable pins over the slew limit and 32
-unconstrained scan outputs. Run 34 (commit `a577b7f`) is the flow as it
-stands. It mends the slew, and a sign-off run of every group but DRC and
-the RTL-only ones (`--only`, not a whole run) passes all but the scan
-outputs, which stay open. Figures of both whole runs are in
-`runs/signoff.csv`, written by sign-off. Top figures below are sign-off's
-on run 32 unless marked as the project's own checks (`make check-clock`,
-`check-flat-timing`, `check-utilization`, `check-slvt`, on run 32).
+Both levels are signed off at the outline goal. One `make signoff` from a
+clean checkout of commit `c6e95df` (the closing run, 121 minutes) rebuilt
+both levels from the committed files to GDS and gave **SIGNOFF PASS** for
+`tracker_sc` and for `tracker_top`, and every own check passed
+(`runs/closing_run.rst`). Its layouts are those of run 35 (partition) and
+run 46 (top), byte for byte. Sign-off's figures below are from that run and
+stand in `runs/signoff.csv`; the rows marked as own checks come from the
+project's scripts in the same run (`make check-utilization check-slvt
+check-clock check-flat-timing`), at SS unless a corner is named.
 
-| Target (specification) | Limit | Partition (run 8) | Top (run 32) |
+| Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.6 ps (func), +5.4 ns (shift) | +15.8 ps (func), +5.27 ns (shift) |
-| Hold, FF and SS | 8 ps uncertainty | +11.4 ps | +10.4 ps (func, FF), +9.6 ps (shift, FF) |
+| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | +28.1 ps (func), +5.41 ns (shift) |
+| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | +8.7 ps (func), +8.3 ps (shift) |
+| Clock-gating checks of the eight partition gates | met at SS and FF, no exception | | setup +219 ps or more at SS, hold +189 ps or more at FF (`gclk_top`'s enable is tied to 1) |
 | Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) |
 | Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
 | Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
-| Insertion delay at SS | 595 ps | 193 ps | 457.2 ps (own check) |
-| Skew | 80 ps in a partition, 100 ps across | 11.7 ps | 84.0 ps across the hierarchy with 5% OCV (own check) |
-| Arrival at the nine gates | 25 ps | | 4.0 ps spread at SS (own check) |
-| Utilization | 58% partition, 52% top | 52.9% | 46.0% (own check) |
+| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.5 ps to the latest sink (own check) |
+| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.6 ps across the hierarchy (own check) |
+| Arrival at the nine gates | 25 ps | | 4.1 ps spread at SS (own check) |
+| Utilization | 58% partition, 52% top | 57.6% (own check) | 48.6% (own check) |
+| Die area (outline goal) | 5,300 um2, 51,800 um2 | 5,281.5 um2 (76.41 x 69.12 um) | 51,660 um2 (185.76 x 278.10 um) |
+| Top outline | 1.5:1, long edge west | | 1.497:1, long edge west (own check) |
 | Channel between partitions | 12 um | | 11.99 um spine |
-| Top outline | 1.5:1, long edge west | | 193.32 x 291.06 um die (1.51:1) |
 | Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 |
-| SLVT share | 35% | 0% | 23.8% (own check) |
-| Static IR drop | 1.0% partition, 2.0% top | 0.29% | 1.31% at the top's grid, on top of the partition's own |
-| Global-route overflow | none | 0 | 0 |
-| Router violations | none | 0 | 0 |
-| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,961 own cells; about 150,600 in all |
+| SLVT share | 35% | 0% | 25.7% (own check) |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | 0.35% VDD, 0.36% VSS | 1.57% VDD, 1.63% VSS; with the partition 1.92% and 1.99% |
+| Flat timing of the hierarchy | met in both modes | | func +20.5 ps setup (SS), +10.6 ps hold (FF); shift +10.3 ps hold (FF) (own check) |
+| Global-route overflow, router violations | none | 0, 0 | 0, 0 |
+| Power on the workload at TT | | 13.5 mW | 130.3 mW for the block, eight partitions included |
+| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells; about 150,600 in all |
+
+The SRAMs of both levels (`fakeram7_128x64` in each partition,
+`fakeregfile_128x64` at the top) have typical views only, derated by 10% in
+place of 5%. Every setup and hold figure on a path through an SRAM pin,
+and the power and IR drop, rest on those views and are estimates. The
+top's own sign-off reads the partitions through their timing views, and the
+flat check with every partition's netlist in place confirms the figures
+across the boundary. The setup margins carry no added exception or relaxed
+constraint.
 
 ## Status
 
@@ -71,40 +77,37 @@ Closed:
 - Constraints of both levels in both modes, with port budgets from the mean
   clock arrival (`constraints/`), and the early constraint check of both
   levels in CI.
+- Both levels at the outline goal of the locked limits: the partition at
+  76.41 x 69.12 um (5,281 um2 against 5,300 um2) and the top at
+  185.76 x 278.10 um (51,660 um2 against 51,800 um2, 1.497:1, long edge
+  west), derived in the plan under "Outline from the routed areas".
 - The partition from RTL to GDS with scan chains, clock tree and routing,
-  and its hand-off views, one corner a session; its whole sign-off run
-  passes.
+  and its timing views one corner a session, with the arcs into its chain
+  heads and out of `scan_out`.
 - The top from RTL to GDS: scan chains, the planned clock trunk and the
   trees below its gates, global routes without overflow, detailed routing
   without violations, ECO stages in both modes on the routed database,
   fill and GDS with the partition's GDS in place.
 - The own checks, each seen to fail on a bad input: power-up from any
   state, the four-state reset check (RTL and final netlists), scan shift
-  through every chain (partition and top, final netlists), utilization and
-  channels, SLVT share, insertion delay, skew and gate arrival across the
-  hierarchy, and flat timing of the whole hierarchy in both modes at SS and
-  FF.
-- `make signoff` rebuilds both levels from a clean checkout to GDS and runs
-  both whole sign-off runs and the own checks.
+  through every chain (partition and top, final netlists), utilization,
+  channels and outline aspect, SLVT share, insertion delay, skew and gate
+  arrival across the hierarchy, and flat timing of the whole hierarchy in
+  both modes at SS and FF.
+- `make handoff` writes the hand-off views of both levels with a manifest
+  (see the integration notes, section Hand-off views).
 
-Open (each stands in `signoff/pending` with its reason):
-- The top is not signed off. Its last whole sign-off run is of run 32, and
-  run 34, which mends that run's slew miss, has had every group but DRC and
-  the RTL-only ones.
-- The partition's timing views are written with `scan_en` held at 0, so
-  they carry no arc to `scan_out`, and the top's 32 scan outputs behind the
-  partitions are unconstrained in both modes. The flat check times those
-  paths and meets them. Views written without the enable held would close
-  this.
-- Flat timing of the hierarchy in shift at FF misses hold by 3.8 ps on
-  seven scan flops' D pins, which shift does not capture; the top's own
-  timing and sign-off meet them (see `runs/top_routing.rst`).
-- The top's own tree has 45.2 ps of skew against the 45 ps that the plan
-  gives a partition (80 ps limit); the skew across the hierarchy is 84.0 ps
-  against 100 ps.
-- The top's die is 193.32 x 291.06 um. The outline that the utilization
-  targets set from the routed areas, 186.19 x 279.18 um with a partition of
-  75.76 x 69.39 um, is derived in the plan and not yet laid out.
+Open:
+- The pending list is empty. Release 1.0 (`signoff run --release` at both
+  levels, and `make signoff` with `make handoff` from a clean clone at the
+  release commit) is not yet done.
+- The closing run's lock check was not applicable, since its clone stood
+  outside the project's folder; the working build's partition run passed it.
+- A comment in the top's functional constraints still gives the planned
+  mean arrival of 520 ps; the layout measures 412.8 ps at SS. The
+  constraints document gives the measured figure.
+- The top's `scan_in[35:32]` and the unread AHB inputs stand at die corners,
+  where the pin placer put them; shift timing meets them.
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
@@ -120,14 +123,20 @@ The test command, run by CI:
 
     make ci
 
-Other targets: `make signoff` (both levels from the committed files to GDS,
-both whole sign-off runs and the own checks on the final layouts; outside
-CI, about three hours), `make all` (both levels through placement
-and the floorplan check), `make signoff-sc` and `make signoff-top` (one
-level to GDS and its whole sign-off run), `make gds-top` (the top to GDS),
-`make grt-sc grt-top` (global routing and maps), `make early-sc early-top`,
-`make powerup` (the reset run from any power-up state), the own checks
-`make check-utilization check-slvt check-clock check-flat-timing check-xprop
-scan-shift-sc scan-shift-top` (`LEVEL_STAGE=final` for the routed levels),
-and `python3 model/gen_cases.py` (regenerates `tests/cases/`). Results go to
-`build/`, which may be a link to a cache folder.
+`make signoff` builds both levels from the committed files to GDS, runs both
+whole sign-off runs and every own check on the final layouts (outside CI,
+about three hours from a clean checkout). `make handoff` then writes the
+hand-off views of both levels into `build/handoff/`, with a manifest that
+names the level, view, corner or mode, run and commit of each file.
+
+Other targets: `make all` (both levels through placement and the floorplan
+check), `make signoff-sc` and `make signoff-top` (one level to GDS and its
+whole sign-off run), `make gds-top` (the top to GDS), `make grt-sc grt-top`
+(global routing and maps), `make early-sc early-top`, `make powerup` (the
+reset run from any power-up state), the own checks `make check-utilization
+check-slvt check-clock check-flat-timing check-xprop scan-shift-sc
+scan-shift-top` (`LEVEL_STAGE=final` for the routed levels), `make
+image-floorplan` (the picture above), and `python3 model/gen_cases.py`
+(regenerates `tests/cases/`). Results go to `build/`, which may be a link to
+a cache folder. Layout stages run at a fixed thread count, so a rebuild
+repeats the same databases.
