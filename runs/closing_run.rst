@@ -111,3 +111,18 @@ Own checks
 
 The clock check runs at SS in ``make signoff``; its TT and FF figures in the
 plan come from the same check on run46 with ``CLOCK_CORNER`` set.
+
+Release bars, partition
+-----------------------
+
+After the closing run, ``signoff run signoff/tracker_sc.toml --release``
+on the working build's partition (run35, the same final DEF and GDS) took
+22 minutes and passed, the lock and the record of ``runs/signoff.csv``
+included::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tracker_sc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run, and ``make signoff`` with ``make handoff`` from a
+clean clone at a release commit, have not been run.
