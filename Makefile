@@ -137,9 +137,13 @@ $(eval $(call layout_stage,$(SC),views_fast,flow/view_stage.tcl,$(SC_DIR)/final/
 SC_ROUTED_VIEWS := $(SC_DIR)/views/$(SC).lef $(SC_DIR)/views/$(SC)_slow.lib $(SC_DIR)/views_typical/$(SC)_typical.lib $(SC_DIR)/views_fast/$(SC)_fast.lib
 views-sc: $(SC_ROUTED_VIEWS)
 
-# Whole sign-off of the routed partition, its figures kept in runs/signoff.csv
+# Options of both whole sign-off runs: --record renews the figures in
+# runs/signoff.csv; the release runs with --release, which compares them.
+SIGNOFF_FLAGS ?= --record
+
+# Whole sign-off of the routed partition
 signoff-sc: $(SC_DIR)/final/$(SC).def $(SC_DIR)/final/$(SC).gds
-	signoff run signoff/$(SC).toml --out $(BUILD)/signoff/$(SC) -j $(THREADS) --record
+	signoff run signoff/$(SC).toml --out $(BUILD)/signoff/$(SC) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Early abstract of the placed partition, one session a corner
 $(eval $(call layout_stage,$(SC),abstract,flow/abstract_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC) CORNER=slow,.lef _slow.lib))
@@ -245,7 +249,7 @@ gds-top: $(TOP_DIR)/final/$(TOP).gds
 # Whole sign-off of the routed top, on the routed partition's views and GDS
 SIGNOFF_THREADS ?= 4
 signoff-top: $(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).gds $(SC_ROUTED_VIEWS) $(SC_DIR)/final/$(SC).gds
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_THREADS) --record
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 .PHONY: signoff-top
 
 # Global routing of the placed levels, to judge their fit
@@ -356,6 +360,13 @@ ci:
 signoff:
 	bash tests/signoff.sh
 .PHONY: signoff
+
+# Release: the same from the committed files with sign-off's release bars,
+# then the hand-off views of its final layouts
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff RUN=release
+.PHONY: release
 
 # Own checks of the targets that sign-off does not measure
 # The layout checks read the stage that LEVEL_STAGE names, or SC_STAGE and

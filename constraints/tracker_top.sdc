@@ -44,8 +44,9 @@ set_case_analysis 0 [get_ports scan_clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the top's registers, about
-# 520 ps after the dsp_clk pin. The partitions' registers are balanced to the
+# Port budgets count from the mean clock arrival at the top's registers
+# (412.8 ps after the dsp_clk pin at SS in the routed layout, against the
+# 520 ps planned). The partitions' registers are balanced to the
 # same arrival, so the samples that they capture count from it too.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival gclk_top]

@@ -103,9 +103,6 @@ Open:
   release commit) is not yet done.
 - The closing run's lock check was not applicable, since its clone stood
   outside the project's folder; the working build's partition run passed it.
-- A comment in the top's functional constraints still gives the planned
-  mean arrival of 520 ps; the layout measures 412.8 ps at SS. The
-  constraints document gives the measured figure.
 - The top's `scan_in[35:32]` and the unread AHB inputs stand at die corners,
   where the pin placer put them; shift timing meets them.
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
@@ -128,6 +125,8 @@ whole sign-off runs and every own check on the final layouts (outside CI,
 about three hours from a clean checkout). `make handoff` then writes the
 hand-off views of both levels into `build/handoff/`, with a manifest that
 names the level, view, corner or mode, run and commit of each file.
+`make release` does both, with sign-off's release bars (`--release`) in place
+of renewing the recorded figures (`--record`).
 
 Other targets: `make all` (both levels through placement and the floorplan
 check), `make signoff-sc` and `make signoff-top` (one level to GDS and its
