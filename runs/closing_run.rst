@@ -124,5 +124,5 @@ included::
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS tracker_sc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run, and ``make signoff`` with ``make handoff`` from a
-clean clone at a release commit, have not been run.
+Both release runs, with ``make signoff`` and ``make handoff`` from a clean
+clone, were run later at release 1.0 (``release_run.rst``).

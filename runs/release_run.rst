@@ -1,0 +1,136 @@
+Release 1.0 run
+===============
+
+Release 1.0 is commit ``c77799c``. ``make release`` (``make signoff`` with
+sign-off's release bars, then ``make handoff``) was run once from a clean
+clone of that commit inside the project's folder, with an empty build
+folder, on 8 layout threads (pinned) and sign-off at 8 threads for the
+partition and 4 for the top. It started at 07:20:31 and ended at 09:18:49
+UTC, 118 minutes in all: ``make signoff`` took about 117 of them and
+``make handoff`` under 2. Both levels were rebuilt from the committed files
+to GDS. Both whole sign-off runs passed with ``--release``, the lock and the
+record of ``runs/signoff.csv`` included, and every own check passed.
+
+The final DEF and GDS of both levels have the same SHA-256 as those of the
+closing run (commit ``c6e95df``) and of the working build's run35
+(partition) and run46 (top): DEF ``acc6bde5...`` and ``68b222d0...``, GDS
+``beeab882...`` and ``f4bcc01f...``. The six Liberty views of the hand-off
+equal those of the working build's hand-off. The commits between
+``c6e95df`` and ``c77799c`` changed no input of the layout but a comment in
+the top's functional constraints.
+
+Steps (from the run's log)::
+
+   == layout: pass (1605 s)
+   SIGNOFF PASS tracker_sc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == signoff-sc: pass (634 s)
+   SIGNOFF PASS tracker_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == signoff-top: pass (4711 s)
+   == utilization: pass (2 s)
+   == slvt: pass (6 s)
+   == clock: pass (8 s)
+   == flat-timing: pass (42 s)
+   == scan-shift-sc: pass (2 s)
+   == scan-shift-top: pass (8 s)
+   == xprop-netlist: pass (2 s)
+   signoff: 10 passed, 0 failed
+   real	118m18.744s
+
+Sign-off, top (``--release``)
+-----------------------------
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  equiv        6 of 6 items passed, 185 s
+   PASS  parasitics   3 of 3 items passed, 337 s
+   PASS  electrical   13 of 13 items passed, 342 s
+   PASS  slack        39 of 39 items passed, 344 s
+   PASS  corners      11 of 11 items passed, 348 s
+   PASS  crossings    7 of 7 items passed, 355 s
+   PASS  lvs          7 of 7 items passed, 610 s
+   PASS  power        4 of 4 items passed, 746 s
+   PASS  rtl          7 of 7 items passed, 943 s
+   PASS  routing      6 of 6 items passed, 963 s
+   PASS  bench        14 of 14 items passed, 979 s
+   PASS  ir           2 of 2 items passed, 1148 s
+   PASS  coverage     3 of 3 items passed, 1401 s
+   PASS  macros       11 of 11 items passed, 1840 s
+   PASS  gatesim      18 of 18 items passed, 2374 s
+   PASS  clocks       13 of 13 items passed, 2647 s
+   PASS  exceptions   3 of 3 items passed, 2648 s
+   PASS  constrained  19 of 19 items passed, 2648 s
+   PASS  sdc          22 of 22 items passed, 2653 s
+   PASS  mutants      2 of 2 items passed, 4683 s
+   PASS  drc          3 of 3 items passed, 4695 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 78026 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_symbols_per_clock=4 bench_cycles=1600 synth_cells=18952 die_area_um2=51660 core_area_um2=51160
+            cell_area_um2=3870 wire_length_um=6.0682e+05 power_mw=130.27 period_ns=0.941 setup_slack_ns=0.028089
+            hold_slack_ns=0.008313 timed_endpoints=19392 exceptions=12 excepted_endpoints=158 max_delays_ns=0.941
+
+Sign-off, partition (``--release``)
+-----------------------------------
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 114 s
+   PASS  ir           2 of 2 items passed, 371 s
+   PASS  drc          3 of 3 items passed, 627 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tracker_sc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_cycles=1807 synth_cells=16459 die_area_um2=5281.5 core_area_um2=5125.5 cell_area_um2=2564
+            wire_length_um=77363 power_mw=13.518 period_ns=0.941 setup_slack_ns=0.0151 hold_slack_ns=0.010106
+            timed_endpoints=7780 exceptions=4 excepted_endpoints=0
+
+The figures of both levels equal those of the closing run in
+``runs/closing_run.rst`` and ``runs/signoff.csv``: setup +15.1 ps and hold
++10.1 ps in the partition; at the top setup +28.1 ps (func SS), hold
++8.7 ps (func FF) and +8.3 ps (shift FF), static IR drop 0.35% and 0.36%
+in the partition and 1.57% and 1.63% at the top, power 13.5 mW and
+130.3 mW at TT. The own checks gave the figures of the closing run too:
+utilization 57.6% and 48.6%, outline 1.497:1, SLVT 25.7%, insertion
+230.5 ps and 467.5 ps, skew 89.6 ps across the hierarchy, the top's tree
+30.1 ps nominal, gate spread 4.1 ps, flat timing in both modes (worst
+shift FF hold +10.3 ps), scan shift of 57,712 bits with 0 wrong, and 0
+unknown samples in the four-state check of the final netlists. The mutant
+survivors that sign-off named are those listed with their reasons in the
+run record Mutation checks (7 and 33 in the partition, 3, 5, 8 and 94 at the
+top).
+
+Not judged: ``faults`` (the configurations list no planted fault; the
+review table's faults each have a test or run of their own), ``frozen``
+(nothing is frozen), ``rebuilt`` (no committed view is compared) and
+``antenna`` (ASAP7 has no antenna rules). The DRC deck ran on 107 of the
+top's 532 windows and 36 of the partition's 56, as sign-off draws them.
+
+Hand-off
+--------
+
+``make handoff RUN=release`` wrote 26 files with a manifest, every line
+naming run ``release`` and commit ``c77799c``. The constraints' headers
+give the mean arrivals at the port registers: ``gclk_top`` 412.8, 316.5
+and 263.2 ps at SS, TT and FF, ``hclk`` 112.8, 81.2 and 63.7 ps, the same as
+the integration notes. Nothing that it writes is committed.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``c77799c`` with an empty HOME passed 9 of
+9 steps in 14 min 16 s, while the release run's layout stage ran beside it.

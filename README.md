@@ -19,12 +19,14 @@ The records of the layout runs are under `runs/`, with the routed top in
 
 ## Targets and results
 
-Both levels are signed off at the outline goal. One `make signoff` from a
-clean checkout of commit `c6e95df` (the closing run, 121 minutes) rebuilt
-both levels from the committed files to GDS and gave **SIGNOFF PASS** for
-`tracker_sc` and for `tracker_top`, and every own check passed
-(`runs/closing_run.rst`). Its layouts are those of run 35 (partition) and
-run 46 (top), byte for byte. Sign-off's figures below are from that run and
+Both levels are signed off at the outline goal. Release 1.0 is commit
+`c77799c`: one `make release` from a clean clone of it (118 minutes) rebuilt
+both levels from the committed files to GDS, gave **SIGNOFF PASS** for
+`tracker_sc` and for `tracker_top` with sign-off's release bars (lock and
+record included), passed every own check and wrote the hand-off views
+(`runs/release_run.rst`). Its layouts are those of run 35 (partition) and
+run 46 (top) and of the closing run at `c6e95df`, byte for byte. Sign-off's
+figures below are from the release run and equal the closing run's, which
 stand in `runs/signoff.csv`; the rows marked as own checks come from the
 project's scripts in the same run (`make check-utilization check-slvt
 check-clock check-flat-timing`), at SS unless a corner is named.
@@ -98,16 +100,37 @@ Closed:
   (see the integration notes, section Hand-off views).
 
 Open:
-- The pending list is empty. Release 1.0 (`signoff run --release` at both
-  levels, and `make signoff` with `make handoff` from a clean clone at the
-  release commit) is not yet done.
-- The closing run's lock check was not applicable, since its clone stood
-  outside the project's folder; the working build's partition run passed it.
+- The pending list is empty, and release 1.0 is signed off at both levels
+  (see Release below).
+- Estimates: every figure on a path through an SRAM pin, and the SRAMs'
+  power and IR drop, rest on typical-only SRAM views (see above and the
+  integration notes, section Estimates).
 - The top's `scan_in[35:32]` and the unread AHB inputs stand at die corners,
   where the pin placer put them; shift timing meets them.
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
+- Not judged by sign-off: `faults` (no planted fault is listed in the
+  configurations; the review table's faults each have a test or run of
+  their own), `frozen`, `rebuilt`, and `antenna` (ASAP7 has no antenna
+  rules). Sign-off's DRC deck runs on a draw of windows (107 of the top's
+  532, 36 of the partition's 56).
+
+## Release
+
+Release 1.0 is commit `c77799c` (tag `release-1.0`).
+
+| Level | Sign-off with `--release` | Own checks |
+|---|---|---|
+| `tracker_sc` | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | all pass |
+| `tracker_top` | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults | all pass (10 of 10 steps, both levels) |
+
+From a clean clone of `c77799c` with an empty build folder, `make signoff`
+takes about 117 minutes (layout 27 min, partition sign-off 11 min, top
+sign-off 79 min, own checks 1 min) and `make handoff` under 2; `make release`
+ran both in 118 minutes (`runs/release_run.rst`). CI (`.ci/run`, empty
+HOME) passed 9 of 9 steps at the same commit in 14 minutes. Nothing is on
+the pending list; what stays open is listed under Status.
 
 ## Running
 
@@ -122,7 +145,7 @@ The test command, run by CI:
 
 `make signoff` builds both levels from the committed files to GDS, runs both
 whole sign-off runs and every own check on the final layouts (outside CI,
-about three hours from a clean checkout). `make handoff` then writes the
+about two hours from a clean checkout). `make handoff` then writes the
 hand-off views of both levels into `build/handoff/`, with a manifest that
 names the level, view, corner or mode, run and commit of each file.
 `make release` does both, with sign-off's release bars (`--release`) in place
