@@ -122,3 +122,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en holds them in functional mode"
+
+# Faults of the design review, planted one at a time in a copy of the
+# project: the bench must fail on each (review table, DR-6, DR-7).
+[[fault]]
+name = "start_not_superseded"
+patch = "tests/faults/start_not_superseded.patch"
+fails = "bench:run/test=context"
+
+[[fault]]
+name = "stale_word_after_reset"
+patch = "tests/faults/stale_word_after_reset.patch"
+fails = "bench:run/test=reset"

@@ -113,3 +113,20 @@ reason = "four-phase acknowledge, and the register file's out-of-reset flag, eac
 scheme = "qualified"
 from = ["u_ahb_regs.u_reg_file.ack_rdata"]
 reason = "loaded before the acknowledge rises and held until the request falls, and taken only when the synchronized acknowledge is high"
+
+# Faults of the design review, planted one at a time in a copy of the
+# project: the bench must fail on each (review table, DR-1, DR-3, DR-4).
+[[fault]]
+name = "leaf_gain_per_subcarrier"
+patch = "tests/faults/leaf_gain_per_subcarrier.patch"
+fails = "bench:run/test=multi"
+
+[[fault]]
+name = "untagged_errors"
+patch = "tests/faults/untagged_errors.patch"
+fails = "bench:run/test=backtoback"
+
+[[fault]]
+name = "transfer_through_dsp_reset"
+patch = "tests/faults/transfer_through_dsp_reset.patch"
+fails = "bench:run/test=resets"
