@@ -369,8 +369,9 @@ trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
 global route), ``top_routing.rst`` (run14 to run34, the top's routing,
 ECO stages and sign-off), ``outline_closure.rst`` (run35 to run46, both
 levels at the outline goal), ``closing_run.rst`` (the closing
-``make signoff`` run) and ``release_run.rst`` (``make release`` at release
-1.0, commit ``c77799c``). Run13 is ``make all grt-top clock-top`` from a clean checkout
+``make signoff`` run), ``release_run.rst`` (``make release`` at release
+1.0, commit ``c77799c``) and ``faults.rst`` (the design review's faults
+planted in sign-off). Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
 and then the clock stage on that placement, whose nine gates arrive within
 0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures

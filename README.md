@@ -110,10 +110,14 @@ Open:
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
-- Not judged by sign-off: `faults` (no planted fault is listed in the
-  configurations; the review table's faults each have a test or run of
-  their own), `frozen`, `rebuilt`, and `antenna` (ASAP7 has no antenna
-  rules). Sign-off's DRC deck runs on a draw of windows (107 of the top's
+- Not judged by sign-off at release 1.0: `faults` (no planted fault was
+  listed then), `frozen`, `rebuilt`, and `antenna` (ASAP7 has no antenna
+  rules). After the release, commit `394bf5f` plants five faults of the
+  design review (DR-1, DR-3, DR-4, DR-6, DR-7) and each makes the bench run
+  named in the review table fail (`runs/faults.rst`). A first plant of DR-4
+  was not caught: it showed only one more wait state before an ERROR
+  response, which the bench does not count, so that stands as a weakness
+  of the bench. Sign-off's DRC deck runs on a draw of windows (107 of the top's
   532, 36 of the partition's 56).
 
 ## Release
