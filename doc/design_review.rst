@@ -27,13 +27,13 @@ run passes (run8, commit f870bb7), gate-level runs included, and so does
 its run at the outline goal (run35). Both levels were rebuilt from a clean
 checkout at commit c6e95df by ``make signoff`` (the closing run), whose
 layouts are those of run35 and run46; the items below give what its
-sign-off runs and own checks showed. Release 1.0 (commit c77799c) rebuilt
-the same layouts and passed sign-off's release bars at both levels. After
-it, DR-1, DR-3, DR-4, DR-6 and DR-7 were also planted as faults in
-sign-off's configurations, each one put back into a copy of the RTL, and
-each made the run named in its row fail (commit 394bf5f; run record
+sign-off runs and own checks showed. DR-1, DR-3, DR-4, DR-6 and DR-7 are
+also planted as faults in sign-off's configurations, each one put back into
+a copy of the RTL, and each makes the run named in its row fail (run record
 Planted faults of the design review, which also gives a first DR-4 plant
-that no run caught and why).
+that no run caught and why). Release 1.0 (commit 394bf5f) rebuilt the same
+layouts and passed sign-off's release bars at both levels, these faults
+included.
 
 .. list-table::
    :header-rows: 1

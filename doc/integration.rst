@@ -480,8 +480,9 @@ each partition with the power of its own sign-off run.
 
 The figures of run35 and run46 come from the sign-off runs of the closing
 ``make signoff`` run (commit c6e95df), whose layouts are those of these two
-runs. The release 1.0 run (``make release`` at commit c77799c) rebuilt the
-same layouts, byte for byte, and its sign-off runs gave the same figures.
+runs. The release 1.0 run (``make signoff`` and ``make handoff`` at commit
+394bf5f) rebuilt the same layouts, byte for byte, and its sign-off runs gave
+the same figures.
 
 Hand-off views
 --------------

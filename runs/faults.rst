@@ -1,8 +1,8 @@
 Planted faults of the design review
 ===================================
 
-After release 1.0 (commit ``c77799c``), whose sign-off runs found no planted
-fault to judge, commit ``394bf5f`` lists five faults under ``[[fault]]`` in
+After the release candidate (commit ``c77799c``), whose sign-off runs found
+no planted fault to judge, commit ``394bf5f`` (release 1.0) lists five faults under ``[[fault]]`` in
 the sign-off configurations. Each is a patch in ``tests/faults/`` that puts
 one fault of the design review back into a copy of the RTL; sign-off plants
 it in a copy of the project and requires the bench run named under
@@ -55,6 +55,9 @@ the RTL (each run in a build folder of its own)::
    leaf_gain_per_subcarrier | caught by bench:run/test=multi: record 334 (cycle 334): cmd_delay[0] = fffcea, expected fffe6a
    untagged_errors | caught by bench:run/test=backtoback: record 104 (cycle 104): cmd_delay[2] = fffe38, expected fff858
    transfer_through_dsp_reset | caught by bench:run/test=resets: AHB: transfer to 0x000 never completed
+
+The release run of ``394bf5f`` judged them again in both whole sign-off
+runs (faults: 2 of 2 in the partition, 3 of 3 at the top).
 
 With ``fails = "bench"`` in a first try, the DR-1 and DR-3 faults were
 caught first by the top's ``workload`` run as well.

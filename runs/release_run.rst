@@ -1,15 +1,63 @@
-Release 1.0 run
-===============
+Release 1.0 runs
+================
 
-Release 1.0 is commit ``c77799c``. ``make release`` (``make signoff`` with
-sign-off's release bars, then ``make handoff``) was run once from a clean
-clone of that commit inside the project's folder, with an empty build
-folder, on 8 layout threads (pinned) and sign-off at 8 threads for the
-partition and 4 for the top. It started at 07:20:31 and ended at 09:18:49
-UTC, 118 minutes in all: ``make signoff`` took about 117 of them and
-``make handoff`` under 2. Both levels were rebuilt from the committed files
-to GDS. Both whole sign-off runs passed with ``--release``, the lock and the
-record of ``runs/signoff.csv`` included, and every own check passed.
+Release 1.0 is commit ``394bf5f`` (tag ``release-1.0``). Two release runs
+were made from clean clones inside the project's folder, each with an empty
+build folder, on 8 layout threads (pinned) and sign-off at 8 threads for the
+partition and 4 for the top. Both rebuilt both levels from the committed
+files to GDS, and both gave SIGNOFF PASS at both levels with sign-off's
+release bars, the lock and the record of ``runs/signoff.csv`` included.
+
+Release 1.0, commit 394bf5f
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from 09:47 to 11:44 UTC
+(116 min 54 s), then ``make handoff RUN=release`` in 51 s. This commit adds
+the design review's planted faults to the sign-off configurations
+(``faults.rst``), so sign-off judged them too::
+
+   == layout: pass (1235 s)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 18 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tracker_sc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   == signoff-sc: pass (725 s)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 577 s
+   PASS  drc          3 of 3 items passed, 4813 s
+   PASS  mutants      2 of 2 items passed, 4833 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 130 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracker_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   == signoff-top: pass (4978 s)
+   == utilization: pass (3 s)
+   == slvt: pass (5 s)
+   == clock: pass (8 s)
+   == flat-timing: pass (46 s)
+   == scan-shift-sc: pass (2 s)
+   == scan-shift-top: pass (10 s)
+   == xprop-netlist: pass (2 s)
+   signoff: 10 passed, 0 failed
+   real	116m54.031s
+
+The final DEF of both levels has the same SHA-256 as in the run below and
+in run35 and run46 (``acc6bde5...`` and ``68b222d0...``), and sign-off's
+figures and the own checks' figures are the same as below. ``make handoff``
+wrote 26 files with a manifest naming run ``release`` and commit
+``394bf5f``; its six Liberty views and both GDS files have the same SHA-256
+as those of the run below.
+
+Release candidate, commit c77799c
+---------------------------------
+
+``make release`` (``make signoff`` with sign-off's release bars, then
+``make handoff``) was run once from a clean clone of commit ``c77799c``.
+It started at 07:20:31 and ended at 09:18:49 UTC, 118 minutes in all:
+``make signoff`` took about 117 of them and ``make handoff`` under 2. Both
+whole sign-off runs passed with ``--release``, and every own check passed.
+This commit listed no planted fault, so sign-off's ``faults`` check was not
+applicable in it.
 
 The final DEF and GDS of both levels have the same SHA-256 as those of the
 closing run (commit ``c6e95df``) and of the working build's run35
@@ -36,8 +84,8 @@ Steps (from the run's log)::
    signoff: 10 passed, 0 failed
    real	118m18.744s
 
-Sign-off, top (``--release``)
------------------------------
+Sign-off, top (``--release``, c77799c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -81,8 +129,8 @@ Sign-off, top (``--release``)
             cell_area_um2=3870 wire_length_um=6.0682e+05 power_mw=130.27 period_ns=0.941 setup_slack_ns=0.028089
             hold_slack_ns=0.008313 timed_endpoints=19392 exceptions=12 excepted_endpoints=158 max_delays_ns=0.941
 
-Sign-off, partition (``--release``)
------------------------------------
+Sign-off, partition (``--release``, c77799c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -114,14 +162,14 @@ survivors that sign-off named are those listed with their reasons in the
 run record Mutation checks (7 and 33 in the partition, 3, 5, 8 and 94 at the
 top).
 
-Not judged: ``faults`` (the configurations list no planted fault; the
-review table's faults each have a test or run of their own), ``frozen``
+Not judged: ``faults`` in this run (its configurations list no planted
+fault; commit ``394bf5f`` adds them), ``frozen``
 (nothing is frozen), ``rebuilt`` (no committed view is compared) and
 ``antenna`` (ASAP7 has no antenna rules). The DRC deck ran on 107 of the
 top's 532 windows and 36 of the partition's 56, as sign-off draws them.
 
-Hand-off
---------
+Hand-off (c77799c)
+~~~~~~~~~~~~~~~~~~
 
 ``make handoff RUN=release`` wrote 26 files with a manifest, every line
 naming run ``release`` and commit ``c77799c``. The constraints' headers
@@ -129,8 +177,8 @@ give the mean arrivals at the port registers: ``gclk_top`` 412.8, 316.5
 and 263.2 ps at SS, TT and FF, ``hclk`` 112.8, 81.2 and 63.7 ps, the same as
 the integration notes. Nothing that it writes is committed.
 
-CI
---
+CI (c77799c)
+~~~~~~~~~~~~
 
 ``.ci/run`` on a clean clone of ``c77799c`` with an empty HOME passed 9 of
 9 steps in 14 min 16 s, while the release run's layout stage ran beside it.

@@ -20,16 +20,18 @@ The records of the layout runs are under `runs/`, with the routed top in
 ## Targets and results
 
 Both levels are signed off at the outline goal. Release 1.0 is commit
-`c77799c`: one `make release` from a clean clone of it (118 minutes) rebuilt
-both levels from the committed files to GDS, gave **SIGNOFF PASS** for
-`tracker_sc` and for `tracker_top` with sign-off's release bars (lock and
-record included), passed every own check and wrote the hand-off views
-(`runs/release_run.rst`). Its layouts are those of run 35 (partition) and
-run 46 (top) and of the closing run at `c6e95df`, byte for byte. Sign-off's
-figures below are from the release run and equal the closing run's, which
-stand in `runs/signoff.csv`; the rows marked as own checks come from the
-project's scripts in the same run (`make check-utilization check-slvt
-check-clock check-flat-timing`), at SS unless a corner is named.
+`394bf5f`: one `make signoff` from a clean clone of it (117 minutes) with
+sign-off's release bars rebuilt both levels from the committed files to
+GDS and gave **SIGNOFF PASS** for `tracker_sc` and for `tracker_top` (lock,
+record and the planted faults included), every own check passed, and
+`make handoff` then wrote the hand-off views (`runs/release_run.rst`). Its
+layouts are those of run 35 (partition) and run 46 (top), of the closing
+run at `c6e95df` and of the release candidate run at `c77799c`, byte for
+byte. Sign-off's figures below are from the release run and equal the
+closing run's, which stand in `runs/signoff.csv`; the rows marked as own
+checks come from the project's scripts in the same run (`make
+check-utilization check-slvt check-clock check-flat-timing`), at SS unless
+a corner is named.
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
@@ -110,31 +112,32 @@ Open:
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
-- Not judged by sign-off at release 1.0: `faults` (no planted fault was
-  listed then), `frozen`, `rebuilt`, and `antenna` (ASAP7 has no antenna
-  rules). After the release, commit `394bf5f` plants five faults of the
-  design review (DR-1, DR-3, DR-4, DR-6, DR-7) and each makes the bench run
-  named in the review table fail (`runs/faults.rst`). A first plant of DR-4
-  was not caught: it showed only one more wait state before an ERROR
-  response, which the bench does not count, so that stands as a weakness
-  of the bench. Sign-off's DRC deck runs on a draw of windows (107 of the top's
-  532, 36 of the partition's 56).
+- Not judged by sign-off: `frozen` and `rebuilt` (nothing frozen or
+  compared), and `antenna` (ASAP7 has no antenna rules). Sign-off's DRC deck
+  runs on a draw of windows (107 of the top's 532, 36 of the partition's
+  56). Five faults of the design review (DR-1, DR-3, DR-4, DR-6, DR-7) are
+  planted by sign-off, and each makes the bench run named in the review
+  table fail (`runs/faults.rst`). A first plant of DR-4 was not caught: it
+  showed only one more wait state before an ERROR response, which the bench
+  does not count, so that stands as a weakness of the bench.
 
 ## Release
 
-Release 1.0 is commit `c77799c` (tag `release-1.0`).
+Release 1.0 is commit `394bf5f` (tag `release-1.0`).
 
 | Level | Sign-off with `--release` | Own checks |
 |---|---|---|
-| `tracker_sc` | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | all pass |
-| `tracker_top` | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults | all pass (10 of 10 steps, both levels) |
+| `tracker_sc` | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels | utilization, clock, scan shift: pass |
+| `tracker_top` | SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, rebuilt | all pass (10 of 10 steps, both levels) |
 
-From a clean clone of `c77799c` with an empty build folder, `make signoff`
-takes about 117 minutes (layout 27 min, partition sign-off 11 min, top
-sign-off 79 min, own checks 1 min) and `make handoff` under 2; `make release`
-ran both in 118 minutes (`runs/release_run.rst`). CI (`.ci/run`, empty
-HOME) passed 9 of 9 steps at the same commit in 14 minutes. Nothing is on
-the pending list; what stays open is listed under Status.
+From a clean clone of `394bf5f` with an empty build folder, `make signoff`
+takes 117 minutes (layout 21 min, partition sign-off 12 min, top sign-off
+83 min, own checks 1 min) and `make handoff` 1 minute
+(`runs/release_run.rst`). The release candidate `c77799c`, the same but
+for the planted faults, passed the same way with `make release` in 118
+minutes, and CI (`.ci/run`, empty HOME) passed 9 of 9 steps on it in 14
+minutes. Nothing is on the pending list; what stays open is listed under
+Status.
 
 ## Running
 
