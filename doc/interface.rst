@@ -8,6 +8,11 @@ is free. Arithmetic is two's complement throughout. ``asr(x, n)`` is an
 arithmetic right shift (floor division by 2^n), ``sat<N>(x)`` clamps to the
 range of an N-bit signed number and ``wrap<N>(x)`` keeps the low N bits.
 
+It describes release 1.1. Release 1.1 changes one output, ``crx_lock``, and
+adds one register, LOCK_LOST at offset 0x024 (section "Lock indication of the
+live leaf"). Where a rule differs between the releases, both are given and
+marked; every other rule holds for release 1.0 and release 1.1 alike.
+
 Cycle numbering
 ---------------
 
@@ -97,7 +102,8 @@ Top ports
      - out
      - 8
      - dsp
-     - subcarrier locked
+     - the leaf that is live on subcarrier s is locked (release 1.0: the leaf
+       loaded in partition s is locked)
    * - ``crx_freq``
      - out
      - 152
@@ -534,11 +540,90 @@ cycle, at the next edge:
   replacement; ``dif_`` as the partition presents it);
 * one edge later the west output register loads ``cmd_delay = sum_delay``,
   ``cmd_freq = sum_freq``, and the east register loads
-  ``crx_freq = sum_freq[23:5]`` and ``crx_lock = sts_lock`` (registered in the
-  top in the same cycle as the sums).
+  ``crx_freq = sum_freq[23:5]`` and ``crx_lock`` from the lock copy, a
+  register of the top that loads in the same cycle as the sums (below).
 
 All of these are zero after reset. An idle or disabled subcarrier keeps its
 last command.
+
+In release 1.0 the lock copy loads ``sts_lock``, the lock of whichever leaf is
+loaded in the partition. Between bursts, and for the first cycles of a new
+burst, carrier recovery then sees the previous leaf's lock. Release 1.1
+replaces this with the lock of the live leaf.
+
+Lock indication of the live leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section belongs to release 1.1. For subcarrier s, in cycle c:
+
+* ``loaded`` is 1 when ``dif_valid[s]`` is 1 and ``dif_leaf[s]`` equals
+  ``sc_leaf[s]``, so the partition holds the live leaf's differential word.
+* ``master`` is 1 when the builder's master values of s, after this cycle's
+  replacement, belong to ``sc_leaf[s]``: the replacement is made in cycle c,
+  or the master flag of s is 1.
+* The live-leaf lock is ``sts_lock[s]`` and ``sc_live[s]`` and ``loaded`` and
+  ``master``, all of cycle c.
+
+The master flag of s is 0 after reset. At the end of cycle c it clears when a
+start for a leaf other than ``sc_leaf[s]`` is accepted on s in cycle c, else
+it sets when the builder replaces the master values of s in cycle c, else it
+holds. The clear wins, because a replacement in the cycle of such a start
+belongs to the leaf that is leaving.
+
+The lock copy of s loads the live-leaf lock of cycle c at edge c, and
+``crx_lock[s]`` loads the copy at edge c+1, the edge at which ``crx_freq[s]``
+loads the sum of cycle c. ``crx_lock`` and ``crx_freq`` of one subcarrier
+therefore change in the same port cycle, and ``crx_lock[s]`` shows the
+live-leaf lock of cycle c in port cycle c+2. It is 0 after reset, between
+bursts, while the gate of s is not ON (``sc_live[s]`` is 0 then), and until
+both the loaded differential word and the master values are the live leaf's,
+each counted from the cycle of the live-leaf lock. For example, when a gate
+leaves ON at edge t, ``sc_live`` is 0 from cycle t+1 and ``crx_lock`` from
+port cycle t+3. ``crx_freq`` and the commands are the same as in release 1.0.
+
+For example, let leaf A be live and locked on subcarrier 2, and let a start
+for leaf B, never seen before, be captured at edge 0. The start is accepted
+in cycle 1, so ``sc_leaf[2]`` names B from cycle 2 and the master flag is 0
+from cycle 2. The partition shows B in ``dif_leaf`` from cycle 8. The
+live-leaf lock is therefore 0 from cycle 2, the lock copy from cycle 3 and
+``crx_lock[2]`` from port cycle 4. It rises again only in a cycle in which B's
+``sts_lock`` is 1 and B's master values have been written to the builder.
+
+A burst shorter than the partition's pipeline never shows lock when the
+partition has to load its leaf. The end marker of a burst clears ``sc_live``
+one edge after its capture, and the partition shows a newly loaded leaf in
+``dif_leaf`` only from cycle 8 after the start's capture at edge 0. A burst
+of six cycles of samples or fewer (its end marker captured at edge 6 or
+earlier) is therefore never live and loaded at once. A burst of seven cycles
+can show lock in one port cycle, when its leaf was locked when it was loaded
+and is served by cycle 5. A leaf restarted on the subcarrier where it is
+still loaded, with no other leaf started there in between, keeps its word,
+so it can show lock from port cycle 4 of a burst of any length.
+
+The master flag is not cleared by an end. A leaf that ends on a subcarrier
+while it stays live on another, and then starts again on the first, shows
+its lock there beside the master values that this subcarrier last held,
+which ``crx_freq`` also shows (as in release 1.0), until the leaf's next
+service replaces them, within 8 cycles.
+
+LOCK_LOST records, one bit per subcarrier, that a live leaf lost its lock
+inside its burst. Bit s sets at edge c when all of these hold:
+
+* the live-leaf lock of cycle c-1 was 1 (the lock copy holds 1 in cycle c),
+* no start was accepted on s in cycle c-1,
+* in cycle c ``sc_live[s]`` is 1 and ``loaded`` is 1, and ``sts_lock[s]`` is 0.
+
+A loss therefore sets the bit once, at the end of the first cycle with
+``sts_lock`` at 0, and it stays set until firmware clears it. A loss in the
+cycle after a start for the live leaf itself (a restart while it is loaded)
+is not recorded, since the second condition fails then and the lock copy is
+0 in every later cycle of the loss. A burst's end,
+an end followed by a restart, a leaf change, a flush and the gate leaving ON
+never set it, since in each of them the leaf is no longer live and loaded, or
+a start was accepted, in the cycle in which the live-leaf lock falls. A
+``LOCK`` write that raises ``count`` above the loaded leaf's lock count, or a
+lower ``thresh`` that the next errors exceed, drops ``sts_lock`` while the leaf
+stays live and loaded, so it sets the bit like any other loss.
 
 Latency and restore bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,6 +742,12 @@ Unlisted addresses read as zero and ignore writes.
      - RO
      - cycle counter snapshot
      - 0
+   * - 0x024
+     - LOCK_LOST
+     - RW1C
+     - 7:0 lock lost inside a burst, one bit per subcarrier (release 1.1;
+       release 1.0 reads 0 here)
+     - 0
    * - 0x040 + 4s
      - SYM_SNAP[s]
      - RO
@@ -672,6 +763,10 @@ The cycle counter is a 32-bit count of ``dsp_clk`` cycles since reset (0 in
 cycle 0). A write takes effect, and a read samples, in one dsp cycle during
 the handshake; the bench may not assume which. Configuration fields reach
 the partitions and the master loop in the cycle after the write.
+
+A write to LOCK_LOST clears each bit whose write data bit is 1 and leaves the
+others, in the dsp cycle in which the write is performed. A bit that sets in
+that cycle stays set: a set wins over a clear.
 
 Symbols per clock are measured as the smallest, over the subcarriers, of the
 change of ``SYM_SNAP[s]`` between two snapshots, divided by the change of
@@ -710,6 +805,10 @@ handshake idle while it is active:
   of the reset and end within three ``hclk`` cycles after the flag rises. A
   transfer in flight when the dsp reset begins may end with ERROR even though
   its write was performed, since the reset clears the register anyway. A transfer already waiting ends with ERROR.
+  Once the slave has been out of its own reset for three ``hclk`` cycles,
+  a transfer whose address phase comes while it sees the flag low gets one
+  wait state (``ahb_hreadyout`` low, ``ahb_hresp`` low) and then
+  the two cycles of an ERROR response, and raises no request.
 * A reset of the hclk domain alone restarts the slave and its handshake. The
   configuration is kept. A request in flight is either performed once or not
   at all, and never replayed or invented after the reset.
@@ -730,6 +829,11 @@ Reset               Effect
                     its default word
 ``hclk_rst_n``      the AHB slave and its handshake only (alone)
 =================== ==========================================================
+
+LOCK_LOST is a dsp-domain register: a dsp reset clears it, and an hclk reset
+alone leaves it. The first access after a dsp reset (once its ERROR responses
+have ended) reads 0 there; the first access after an hclk reset alone reads
+the bits that were set before it, and any set during it.
 
 Each reset must be held low for at least four cycles of its clock, with the
 clocks running. The AHB slave leaves reset at the second rising edge of
@@ -755,3 +859,6 @@ Order where requests meet
   subcarrier's state is ON and its ``SC_ENABLE`` bit is 1 in that cycle, so a
   marker that meets the write that disables its subcarrier is ignored.
 * Two markers on one subcarrier in one cycle are impossible by the ports.
+* LOCK_LOST (release 1.1): a loss and a write of 1 to the same bit in one
+  cycle leave the bit set. A ``LOCK`` write that drops a live leaf's lock
+  sets the bit, since the loss happens inside the burst.
