@@ -445,3 +445,4 @@ check-flat-timing:
 	exit $$failed
 
 include handoff.mk
+include eco.mk

@@ -1,12 +1,15 @@
-# Hand-off views of both final levels, for chip integration
+# Hand-off views of both final levels of a release, for chip integration
 # HANDOFF_SC_DB and HANDOFF_TOP_DB name the final databases, with their DEF,
 # netlist and GDS beside them. SC_RUN and TOP_RUN name each level's run in
 # the manifest, RUN both, and each otherwise gives its database's stage.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+# RELEASE picks the top: 1.1, the lock indication ECO, or 1.0. The
+# partition is the same in both.
+RELEASE ?= 1.1
 HANDOFF_SC_DB ?= $(SC_DIR)/final/$(SC).odb
-HANDOFF_TOP_DB ?= $(TOP_DIR)/final/$(TOP).odb
+HANDOFF_TOP_DB ?= $(if $(filter 1.0,$(RELEASE)),$(TOP_DIR)/final/$(TOP).odb,$(ECO_DIR)/layout/$(TOP).odb)
 HANDOFF_SC_LEF ?= $(word 1,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_slow ?= $(word 2,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_typical ?= $(word 3,$(SC_ROUTED_VIEWS))
@@ -76,7 +79,8 @@ handoff:
 	$(foreach level,SC TOP,$(foreach type,.odb .def .v .gds,cp $(basename $(HANDOFF_$(level)_DB))$(type) $(HANDOFF_DIR)/$($(level))$(type);))
 	cp $(HANDOFF_SC_LEF) $(HANDOFF_DIR)/$(SC).lef
 
-	echo "# file level view corner_or_mode run commit" > $(HANDOFF_DIR)/manifest.txt
+	echo "# release $(RELEASE)" > $(HANDOFF_DIR)/manifest.txt
+	echo "# file level view corner_or_mode run commit" >> $(HANDOFF_DIR)/manifest.txt
 	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).odb,$($(level)),database,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
 	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).def,$($(level)),def,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
 	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).gds,$($(level)),gds,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))

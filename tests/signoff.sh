@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Both levels to GDS, their whole sign-off runs and the project's own checks
-# on the final layouts. Each step runs whatever an earlier one left.
+# Release 1.0's two levels and release 1.1's ECO from the committed files to
+# GDS, their whole sign-off runs and the project's own checks on the final
+# layouts. Each step runs whatever an earlier one left.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,8 +10,11 @@ source tests/steps.sh
 
 final_sc=build/tracker_sc/final/tracker_sc.v
 final_top=build/tracker_top/final/tracker_top.v
+eco_top=build/eco/layout/tracker_top.v
 
+# Release 1.0
 step layout make -j2 THREADS="$threads" gds-sc views-sc gds-top
+step release-1.0-bytes sha256sum --strict -c runs/release_1.0.sha256
 step signoff-sc make signoff-sc THREADS="$threads"
 step signoff-top make signoff-top SIGNOFF_THREADS=4
 step utilization make check-utilization LEVEL_STAGE=final
@@ -20,5 +24,11 @@ step flat-timing make check-flat-timing LEVEL_STAGE=final
 step scan-shift-sc make scan-shift-sc SCAN_NETLIST="$final_sc"
 step scan-shift-top make scan-shift-top SCAN_NETLIST="$final_sc" TOP_SCAN_NETLIST="$final_top"
 step xprop-netlist make check-xprop XPROP_NETLIST="$final_top $final_sc"
+
+# Release 1.1: the ECO on release 1.0's final top
+step eco make eco THREADS="$threads"
+step signoff-eco make signoff-eco SIGNOFF_THREADS=4
+step eco-own-checks make eco-checks
+step eco-xprop-netlist make check-xprop XPROP_NETLIST="$eco_top $final_sc"
 
 finish signoff
