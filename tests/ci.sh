@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Checks run on every landing: sign-off's function groups at both levels, the
-# power-up and four-state reset runs, the partition's flow through placement
-# with its equivalence check, floorplan check and scan shift, and the early
-# constraint checks of both levels.
+# Checks run on every landing: sign-off's function groups at both levels and
+# the bench of release 1.1's patched top, the power-up and four-state reset
+# runs, the partition's flow through placement with its equivalence check,
+# floorplan check and scan shift, and the early constraint checks of both
+# levels.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,6 +19,8 @@ signoff_step() {
 
 step function-sc signoff_step signoff/tracker_sc.toml build/signoff/ci_sc --only lock,design,bench,coverage,mutants
 step function-top signoff_step signoff/tracker_top.toml build/signoff/ci_top --only lock,design,bench,coverage,mutants
+step eco-src make eco-src
+step function-eco signoff_step signoff/tracker_top_eco.toml build/signoff/ci_eco --only lock,design,bench
 step powerup make powerup
 step xprop make check-xprop
 step flow-sc make ci-flow
