@@ -8,12 +8,16 @@ power plans, and the hazards of the design. Only faults that could be shown
 with a failing case were kept. DR-1 to DR-12 came from that review, and DR-13
 to DR-16 from a second reading of the fixed plan. DR-17 gives markers on
 every cycle of one subcarrier a row of their own, with the rule that the
-interface specification states for them. Each fix is now part of the plan or
-the interface specification.
+interface specification states for them. DR-18 to DR-21 came from a review
+of the release 1.1 change (lock indication of the live leaf), worked through
+with the requirements, the whole plan and the released interface
+specification before the change was made. Each fix is now part of the plan
+or the interface specification.
 
 Tests are runs of the top testbench (``+test=workload``, ``markers``,
 ``multi``, ``backtoback``, ``latency``, ``gating``, ``resets``, ``ahb``,
-``consecutive``), runs of the partition testbench (``+test=stream``,
+``consecutive``, and ``lock`` and ``lost`` in release 1.1's bench), runs of
+the partition testbench (``+test=stream``,
 ``context``, ``reset``, ``consecutive``), or flow checks. Every run of both
 testbenches passes in the simulator (commit 3bf0139, and commit 172b9f8 for
 the two ``consecutive`` runs, which came later), and the status column names
@@ -94,7 +98,10 @@ included.
      - top ``resets`` and ``ahb``: each reset alone in mid-transfer, after an
        odd and an even number of transfers, then a write and a read in the
        first cycle after it ends
-     - Both pass (commit 3bf0139).
+     - Both pass (commit 3bf0139). Release 1.1's bench also counts the
+       wait states of every ERROR during a dsp reset, and catches the first
+       DR-4 plant that release 1.0's bench missed (eco1, planted fault
+       ``dsp_ready_data_phase``).
    * - DR-5
      - Enable flops clocked at the trunk tap (about 230 ps) against sinks at
        440 to 520 ps made a skew window of 210 to 290 ps against 100 ps, and
@@ -298,3 +305,73 @@ included.
        another passes the partition's other runs and every other top run
        but ``latency`` (9 mismatches), and fails partition and top
        ``consecutive`` with 459 and 980 mismatches.
+   * - DR-18
+     - Release 1.1. Leaf A is live and locked on subcarrier 2, and a start
+       for cold leaf B is captured at edge 0. With the gate in front of the
+       east register, the lock copy (one cycle older) still held A's 1 in
+       cycle 8 while ``dif_leaf``, ``sc_leaf``, ``dif_valid`` and ``sc_live``
+       already named B, so ``crx_lock`` showed cold B as locked in port
+       cycle 9, and LOCK_LOST set when it fell.
+     - serious
+     - Every term of the live-leaf lock is taken from cycle c and gated into
+       the lock copy, which the east register loads at c+1 beside
+       ``crx_freq`` (Interface and behaviour, Lock indication of the live
+       leaf).
+     - top ``lock`` (a locked leaf followed by a cold leaf: ``crx_lock`` 0
+       until the new leaf locks, and ``crx_lock`` and ``crx_freq`` change in
+       the same port cycle); planted fault ``gate_behind_lock_copy``
+     - Passes on the patched RTL in the bench group of the ECO's sign-off
+       run (eco1); ``crx_lock[2]`` falls in port cycle 4 after the cold
+       leaf's start and rises with ``crx_freq`` once the leaf locks. The
+       planted fault makes ``lock`` fail.
+   * - DR-19
+     - Release 1.1. B's start is accepted in cycle 1 and ``crx_lock`` falls
+       at edge 3, when ``sc_live`` is 1 with the same ``sc_leaf`` and no
+       marker is accepted in cycle 3, so a rule on the fall set LOCK_LOST.
+       An end at edge E and a restart at E+1 set it the same way.
+     - serious
+     - The loss is found from the same cycle's terms beside the lock copy:
+       the live-leaf lock was 1 in cycle c-1, no start was accepted in c-1,
+       and in cycle c the same leaf is live and loaded with ``sts_lock`` at 0.
+     - top ``lost`` (a leaf change from a locked leaf and an end with a
+       restart one cycle later leave the bit at 0; a loss mid-burst, forced
+       by errors above the lock threshold, sets it once; write 1 to clear,
+       and a clear meeting a set); top ``resets`` (each reset alone in
+       mid-traffic with an access to LOCK_LOST in the first cycle after it);
+       planted fault ``lost_on_lock_fall``
+     - Passes (eco1). A loss sets the bit once, a write of 1 clears it,
+       and a clear in the cycle of a loss leaves it set. The planted
+       fault makes ``lost`` fail.
+   * - DR-20
+     - Release 1.1. Eight leaves are live, and warm leaf B starts on A's
+       subcarrier at edge 0 and is first served in cycle 8. The builder's
+       master values become B's only at edge 12, while the lock term is 1
+       from cycle 8, so for port cycles 10 to 12 ``crx_lock`` is 1 beside a
+       ``crx_freq`` made of A's master and B's differential frequency (1 to
+       3 cycles at slot waits of 5 to 7).
+     - serious
+     - A master flag per subcarrier, cleared by a start for another leaf
+       and set under the builder's replacement condition, joins the term,
+       and the replacement of the same cycle counts for it.
+     - top ``lock`` (at the worst slot alignment, every port cycle with
+       ``crx_lock`` at 1 shows the model's ``crx_freq`` for the live leaf)
+     - Passes (eco1): ``crx_lock[3]`` rises in the port cycle in which
+       ``crx_freq[3]`` takes the new leaf's master value, after a slot wait
+       of 7.
+   * - DR-21
+     - Release 1.1. Copying the changed registers' fan-in cones into the
+       routed top and sweeping dead gates removes the lock registers' reset
+       gates and the read multiplexer of bits 7:0 (60 to 80 start cells),
+       which the frozen placement check fails, and the copied cones alone
+       come to about 220 to 240 added cells against the 250 planned.
+     - serious
+     - An additive patch: every start cell is kept and fixed, one gate goes
+       on each existing lock copy D net, the new word is ORed into read data
+       bits 7:0 (0x024 read zero before), and nothing is swept. The goal on
+       added cells is 300, and the plan counts them.
+     - sign-off of the ECO configuration: ``frozen`` (no start cell moved or
+       removed) and ``goals`` (cells added, nets rerouted), and the ECO's
+       run record, which lists the added cells
+     - Passes (eco1): 286 cells added against 300, no start cell moved,
+       removed or resized, 2,290 nets rerouted against 2,500
+       (``runs/eco.rst``).

@@ -20,6 +20,57 @@ section Outline from the routed areas. The positions and arrivals in these
 notes are measured on the routed top of run46 (commit 812369b) with the
 partition of run35 in all eight places.
 
+Release 1.1 and its changes
+---------------------------
+
+Two releases stand. Release 1.0 is commit ``394bf5f``. Release 1.1 is an ECO
+on release 1.0's routed top (eco1): carrier recovery sees ``crx_lock`` only
+for the leaf that is live and loaded on a subcarrier, and firmware reads
+LOCK_LOST at offset 0x024 (Interface and behaviour, Lock indication of the
+live leaf). The partition, its views and its GDS are release 1.0's, byte for
+byte. For the chip, release 1.1 changes these things:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``crx_lock[s]``
+     - lock of the leaf loaded in partition s
+     - lock of the live leaf, 0 between bursts and until both the loaded
+       word and the master values are the live leaf's; same port timing
+       and budget, and in step with ``crx_freq``
+   * - offset 0x024
+     - reads 0, writes ignored
+     - LOCK_LOST, write 1 to clear, cleared by a dsp reset only
+   * - scan chain 33
+     - 1,050 flops
+     - 1,074 flops, as sent at ``scan_out[33]``; 18,020 scan flops in the
+       block
+   * - ports, pins, outline, power pins, clock trunk
+     - as placed
+     - unchanged
+   * - cells of the top
+     -
+     - 286 added (24 flops), none moved, removed or resized, on 468 sites
+       that fill gave up, in the west strip, the spine and the east strip
+   * - wiring
+     -
+     - 2,290 nets routed again (286 new), with wires changed on every layer
+       from M1 to M7; the chip's wiring over the block is not affected,
+       since the LEF obstructs M1 to M7 in both releases
+   * - utilization of the top outside the partitions
+     - 48.6%
+     - 49.1%
+
+The ECO is not metal-only: release 1.0 has no spare cells, so the new
+cells change the base layers, and a chip that has taped out release 1.0's
+masks needs all of them again. The new flops hang on existing leaf nets of
+``gclk_top``'s tree and no clock buffer was added, so the trunk, the gates
+and the arrivals in these notes stand. The top's timing views change with
+the new paths and must be taken from release 1.1's hand-off.
+
 Pins
 ----
 
@@ -333,7 +384,7 @@ another. The scan flops (SDFH) pass QN on, so a chain gives back each bit
 inverted once per flop. A chain of odd length returns its bits inverted and
 one of even length returns them as sent.
 
-.. list-table:: Chains (partition run35, top run46)
+.. list-table:: Chains (partition run35, top run46 and eco1)
    :header-rows: 1
 
    * - Chains
@@ -351,9 +402,14 @@ one of even length returns them as sent.
      - 462
      - partition s, through its regional gate
      - as sent
-   * - 32 and 33
+   * - 32, and 33 in release 1.0
      - ``scan_in[32]``, ``scan_out[32]`` and so on
      - 1,050
+     - ``gclk_top``
+     - as sent
+   * - 33 in release 1.1
+     - ``scan_in[33]``, ``scan_out[33]``
+     - 1,074 (release 1.1 adds 24 flops)
      - ``gclk_top``
      - as sent
    * - 34
@@ -367,8 +423,10 @@ one of even length returns them as sent.
      - ``hclk`` root
      - inverted
 
-The block holds 17,996 scan flops (8 x 1,845 in the partitions and 3,236 in
-the top). The longest chain takes 1,051 shifts, 10.5 us at 100 MHz. The
+The block holds 17,996 scan flops in release 1.0 (8 x 1,845 in the
+partitions and 3,236 in the top) and 18,020 in release 1.1. The longest
+chain takes 1,051 shifts in release 1.0 and 1,074 in release 1.1, 10.7 us at
+100 MHz. The
 nine SRAMs and the four reset synchronizer flops are outside the chains,
 and the block has no memory self-test.
 

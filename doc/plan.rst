@@ -357,6 +357,12 @@ spacing rule. Each of the SRAM's two clock pins (25 fF each) hangs on a
 BUFx16f fed from the net above the nearest leaf, which lands it with the
 registers. ``hclk`` gets a small tree of its own.
 
+Release 1.1 leaves the trunk and the trees as they are. Its 24 new flops
+hang on 13 existing leaf nets of ``gclk_top``'s tree, each beside the
+registers whose signals it takes, and no clock buffer is added. The ECO's
+own checks give 467.9 ps of insertion, 89.4 ps of skew across the hierarchy
+and 4.1 ps of spread at the nine gates (eco1).
+
 In test modes both roots take ``scan_clk``. The hclk mux stands by the AHB
 pins at the north edge, 278 um from the ``scan_clk`` pin. A BUFx12f at the
 pin drives that wire on the clock layers, kept from repair, and twelve BUFx2
@@ -1148,3 +1154,110 @@ top.
      - 208 x 312 um
      - 193.32 x 290.52 um
      - sized from run1, placed in run2
+
+Release 1.1: lock indication of the live leaf
+---------------------------------------------
+
+Release 1.0 (commit ``394bf5f``) copies the partition's ``sts_lock`` to
+``crx_lock``, so carrier recovery sees the lock of whichever leaf the
+partition last loaded. Release 1.1 shows the lock of the live leaf only, and
+adds the register LOCK_LOST, which records a loss of lock inside a burst.
+The rules are in the interface specification (Lock indication of the live
+leaf). The change is made in ``tracker_top`` alone, as an ECO on release
+1.0's routed top, and the partition stays exactly as released.
+
+Logic and size
+~~~~~~~~~~~~~~
+
+The lock copy of each subcarrier now loads the live-leaf lock of the same
+cycle, so the east register keeps loading it one edge later beside
+``crx_freq``. The terms come from signals that already meet in the spine
+beside the command builder: ``sts_lock``, ``dif_valid`` and ``dif_leaf`` from
+the partition, ``sc_live`` and ``sc_leaf`` from the context manager, the
+start command that goes to the partition, and the builder's refresh
+register. Per subcarrier the change needs two 7-bit compares (the loaded
+leaf against ``sc_leaf``, and a start's leaf against ``sc_leaf``), sixteen in
+all rather than the eight first counted, three flops (the master flag, a copy of the start and the LOCK_LOST bit) and a few
+gates. The register file decodes offset 0x024 for the read and the
+write-1-to-clear.
+
+The estimate was about 250 cells with repeaters. Synthesized alone with the
+top's libraries, the patch comes to 284 cells, because the two compares of
+each subcarrier take 14 XOR or XNOR cells (the kit's smaller xp cells are
+kept out of synthesis), and the ECO's repair adds two buffers. The goal on
+added cells is 300.
+
+.. list-table:: Cells added by the ECO (eco1)
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Serve
+   * - XOR2, XNOR2
+     - 112
+     - the sixteen 7-bit compares
+   * - AND2 to AND5, NAND2, NOR2, OR2 to OR5, OA331, AO32
+     - 124
+     - the terms, the master flags' and LOCK_LOST's next state, the
+       address decode, and the 16 gates on the old D nets
+   * - INV
+     - 24
+     - polarity of the taps and flops
+   * - SDFH
+     - 24
+     - ``leaf_master``, ``start_seen`` and ``lock_lost`` of each subcarrier
+   * - BUFx2
+     - 2
+     - added by the ECO's setup repair
+   * - total
+     - 286
+     - against the goal of 300
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, testbench, model and test-case changes are patches in ``eco/``,
+which ``make eco-src`` applies to a copy under ``build/eco/src``; the model
+there generates release 1.1's test cases. ``rtl/``, ``tb/`` and release
+1.0's layout scripts are not edited, so ``make`` still rebuilds release
+1.0's databases byte for byte (their SHA-256 sums are in
+``runs/release_1.0.sha256``, and ``make signoff`` compares them).
+
+The added logic is written once more as a small module on the nets it
+meets (``eco/lock_patch.sv``) and synthesized alone with the top's libraries.
+The ECO stages in ``flow/tracker_top_eco/`` start from release 1.0's final
+top database, hold every start cell fixed and untouched, put one gate on
+each of the eight lock copy D nets and one OR gate on each of the read data
+register's bits 7:0, and place the new cells in free sites beside their
+loads. Nothing is swept. The new flops hang on the ``gclk_top`` leaf net of
+the registers beside them and join a ``gclk_top`` scan chain. The touched
+nets are routed again incrementally, then timing is repaired in both modes
+at SS and FF with the start cells held, and fill and the GDS follow as in
+release 1.0. Equivalence compares the result with the patched RTL
+synthesized as release 1.0's top was.
+
+Nets that the ECO routes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound on rerouted nets follows from the patch and from how the router
+works. Every new cell drives a new net, so there are as many new nets as
+added cells, at most 300. Release 1.0 nets that gain a pin are the patch's
+taps: per subcarrier 21 leaf bits (``dif_leaf``, ``ctx_leaf``, ``sc_leaf``),
+two command bits, ``sts_lock``, ``dif_valid``, ``sc_live``, the refresh and
+lock copy registers, the two old D nets and one write data bit, so 248 in
+all, and 17 register file and reset nets. A tap may take a buffered copy of
+its signal, and the 24 new flops add scan-enable and clock leaf nets and
+one chain link, so about 350 release nets gain a pin. The detailed router
+then moves some untouched neighbours aside on every call, about 2.7 per
+rerouted net in the first ECO run. The bound is therefore
+(300 + 350) x 3.85, about 2,500 nets, and it stands as a goal of the ECO's
+sign-off. The first ECO run (eco1) rerouted 2,290: 286 new nets, 338
+release nets that gained a pin, and 1,666 neighbours.
+
+The ECO did not find the logic together in the spine, as this plan first
+assumed. In release 1.0's placement the ``sc_live`` and ``sc_leaf`` registers
+stand in the west strip, the partition pins in the spine, the lock copies in
+the east strip and the read data register at the spine's north end, so the
+new cells of each subcarrier spread over three columns (``runs/eco_cells.png``).
+The ECO places each cell by the pull of its nets, weighted by the release's
+slack, so that taps on tight nets cost them little.

@@ -358,6 +358,16 @@ its blocks and SRAM, fill and decaps.
      - none judged; 78,026 markers in rules not judged
      - 3,870
      - SIGNOFF PASS at both levels; run35 and run46 rebuilt byte for byte
+   * - eco1
+     - top, release 1.1
+     - ECO on release 1.0's final top, routed, whole sign-off run
+     - +24.0
+     - 0
+     - +7.5
+     - 0 overflow
+     - 0; 80,015 markers in rules not judged
+     - 3,913
+     - 49.1%; 286 cells added, 2,290 nets rerouted, SIGNOFF PASS
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -370,8 +380,12 @@ global route), ``top_routing.rst`` (run14 to run34, the top's routing,
 ECO stages and sign-off), ``outline_closure.rst`` (run35 to run46, both
 levels at the outline goal), ``closing_run.rst`` (the closing
 ``make signoff`` run), ``release_run.rst`` (``make release`` at release
-1.0, commit ``c77799c``) and ``faults.rst`` (the design review's faults
-planted in sign-off). Run13 is ``make all grt-top clock-top`` from a clean checkout
+1.0, commit ``c77799c``), ``faults.rst`` (the design review's faults
+planted in sign-off) and ``eco.rst`` (eco1, release 1.1's ECO on the routed
+top, with the picture ``eco_cells.png`` of its new cells from ``make
+eco-image``). ``release_1.0.sha256`` holds the SHA-256 sums of release
+1.0's final DEF and GDS of both levels and of the partition's views, written
+by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
 and then the clock stage on that placement, whose nine gates arrive within
 0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures

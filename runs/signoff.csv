@@ -27,3 +27,18 @@ tracker_top,setup_slack_ns,0.028089
 tracker_top,synth_cells,18952
 tracker_top,timed_endpoints,19392
 tracker_top,wire_length_um,606818
+tracker_top-eco,bench_cycles,1600
+tracker_top-eco,bench_symbols_per_clock,4
+tracker_top-eco,cell_area_um2,3912.54
+tracker_top-eco,core_area_um2,51160.1
+tracker_top-eco,die_area_um2,51659.9
+tracker_top-eco,excepted_endpoints,158
+tracker_top-eco,exceptions,12
+tracker_top-eco,hold_slack_ns,0.007468
+tracker_top-eco,max_delays_ns,0.941
+tracker_top-eco,period_ns,0.941
+tracker_top-eco,power_mw,130.277
+tracker_top-eco,setup_slack_ns,0.023998
+tracker_top-eco,synth_cells,19074
+tracker_top-eco,timed_endpoints,19488
+tracker_top-eco,wire_length_um,623165

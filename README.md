@@ -9,6 +9,9 @@ differential loops, keeping per-leaf state in a single-port SRAM. The top
 eight live leaves in a time-shared master loop (PI filter and one-cycle NCO,
 state in a two-port SRAM), builds the delay and frequency commands, and has
 an AHB-Lite register slave. It is built in ASAP7 at 1.0625 GHz (941 ps).
+Release 1.1 shows carrier recovery the lock of the live leaf alone and adds
+the LOCK_LOST register; it is an ECO on release 1.0's routed top, which
+leaves the partition exactly as released.
 
 ![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
@@ -19,42 +22,42 @@ The records of the layout runs are under `runs/`, with the routed top in
 
 ## Targets and results
 
-Both levels are signed off at the outline goal. Release 1.0 is commit
-`394bf5f`: one `make signoff` from a clean clone of it (117 minutes) with
-sign-off's release bars rebuilt both levels from the committed files to
-GDS and gave **SIGNOFF PASS** for `tracker_sc` and for `tracker_top` (lock,
-record and the planted faults included), every own check passed, and
-`make handoff` then wrote the hand-off views (`runs/release_run.rst`). Its
-layouts are those of run 35 (partition) and run 46 (top), of the closing
-run at `c6e95df` and of the release candidate run at `c77799c`, byte for
-byte. Sign-off's figures below are from the release run and equal the
-closing run's, which stand in `runs/signoff.csv`; the rows marked as own
-checks come from the project's scripts in the same run (`make
-check-utilization check-slvt check-clock check-flat-timing`), at SS unless
-a corner is named.
+Release 1.1 is built by `make eco` on release 1.0's final top, which `make`
+rebuilds byte for byte (SHA-256 sums in `runs/release_1.0.sha256`). Its
+whole sign-off run (eco1, `runs/eco.rst`) gave **SIGNOFF PASS** for
+`tracker_top-eco` on the inputs of commit `baedf1e`, and every own check
+on its layout passed. Release 1.1 is not yet released from
+a clean clone (see Release below), so release 1.0 (commit `394bf5f`) stays
+the signed-off release. The figures of release 1.0 come from its release
+run and equal those in `runs/signoff.csv`; the rows marked as own checks
+come from the project's scripts (`make check-utilization check-slvt
+check-clock check-flat-timing`, and `make eco-checks` for release 1.1), at
+SS unless a corner is named. Where release 1.1's top differs, its figure
+stands first.
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | +28.1 ps (func), +5.41 ns (shift) |
-| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | +8.7 ps (func), +8.3 ps (shift) |
+| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | release 1.1: +24.0 ps (func), +5.40 ns (shift); release 1.0: +28.1 ps, +5.41 ns |
+| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | release 1.1: +8.6 ps (func), +7.5 ps (shift); release 1.0: +8.7 ps, +8.3 ps |
 | Clock-gating checks of the eight partition gates | met at SS and FF, no exception | | setup +219 ps or more at SS, hold +189 ps or more at FF (`gclk_top`'s enable is tied to 1) |
 | Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) |
 | Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
 | Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
-| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.5 ps to the latest sink (own check) |
-| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.6 ps across the hierarchy (own check) |
+| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.9 ps to the latest sink (own check; 467.5 ps in release 1.0) |
+| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.4 ps across the hierarchy (own check; 89.6 ps in release 1.0) |
 | Arrival at the nine gates | 25 ps | | 4.1 ps spread at SS (own check) |
-| Utilization | 58% partition, 52% top | 57.6% (own check) | 48.6% (own check) |
+| Utilization | 58% partition, 52% top | 57.6% (own check) | 49.1% (own check; 48.6% in release 1.0) |
 | Die area (outline goal) | 5,300 um2, 51,800 um2 | 5,281.5 um2 (76.41 x 69.12 um) | 51,660 um2 (185.76 x 278.10 um) |
 | Top outline | 1.5:1, long edge west | | 1.497:1, long edge west (own check) |
 | Channel between partitions | 12 um | | 11.99 um spine |
 | Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 |
-| SLVT share | 35% | 0% | 25.7% (own check) |
+| SLVT share | 35% | 0% | 25.4% (own check; 25.7% in release 1.0) |
 | Static IR drop | 3% per rail: 1.0% partition, 2.0% top | 0.35% VDD, 0.36% VSS | 1.57% VDD, 1.63% VSS; with the partition 1.92% and 1.99% |
-| Flat timing of the hierarchy | met in both modes | | func +20.5 ps setup (SS), +10.6 ps hold (FF); shift +10.3 ps hold (FF) (own check) |
+| Flat timing of the hierarchy | met in both modes | | func +17.0 ps setup (SS), +10.3 ps hold (FF); shift +10.4 ps hold (FF) (own check; release 1.0: +20.5, +10.6, +10.3 ps) |
 | Global-route overflow, router violations | none | 0, 0 | 0, 0 |
 | Power on the workload at TT | | 13.5 mW | 130.3 mW for the block, eight partitions included |
-| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells; about 150,600 in all |
+| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells in release 1.0, and 286 added by the ECO (goal 300, estimate 250); about 150,600 in all |
+| ECO of release 1.1 (frozen) | no start cell moved or removed | | 0 moved, 0 removed, 0 resized; 2,290 nets rerouted against 2,500 |
 
 The SRAMs of both levels (`fakeram7_128x64` in each partition,
 `fakeregfile_128x64` at the top) have typical views only, derated by 10% in
@@ -67,9 +70,10 @@ constraint.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit `b0fcc9d`, the last change to
-`rtl/`. After it, an RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze: release 1.0's RTL is frozen at commit `b0fcc9d`, the last
+change to `rtl/`, and `rtl/` and `tb/` stay as released. Release 1.1's
+changes to the RTL, the bench and the model are patches in `eco/`, which
+`make eco-src` applies to a copy under `build/eco/src`.
 
 Closed:
 - Interface specification, bit-accurate reference model and generated test
@@ -100,10 +104,33 @@ Closed:
   both modes at SS and FF.
 - `make handoff` writes the hand-off views of both levels with a manifest
   (see the integration notes, section Hand-off views).
+- Release 1.1 (plan, section Release 1.1; review table DR-18 to DR-21):
+  the specification of the live-leaf lock and LOCK_LOST, the patched RTL,
+  model, cases and bench (runs `lock` and `lost`, LOCK_LOST around each
+  reset, ERROR wait states counted during a dsp reset), the ECO on the
+  routed top with every start cell held (286 cells added, none moved or
+  removed), and its whole sign-off run with the frozen table, the goals and
+  three planted faults (DR-18, DR-19 and the first DR-4 plant, which
+  release 1.0's bench missed), all passing. CI runs the ECO configuration's
+  lock, design and bench (11 steps, 7 minutes on a clean clone of
+  `baedf1e`).
 
 Open:
-- The pending list is empty, and release 1.0 is signed off at both levels
-  (see Release below).
+- The pending list is empty. Release 1.0 is signed off at both levels;
+  release 1.1's release run from a clean clone is still to be made (see
+  Release below).
+- Release 1.1 keeps the master flag through an end, so a leaf that returns
+  to a subcarrier it left while it stayed live on another shows its lock
+  beside that subcarrier's older master values (which `crx_freq` also shows,
+  as in release 1.0) for up to 8 cycles, until its next service. A loss in
+  the cycle after a restart of the loaded leaf is not recorded in LOCK_LOST.
+  Both follow the plan's rules and are stated in the specification.
+- The ECO repairs setup to 10 ps and shift hold to 5 ps of margin, against
+  20 and 10 ps in release 1.0's stages, to stay within 300 added cells
+  (`runs/eco.rst`).
+- Release 1.1's bench sees the AHB slave's request only through its effects
+  at the ports, and two terms of the loss rule (the previous cycle's start
+  and the loaded check) are each covered by one constructed case.
 - Estimates: every figure on a path through an SRAM pin, and the SRAMs'
   power and IR drop, rest on typical-only SRAM views (see above and the
   integration notes, section Estimates).
@@ -112,32 +139,32 @@ Open:
 - The partition is about 16,500 cells at synthesis against the plan's 24,000,
   with the detector at its largest setting (`TED_SYMBOLS` = 4); no function
   was added to reach the estimate.
-- Not judged by sign-off: `frozen` and `rebuilt` (nothing frozen or
-  compared), and `antenna` (ASAP7 has no antenna rules). Sign-off's DRC deck
+- Not judged by sign-off: `frozen` at release 1.0 (nothing frozen; the ECO's
+  configuration judges it), `rebuilt` (nothing compared), and `antenna`
+  (ASAP7 has no antenna rules). Sign-off's DRC deck
   runs on a draw of windows (107 of the top's 532, 36 of the partition's
   56). Five faults of the design review (DR-1, DR-3, DR-4, DR-6, DR-7) are
   planted by sign-off, and each makes the bench run named in the review
-  table fail (`runs/faults.rst`). A first plant of DR-4 was not caught: it
-  showed only one more wait state before an ERROR response, which the bench
-  does not count, so that stands as a weakness of the bench.
+  table fail (`runs/faults.rst`). A first plant of DR-4 was not caught by
+  release 1.0's bench: it showed only one more wait state before an ERROR
+  response, which that bench does not count. Release 1.1's bench counts
+  them and catches it.
 
 ## Release
 
-Release 1.0 is commit `394bf5f` (tag `release-1.0`).
+| Release | Commit | Levels and verdicts | `make signoff` |
+|---|---|---|---|
+| 1.0 (tag `release-1.0`) | `394bf5f` | `tracker_sc` and `tracker_top`: SIGNOFF PASS with `--release`; own checks 10 of 10 | 117 minutes from a clean clone (`runs/release_run.rst`) |
+| 1.1 | to be released | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS in the working build (eco1); release run from a clean clone still to be made | about 2 hours from a clean checkout, estimated from the working build's runs |
 
-| Level | Sign-off with `--release` | Own checks |
-|---|---|---|
-| `tracker_sc` | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, levels | utilization, clock, scan shift: pass |
-| `tracker_top` | SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, rebuilt | all pass (10 of 10 steps, both levels) |
-
-From a clean clone of `394bf5f` with an empty build folder, `make signoff`
-takes 117 minutes (layout 21 min, partition sign-off 12 min, top sign-off
-83 min, own checks 1 min) and `make handoff` 1 minute
-(`runs/release_run.rst`). The release candidate `c77799c`, the same but
-for the planted faults, passed the same way with `make release` in 118
-minutes, and CI (`.ci/run`, empty HOME) passed 9 of 9 steps on it in 14
-minutes. Nothing is on the pending list; what stays open is listed under
-Status.
+Release 1.0's release run rebuilt both levels from a clean clone of
+`394bf5f` with sign-off's release bars, every own check passed, and `make
+handoff` wrote the hand-off views. In the working build on this machine, the
+same layouts were rebuilt from the committed files (whose layout inputs are
+unchanged since `394bf5f`) with the same SHA-256 sums, and release 1.0's
+whole sign-off runs passed again (partition 7 minutes, top 39
+minutes); release 1.1's ECO took 4 minutes, its sign-off run 39 minutes and
+its own checks under 2 minutes.
 
 ## Running
 
@@ -150,13 +177,22 @@ The test command, run by CI:
 
     make ci
 
-`make signoff` builds both levels from the committed files to GDS, runs both
-whole sign-off runs and every own check on the final layouts (outside CI,
-about two hours from a clean checkout). `make handoff` then writes the
-hand-off views of both levels into `build/handoff/`, with a manifest that
-names the level, view, corner or mode, run and commit of each file.
+`make signoff` builds release 1.0's two levels from the committed files to
+GDS, compares them with release 1.0's SHA-256 sums, builds release 1.1's ECO
+on that top, runs the three whole sign-off runs and every own check on the
+final layouts of both releases, and prints each step's time (outside CI). `make handoff` then writes the
+hand-off views of release 1.1 into `build/handoff/` (release 1.0's with
+`RELEASE=1.0`; the partition's are the same in both), with a manifest that
+names the release and the level, view, corner or mode, run and commit of
+each file.
 `make release` does both, with sign-off's release bars (`--release`) in place
 of renewing the recorded figures (`--record`).
+
+Release 1.1: `make eco-src` (the patched sources and generated cases under
+`build/eco/src`), `make eco-synth` (the patched RTL synthesized as release
+1.0's top was), `make eco` (the ECO to GDS under `build/eco/layout`), `make
+signoff-eco` and `make eco-checks` (its whole sign-off run and own checks),
+`make eco-timing` and `make eco-image`.
 
 Other targets: `make all` (both levels through placement and the floorplan
 check), `make signoff-sc` and `make signoff-top` (one level to GDS and its
