@@ -37,7 +37,9 @@ a copy of the RTL, and each makes the run named in its row fail (run record
 Planted faults of the design review, which also gives a first DR-4 plant
 that no run caught and why). Release 1.0 (commit 394bf5f) rebuilt the same
 layouts and passed sign-off's release bars at both levels, these faults
-included.
+included. Release 1.1 (commit eda2827) passed them again, together with its
+ECO configuration, whose three planted faults (DR-18, DR-19 and the first
+DR-4 plant) were all caught.
 
 .. list-table::
    :header-rows: 1

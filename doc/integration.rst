@@ -63,6 +63,12 @@ byte. For the chip, release 1.1 changes these things:
    * - utilization of the top outside the partitions
      - 48.6%
      - 49.1%
+   * - workload power at TT, block
+     - 130.3 mW
+     - 130.3 mW (eco1's sign-off run)
+   * - static IR drop of the top, VDD and VSS
+     - 1.57%, 1.63%
+     - 1.57%, 1.63% (eco1), so 1.92% and 1.99% with the partition, as before
 
 The ECO is not metal-only: release 1.0 has no spare cells, so the new
 cells change the base layers, and a chip that has taped out release 1.0's
@@ -538,7 +544,9 @@ each partition with the power of its own sign-off run.
 
 The figures of run35 and run46 come from the sign-off runs of the closing
 ``make signoff`` run (commit c6e95df), whose layouts are those of these two
-runs. The release 1.0 run (``make signoff`` and ``make handoff`` at commit
+runs. Release 1.1's top (eco1) has the same power and drop to the figure
+above: its 286 cells add 42.5 um2 of cell area, and the workload power of
+the top's own logic moves by less than 0.05 mW. The release 1.0 run (``make signoff`` and ``make handoff`` at commit
 394bf5f) rebuilt the same layouts, byte for byte, and its sign-off runs gave
 the same figures.
 

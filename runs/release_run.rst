@@ -1,5 +1,54 @@
+Release runs
+============
+
+Release 1.1, commit eda2827
+---------------------------
+
+Release 1.1 is commit ``eda2827`` (tag ``release-1.1``): release 1.0's two
+levels, rebuilt from the committed files, and the lock indication ECO on
+its top. ``make release`` ran once from a clean clone inside the project's
+folder with an empty build folder, on 8 layout threads (pinned), sign-off
+at 8 threads for the partition and 4 for both tops. ``make signoff
+SIGNOFF_FLAGS=--release`` ran from 17:36 to 19:20 UTC, then ``make handoff
+RUN=release`` in under a minute (104 min 58 s in all). From the run's log::
+
+   == layout: pass (539 s)
+   == release-1.0-bytes: pass (0 s)
+   SIGNOFF PASS tracker_sc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   == signoff-sc: pass (280 s)
+   SIGNOFF PASS tracker_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   == signoff-top: pass (2627 s)
+   == utilization: pass (1 s)
+   == slvt: pass (2 s)
+   == clock: pass (3 s)
+   == flat-timing: pass (23 s)
+   == scan-shift-sc: pass (1 s)
+   == scan-shift-top: pass (3 s)
+   == xprop-netlist: pass (1 s)
+   == eco: pass (337 s)
+   PASS  frozen       7 of 7 items passed, 93 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 90 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracker_top-eco: 32 passed; not applicable: antenna, rebuilt
+   == signoff-eco: pass (2415 s)
+   == eco-own-checks: pass (36 s)
+   == eco-xprop-netlist: pass (1 s)
+   signoff: 15 passed, 0 failed
+
+Release 1.0's final DEF and GDS of both levels and the partition's four
+views matched ``release_1.0.sha256``. The ECO's DEF and GDS have the same
+SHA-256 as the working build's eco1 (``c8fb16f1...`` and ``dc057451...``),
+and every sign-off figure and own check equals eco1's in ``eco.rst`` and the
+README: setup +24.0 ps, hold +8.6 ps (func FF) and +7.5 ps (shift FF), IR
+drop 1.57% and 1.63%, 130.3 mW, 286 cells added, 2,290 nets rerouted,
+utilization 49.1%, insertion 467.9 ps, skew 89.4 ps across the hierarchy,
+flat setup +17.0 ps, scan shift 59,344 bits with none wrong. ``make
+handoff`` wrote 26 files with a manifest that names release 1.1, run
+``release`` and commit ``eda2827``.
+
 Release 1.0 runs
-================
+----------------
 
 Release 1.0 is commit ``394bf5f`` (tag ``release-1.0``). Two release runs
 were made from clean clones inside the project's folder, each with an empty
@@ -9,7 +58,7 @@ files to GDS, and both gave SIGNOFF PASS at both levels with sign-off's
 release bars, the lock and the record of ``runs/signoff.csv`` included.
 
 Release 1.0, commit 394bf5f
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from 09:47 to 11:44 UTC
 (116 min 54 s), then ``make handoff RUN=release`` in 51 s. This commit adds
@@ -49,7 +98,7 @@ wrote 26 files with a manifest naming run ``release`` and commit
 as those of the run below.
 
 Release candidate, commit c77799c
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release`` (``make signoff`` with sign-off's release bars, then
 ``make handoff``) was run once from a clean clone of commit ``c77799c``.
@@ -85,7 +134,7 @@ Steps (from the run's log)::
    real	118m18.744s
 
 Sign-off, top (``--release``, c77799c)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 
@@ -130,7 +179,7 @@ Sign-off, top (``--release``, c77799c)
             hold_slack_ns=0.008313 timed_endpoints=19392 exceptions=12 excepted_endpoints=158 max_delays_ns=0.941
 
 Sign-off, partition (``--release``, c77799c)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ::
 

@@ -22,18 +22,21 @@ The records of the layout runs are under `runs/`, with the routed top in
 
 ## Targets and results
 
-Release 1.1 is built by `make eco` on release 1.0's final top, which `make`
-rebuilds byte for byte (SHA-256 sums in `runs/release_1.0.sha256`). Its
-whole sign-off run (eco1, `runs/eco.rst`) gave **SIGNOFF PASS** for
-`tracker_top-eco` on the inputs of commit `baedf1e`, and every own check
-on its layout passed. Release 1.1 is not yet released from
-a clean clone (see Release below), so release 1.0 (commit `394bf5f`) stays
-the signed-off release. The figures of release 1.0 come from its release
-run and equal those in `runs/signoff.csv`; the rows marked as own checks
-come from the project's scripts (`make check-utilization check-slvt
-check-clock check-flat-timing`, and `make eco-checks` for release 1.1), at
-SS unless a corner is named. Where release 1.1's top differs, its figure
-stands first.
+Release 1.1 is commit `eda2827` (tag `release-1.1`) and is signed off.
+One `make release` from a clean clone of it (105 minutes) rebuilt release
+1.0's two levels from the committed files to the same DEF and GDS bytes
+(SHA-256 sums in `runs/release_1.0.sha256`), built the lock indication ECO
+on that top with `make eco`, and gave **SIGNOFF PASS** with sign-off's
+release bars for `tracker_sc`, `tracker_top` and `tracker_top-eco` (lock,
+record, frozen, goals and the planted faults included). Every own check
+passed on both releases' layouts, and `make handoff` wrote release 1.1's
+views (`runs/release_run.rst`). The ECO's layout is eco1's
+(`runs/eco.rst`), byte for byte. Sign-off's figures below are from that run
+and equal those in `runs/signoff.csv`; the rows marked as own checks come
+from the project's scripts (`make check-utilization check-slvt check-clock
+check-flat-timing`, and `make eco-checks` for release 1.1), at SS unless a
+corner is named. Where release 1.1's top differs from release 1.0's, its
+figure stands first.
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
@@ -116,9 +119,8 @@ Closed:
   `baedf1e`).
 
 Open:
-- The pending list is empty. Release 1.0 is signed off at both levels;
-  release 1.1's release run from a clean clone is still to be made (see
-  Release below).
+- The pending list is empty, and releases 1.0 and 1.1 are both signed off
+  (see Release below).
 - Release 1.1 keeps the master flag through an end, so a leaf that returns
   to a subcarrier it left while it stayed live on another shows its lock
   beside that subcarrier's older master values (which `crx_freq` also shows,
@@ -155,16 +157,15 @@ Open:
 | Release | Commit | Levels and verdicts | `make signoff` |
 |---|---|---|---|
 | 1.0 (tag `release-1.0`) | `394bf5f` | `tracker_sc` and `tracker_top`: SIGNOFF PASS with `--release`; own checks 10 of 10 | 117 minutes from a clean clone (`runs/release_run.rst`) |
-| 1.1 | to be released | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS in the working build (eco1); release run from a clean clone still to be made | about 2 hours from a clean checkout, estimated from the working build's runs |
+| 1.1 (tag `release-1.1`) | `eda2827` | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS with `--release`; own checks 15 of 15 steps | 105 minutes from a clean clone, `make handoff` included (`runs/release_run.rst`) |
 
-Release 1.0's release run rebuilt both levels from a clean clone of
-`394bf5f` with sign-off's release bars, every own check passed, and `make
-handoff` wrote the hand-off views. In the working build on this machine, the
-same layouts were rebuilt from the committed files (whose layout inputs are
-unchanged since `394bf5f`) with the same SHA-256 sums, and release 1.0's
-whole sign-off runs passed again (partition 7 minutes, top 39
-minutes); release 1.1's ECO took 4 minutes, its sign-off run 39 minutes and
-its own checks under 2 minutes.
+Release 1.1's run took 9 minutes for release 1.0's layouts, 5 and 44
+minutes for their sign-off runs, under a minute for their own checks, 6
+minutes for the ECO, 40 minutes for its sign-off run and under a minute for
+its own checks. Release 1.0's own release run (117 minutes) and its
+candidate are recorded in the same file. CI (`.ci/run`, empty HOME) passed
+11 of 11 steps in 7 minutes on a clean clone of `baedf1e`, whose build
+inputs are those of the release.
 
 ## Running
 
