@@ -22,7 +22,9 @@ LIB_RTL = $(wildcard rtl/lib/*.sv)
 SC_RTL ?= $(PKG_RTL) $(LIB_RTL) $(wildcard rtl/sc/*.sv)
 TOP_RTL ?= $(PKG_RTL) $(LIB_RTL) $(wildcard rtl/top/*.sv) $(wildcard rtl/sc/*.sv)
 INCLUDE_DIRS ?= rtl/pkg
+TOP_INCLUDE_DIRS ?= $(INCLUDE_DIRS)
 SC_SDC ?= constraints/$(SC).sdc
+SC_SHIFT_SDC ?= constraints/$(SC)_shift.sdc
 TOP_SDC ?= constraints/$(TOP).sdc
 
 # Slow-corner Liberty for synthesis, cells first and macros last
@@ -78,7 +80,10 @@ $(addprefix $(BUILD)/$(1)/$(2)/$(1),$(or $(7),.odb .def .v)): $(BUILD)/$(1)/$(2)
 	@test -f $$@
 endef
 
-SC_ENV = SDC=$(SC_SDC)
+# SC_VTS names the partition's threshold sets for a speed grade; release 1.0
+# leaves it empty, and the partition's settings default to RVT and LVT.
+SC_VTS ?=
+SC_ENV = SDC=$(SC_SDC)$(if $(SC_VTS), FLOW_VTS="$(SC_VTS)")
 $(eval $(call layout_stage,$(SC),floorplan,flow/floorplan_stage.tcl,$(SC_DIR)/synth/$(SC).v $(SC_SDC),$(SC_SETUP),$(SC_ENV) NETLIST=$(SC_DIR)/synth/$(SC).v))
 $(eval $(call layout_stage,$(SC),global,flow/global_place_stage.tcl,$(SC_DIR)/floorplan/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/floorplan/$(SC)))
 $(eval $(call layout_stage,$(SC),scan,flow/scan_stage.tcl,$(SC_DIR)/global/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/global/$(SC),.odb .def .v .chains))
@@ -113,8 +118,9 @@ final-sc: $(SC_DIR)/final/$(SC).def
 # The technology file is a run-time copy whose LEF paths count from the
 # DEF's folder. The fake SRAM has no layout and stays an empty cell.
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-SC_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-SC_CELL_GDS = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SC_GDS_VTS = $(patsubst %VT,%,$(or $(SC_VTS),RVT LVT))
+SC_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SC_GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SC_CELL_GDS = $(foreach vt,$(SC_GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The merged file is written once more without time stamps, so that the
 # same DEF always gives the same GDS and the hash that sign-off recorded.
 $(eval $(call stamp_rule,$(SC_DIR)/gds.stamp,$(SC) gds,$(SC_DIR)/final/$(SC).def))
@@ -175,7 +181,7 @@ $(eval $(call stamp_rule,$(TOP_DIR)/synth.stamp,$(TOP) $(SYNTH_DONT_USE) $(TOP_L
 $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth.stamp
 	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
 	DESIGN=$(TOP) OUT_DIR=$(TOP_DIR)/synth THREADS=$(THREADS) LIBERTY="$(TOP_LIBERTY)" \
-	DONT_USE="$(SYNTH_DONT_USE)" INCLUDE_DIRS="$(INCLUDE_DIRS)" BLACKBOXES="$(SC)" RESETS="dsp_rst_n hclk_rst_n" \
+	DONT_USE="$(SYNTH_DONT_USE)" INCLUDE_DIRS="$(TOP_INCLUDE_DIRS)" BLACKBOXES="$(SC)" RESETS="dsp_rst_n hclk_rst_n" \
 	RTL_FILES="$(TOP_RTL)" SDC=$(TOP_SDC) SDC_DIR=$(SIGNOFF_DIR) \
 	$(call SYNTH_RUN,$(TOP_DIR)/synth) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth/synth.log; exit 1; }
 synth-top: $(TOP_DIR)/synth/$(TOP).v
@@ -432,7 +438,7 @@ FLAT_DIR ?= $(TOP_DIR)/flat_timing
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_func ?= $(TOP_SDC)
-FLAT_SDC_shift ?= constraints/$(TOP)_shift.sdc
+FLAT_SDC_shift ?= $(TOP_SHIFT_SDC)
 check-flat-timing: THREADS = 4
 check-flat-timing:
 	@mkdir -p $(FLAT_DIR); failed=0; \
@@ -446,3 +452,4 @@ check-flat-timing:
 
 include handoff.mk
 include eco.mk
+include fast.mk

@@ -4,7 +4,8 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
+# A speed grade adds its own patches after release 1.1's (GRADE_PATCHES).
+ECO_PATCHES := $(wildcard eco/*.patch) $(GRADE_PATCHES)
 ECO_SOURCES := $(shell find rtl tb model -type f -not -name '*.pyc' -not -path '*/__pycache__/*' | sort) design.json
 
 .PHONY: eco-src

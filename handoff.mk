@@ -14,7 +14,7 @@ HANDOFF_SC_LEF ?= $(word 1,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_slow ?= $(word 2,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_typical ?= $(word 3,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_fast ?= $(word 4,$(SC_ROUTED_VIEWS))
-HANDOFF_SDC = $(SC_SDC) constraints/$(SC)_shift.sdc $(TOP_SDC) $(TOP_SHIFT_SDC)
+HANDOFF_SDC = $(SC_SDC) $(SC_SHIFT_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC)
 HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Beside each database
@@ -67,11 +67,11 @@ handoff:
 	echo $$(git rev-parse --short HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty) > $(HANDOFF_DIR)/work/commit
 
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SC),func,$(corner),$(HANDOFF_SC_DB),$(SC_SDC),$(call SC_HANDOFF_ENV,$(corner))))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SC),shift,$(corner),$(HANDOFF_SC_DB),constraints/$(SC)_shift.sdc,))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SC),shift,$(corner),$(HANDOFF_SC_DB),$(SC_SHIFT_SDC),))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP),func,$(corner),$(HANDOFF_TOP_DB),$(TOP_SDC),$(call TOP_HANDOFF_ENV,$(corner))))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP),shift,$(corner),$(HANDOFF_TOP_DB),$(TOP_SHIFT_SDC),$(call TOP_HANDOFF_ENV,$(corner))))
 	$(call handoff_sdc,$(SC),func,$(SC_SDC),$(call handoff_run,$(HANDOFF_SC_DB),$(SC_RUN)))
-	$(call handoff_sdc,$(SC),shift,constraints/$(SC)_shift.sdc,$(call handoff_run,$(HANDOFF_SC_DB),$(SC_RUN)))
+	$(call handoff_sdc,$(SC),shift,$(SC_SHIFT_SDC),$(call handoff_run,$(HANDOFF_SC_DB),$(SC_RUN)))
 	$(call handoff_sdc,$(TOP),func,$(TOP_SDC),$(call handoff_run,$(HANDOFF_TOP_DB),$(TOP_RUN)))
 	$(call handoff_sdc,$(TOP),shift,$(TOP_SHIFT_SDC),$(call handoff_run,$(HANDOFF_TOP_DB),$(TOP_RUN)))
 

@@ -3,7 +3,7 @@
 # the bench of release 1.1's patched top, the power-up and four-state reset
 # runs, the partition's flow through placement with its equivalence check,
 # floorplan check and scan shift, and the early constraint checks of both
-# levels.
+# levels, of release 1.0 and of release 1.2's speed grade.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,5 +28,12 @@ step floorplan-sc make check-floorplan-sc
 step scan-shift-sc make scan-shift-sc
 step early-sc make early-sc
 step early-top make early-top
+
+# Release 1.2's speed grade: its generated constraints and faults, and the
+# early constraint checks of both of its levels
+step fast-constraints make fast-constraints-check
+step fast-faults make fast-faults-check
+step fast-early-sc make fast-early-sc
+step fast-early-top make fast-early-top
 
 finish ci

@@ -1,7 +1,9 @@
 # Partition settings by stage
 
 set design tracker_sc
-set flow_vts {RVT LVT}
+# Threshold sets that the flow reads and repair may use: RVT and LVT in
+# release 1.0; a speed grade names its own in FLOW_VTS.
+set flow_vts [expr {[info exists ::env(FLOW_VTS)] ? $::env(FLOW_VTS) : {RVT LVT}}]
 set flow_macros {fakeram7_128x64}
 set flow_extra_lef {}
 set flow_extra_liberty {}
@@ -76,11 +78,11 @@ set macro_clock_buffer BUFx8_ASAP7_75t_R
 # Signals route on M2 to M5 and the tree on M4 and M5, and M1 carries only
 # the pins and the router's ways into them. An M1 bridge that the router
 # drew between two vias on one pin broke V0.M1.AUX.3 of the kit's deck.
-# Fill takes the fillers and decaps of both Vts, since each Vt keeps its own
-# implant.
+# Fill takes the fillers and decaps of every Vt that the flow reads, since
+# each Vt keeps its own implant.
 set clock_layers M4-M5
 set bottom_route_layer M2
-set fill_cells [concat {*}[lmap vt {R L} {list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set fill_cells [concat {*}[lmap vt [lmap flavor $flow_vts {string range $flavor 0 end-2}] {list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 # Final reports and views
 set report_corners {slow typical fast}
