@@ -83,7 +83,8 @@ endef
 # SC_VTS names the partition's threshold sets for a speed grade; release 1.0
 # leaves it empty, and the partition's settings default to RVT and LVT.
 SC_VTS ?=
-SC_ENV = SDC=$(SC_SDC)$(if $(SC_VTS), FLOW_VTS="$(SC_VTS)")
+SC_VTS_ENV = $(if $(SC_VTS),FLOW_VTS="$(SC_VTS)")
+SC_ENV = SDC=$(SC_SDC)$(if $(SC_VTS), $(SC_VTS_ENV))
 $(eval $(call layout_stage,$(SC),floorplan,flow/floorplan_stage.tcl,$(SC_DIR)/synth/$(SC).v $(SC_SDC),$(SC_SETUP),$(SC_ENV) NETLIST=$(SC_DIR)/synth/$(SC).v))
 $(eval $(call layout_stage,$(SC),global,flow/global_place_stage.tcl,$(SC_DIR)/floorplan/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/floorplan/$(SC)))
 $(eval $(call layout_stage,$(SC),scan,flow/scan_stage.tcl,$(SC_DIR)/global/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/global/$(SC),.odb .def .v .chains))
@@ -210,8 +211,11 @@ scan-shift-top: $(TOP_SCAN_NETLIST) $(TOP_DIR)/scan/$(TOP).chains $(SCAN_NETLIST
 
 # Top clock trunk, the trees below its gates and the repairs after them, timed
 # on the routed partition's views
+# TOP_GRADE_ENV carries a speed grade's settings of the top's stages from
+# the tree on; release 1.0 leaves it empty.
+TOP_GRADE_ENV ?=
 TOP_CLOCK_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(word 1,$(SC_ROUTED_VIEWS)) PARTITION_LIB=$(word 2,$(SC_ROUTED_VIEWS)) \
-  PARTITION_LIB_SLOW=$(word 2,$(SC_ROUTED_VIEWS)) PARTITION_LIB_TYPICAL=$(word 3,$(SC_ROUTED_VIEWS)) PARTITION_LIB_FAST=$(word 4,$(SC_ROUTED_VIEWS))
+  PARTITION_LIB_SLOW=$(word 2,$(SC_ROUTED_VIEWS)) PARTITION_LIB_TYPICAL=$(word 3,$(SC_ROUTED_VIEWS)) PARTITION_LIB_FAST=$(word 4,$(SC_ROUTED_VIEWS))$(if $(TOP_GRADE_ENV), $(TOP_GRADE_ENV))
 $(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/place/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/place/$(TOP),.odb .def .v .spef))
 clock-top: $(TOP_DIR)/clock/$(TOP).odb
 .PHONY: clock-top
@@ -303,7 +307,7 @@ images: $(SC_DIR)/place/$(SC).def $(TOP_DIR)/place/$(TOP).def
 
 # Pictures of the routed levels for the run records
 image-sc: $(SC_DIR)/final/$(SC).def
-	LEVEL=$(SC) IN=$(SC_DIR)/final/$(SC) RESOLUTION=0.22 OUT=runs/$(RUN)_sc_routed.png $(IMAGE)
+	LEVEL=$(SC) IN=$(SC_DIR)/final/$(SC) $(SC_VTS_ENV) RESOLUTION=0.22 OUT=runs/$(RUN)_sc_routed.png $(IMAGE)
 .PHONY: image-sc
 
 # Picture of the routed top, on the routed partition's abstract
@@ -368,10 +372,12 @@ signoff:
 .PHONY: signoff
 
 # Release: the same from the committed files with sign-off's release bars,
-# then the hand-off views of its final layouts
+# then the hand-off views of release 1.1's and of the speed grade's final
+# layouts
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff RUN=release
+	$(MAKE) fast-handoff RUN=release
 .PHONY: release
 
 # Own checks of the targets that sign-off does not measure
@@ -395,7 +401,7 @@ SC_CHECK_DEF ?= $(SC_DIR)/$(SC_STAGE)/$(SC).def
 TOP_CHECK_DEF ?= $(TOP_DIR)/$(TOP_STAGE)/$(TOP).def
 check-utilization:
 	@failed=0; \
-	LEVEL=$(SC) DEF=$(SC_CHECK_DEF) $(call PNR_RUN,tests/check_utilization.tcl,$(SC_DIR)/check_utilization) > /dev/null 2>&1 || failed=1; \
+	LEVEL=$(SC) DEF=$(SC_CHECK_DEF) $(SC_VTS_ENV) $(call PNR_RUN,tests/check_utilization.tcl,$(SC_DIR)/check_utilization) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(SC_DIR)/check_utilization.log | sed 's/^/$(SC) /'; \
 	LEVEL=$(TOP) DEF=$(TOP_CHECK_DEF) $(TOP_ENV) $(call PNR_RUN,tests/check_utilization.tcl,$(TOP_DIR)/check_utilization) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(TOP_DIR)/check_utilization.log | sed 's/^/$(TOP) /'; \
@@ -421,7 +427,7 @@ TOP_CHECK_SPEF ?= $(TOP_DIR)/$(TOP_STAGE)/$(TOP).spef
 CLOCK_CORNER ?= slow
 check-clock:
 	@failed=0; \
-	LEVEL=$(SC) CORNER=$(CLOCK_CORNER) IN=$(SC_CHECK_DB) SPEF=$(SC_CHECK_SPEF) SDC=$(SC_SDC) \
+	LEVEL=$(SC) CORNER=$(CLOCK_CORNER) IN=$(SC_CHECK_DB) SPEF=$(SC_CHECK_SPEF) SDC=$(SC_SDC) $(SC_VTS_ENV) \
 	$(call PNR_RUN,tests/check_clock.tcl,$(SC_DIR)/check_clock) > /dev/null 2>&1 || failed=1; \
 	grep -E '^(check|note):|ERROR' $(SC_DIR)/check_clock.log | sed 's/^/$(SC) /'; \
 	LEVEL=$(TOP) CORNER=$(CLOCK_CORNER) IN=$(basename $(TOP_CHECK_NETLIST)) SPEF=$(TOP_CHECK_SPEF) SDC=$(TOP_SDC) $(TOP_ENV) \

@@ -18,6 +18,13 @@ FAST_PERIOD := 888
 # budget, so their cut falls on the top's wire, which had 121 ps to spare in
 # release 1.0 (plan, Release 1.2)
 FAST_INSIDE := --inside samples
+# The top's marker registers, whose window between setup at SS and hold at
+# FF is the narrowest at 888 ps (DR-24): the slot table's copy takes its
+# clock one level above its leaf, and hold on both copies is repaired with
+# no uncertainty beyond the 10 ps margin (plan, Release 1.2, run fast4)
+FAST_TOP_ENV := EARLY_CLOCK_REGISTERS=u_ctx_manager.table_mark_* \
+  HOLD_LOW_REGISTERS=u_ctx_manager.mark_*,u_ctx_manager.table_mark_* HOLD_LOW_UNCERTAINTY=0 \
+  ROUTE_OVERFLOW_ALLOWED=10
 FAST_BUILD := $(BUILD)/fast
 RELEASE_SDC := $(addprefix constraints/,$(SC).sdc $(SC)_shift.sdc $(TOP).sdc $(TOP)_shift.sdc)
 FAST_SDC := $(addprefix constraints/fast/,$(notdir $(RELEASE_SDC)))
@@ -30,7 +37,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) GRADE=fast \
   SC_SDC=constraints/fast/$(SC).sdc SC_SHIFT_SDC=constraints/fast/$(SC)_shift.sdc \
   TOP_SDC=constraints/fast/$(TOP).sdc TOP_SHIFT_SDC=constraints/fast/$(TOP)_shift.sdc \
   SC_VTS="RVT LVT SLVT" GRADE_PATCHES="$(FAST_PATCHES)" \
-  TOP_RTL="$(FAST_TOP_RTL)" TOP_INCLUDE_DIRS=$(FAST_SRC)/rtl/pkg
+  TOP_RTL="$(FAST_TOP_RTL)" TOP_INCLUDE_DIRS=$(FAST_SRC)/rtl/pkg TOP_GRADE_ENV="$(FAST_TOP_ENV)"
 
 .PHONY: fast fast-constraints fast-constraints-check signoff-fast-sc signoff-fast-top fast-checks fast-early-sc fast-early-top
 

@@ -6,10 +6,14 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 # RELEASE picks the top: 1.1, the lock indication ECO, or 1.0. The
-# partition is the same in both.
-RELEASE ?= 1.1
+# partition is the same in both. In the speed grade's make (make
+# fast-handoff) the views are release 1.2's, both levels from the grade's
+# own build.
+RELEASE ?= $(if $(filter fast,$(GRADE)),1.2,1.1)
+HANDOFF_GRADE = $(if $(filter fast,$(GRADE)),fast (1.125 GHz),1.0625 GHz)
+HANDOFF_PERIOD = $(if $(filter fast,$(GRADE)),888,941)
 HANDOFF_SC_DB ?= $(SC_DIR)/final/$(SC).odb
-HANDOFF_TOP_DB ?= $(if $(filter 1.0,$(RELEASE)),$(TOP_DIR)/final/$(TOP).odb,$(ECO_DIR)/layout/$(TOP).odb)
+HANDOFF_TOP_DB ?= $(if $(filter 1.0 1.2,$(RELEASE)),$(TOP_DIR)/final/$(TOP).odb,$(ECO_DIR)/layout/$(TOP).odb)
 HANDOFF_SC_LEF ?= $(word 1,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_slow ?= $(word 2,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_typical ?= $(word 3,$(SC_ROUTED_VIEWS))
@@ -79,7 +83,7 @@ handoff:
 	$(foreach level,SC TOP,$(foreach type,.odb .def .v .gds,cp $(basename $(HANDOFF_$(level)_DB))$(type) $(HANDOFF_DIR)/$($(level))$(type);))
 	cp $(HANDOFF_SC_LEF) $(HANDOFF_DIR)/$(SC).lef
 
-	echo "# release $(RELEASE)" > $(HANDOFF_DIR)/manifest.txt
+	echo "# release $(RELEASE), grade $(HANDOFF_GRADE), dsp_clk period $(HANDOFF_PERIOD) ps" > $(HANDOFF_DIR)/manifest.txt
 	echo "# file level view corner_or_mode run commit" >> $(HANDOFF_DIR)/manifest.txt
 	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).odb,$($(level)),database,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))
 	$(foreach level,SC TOP,$(call handoff_entry,$($(level)).def,$($(level)),def,-,$(call handoff_run,$(HANDOFF_$(level)_DB),$($(level)_RUN))))

@@ -164,6 +164,29 @@ proc hold_port_tree {port} {
   utl::report "Held $count nets of the $port tree"
 }
 
+# Registers whose hold a speed grade repairs to a lower target: the clock
+# pins named by HOLD_LOW_REGISTERS (instance patterns, comma-separated) carry the hold
+# uncertainty HOLD_LOW_UNCERTAINTY (ps) while hold is repaired, and the
+# clock's own 8 ps after it. Without them, as in release 1.0, nothing changes.
+proc set_repair_hold_uncertainty {during} {
+  if {![info exists ::env(HOLD_LOW_REGISTERS)] || $::env(HOLD_LOW_REGISTERS) eq ""} {
+    return
+  }
+  set pins {}
+  foreach pattern [split $::env(HOLD_LOW_REGISTERS) ,] {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  require {[llength $pins] > 0} "no register matches $::env(HOLD_LOW_REGISTERS)"
+  set_clock_uncertainty -hold [expr {$during ? $::env(HOLD_LOW_UNCERTAINTY) : 8}] $pins
+  if {$during} {
+    utl::report "Hold of [llength $pins] registers repaired with $::env(HOLD_LOW_UNCERTAINTY) ps of uncertainty"
+  }
+}
+
 # Clock pins of the level's SRAMs
 proc sram_clock_pins {} {
   set pins {}

@@ -23,7 +23,9 @@ hold_port_tree $scan_enable
 # repaired again with the same margins, rerouting what changed.
 set sram_clocks [sram_clock_pins]
 set_clock_uncertainty -hold $macro_hold_margin $sram_clocks
+set_repair_hold_uncertainty 1
 repair_on_extracted_wires $setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] $route_layers
+set_repair_hold_uncertainty 0
 set_clock_uncertainty -hold 0 $sram_clocks
 
 # Fill

@@ -39,7 +39,9 @@ set macro_clock_pins [sram_clock_pins]
 hold_port_tree $scan_enable
 repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $macro_hold_margin $macro_clock_pins
+set_repair_hold_uncertainty 1
 repair_timing -hold -hold_margin $hold_margin
+set_repair_hold_uncertainty 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -28,7 +28,9 @@ set sram_clocks [sram_clock_pins]
 set_clock_uncertainty -hold $macro_hold_margin $sram_clocks
 remove_fillers
 release_scan_enable_tree
+set_repair_hold_uncertainty 1
 repair_on_extracted_wires $eco_setup_margin $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] $route_layers
+set_repair_hold_uncertainty 0
 hold_port_tree $scan_enable
 set_clock_uncertainty -hold 0 $sram_clocks
 filler_placement $fill_cells

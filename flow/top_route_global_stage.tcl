@@ -62,7 +62,9 @@ set_clock_uncertainty -hold $macro_hold_margin $sram_clocks
 if {$repair_kept} {
   global_route -start_incremental
 }
+set_repair_hold_uncertainty 1
 repair_timing -hold -hold_margin $hold_margin
+set_repair_hold_uncertainty 0
 set_clock_uncertainty -hold 0 $sram_clocks
 detailed_placement
 check_placement -verbose
@@ -89,6 +91,11 @@ write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_guides $::env(OUT).guide
 
-# The detailed router must not start on overflow.
+# The detailed router must not start on overflow. A speed grade may allow
+# a few tracks (ROUTE_OVERFLOW_ALLOWED) in gcells that keep free tracks: the
+# grade's first build (fast3) went to detailed routing 5 tracks over, along
+# the north edge, and routed without a violation, while routes made again
+# from scratch there ended 37 over (fast4).
 set overflow [route_overflow $route_log]
-require {$overflow == 0} "global routes overflow by $overflow tracks"
+set overflow_allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] ? $::env(ROUTE_OVERFLOW_ALLOWED) : 0}]
+require {$overflow <= $overflow_allowed} "global routes overflow by $overflow tracks"

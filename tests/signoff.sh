@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Release 1.0's two levels and release 1.1's ECO from the committed files to
-# GDS, their whole sign-off runs and the project's own checks on the final
-# layouts. Each step runs whatever an earlier one left.
+# Release 1.0's two levels, release 1.1's ECO and release 1.2's speed grade
+# from the committed files to GDS, their whole sign-off runs and the
+# project's own checks on the final layouts. Each step runs whatever an
+# earlier one left.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,5 +31,11 @@ step eco make eco THREADS="$threads"
 step signoff-eco make signoff-eco SIGNOFF_THREADS=4
 step eco-own-checks make eco-checks
 step eco-xprop-netlist make check-xprop XPROP_NETLIST="$eco_top $final_sc"
+
+# Release 1.2: the 1.125 GHz speed grade, both levels built afresh
+step fast-layout make fast THREADS="$threads"
+step signoff-fast-sc make signoff-fast-sc THREADS="$threads"
+step signoff-fast-top make signoff-fast-top SIGNOFF_THREADS=4
+step fast-own-checks make fast-checks
 
 finish signoff

@@ -87,6 +87,47 @@ foreach iterm $macro_clocks {
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], fed from [$parent getName] above leaf [$best getName]"
 }
 
+# Registers clocked one level above their leaf
+# A speed grade may name registers (EARLY_CLOCK_REGISTERS, instance patterns,
+# comma-separated) that take their clock from the net above their leaf
+# buffer, about one buffer earlier, ahead of every repair. The slot table's
+# marker copy is the one: at 888 ps its output paths miss by 16 ps in the
+# cycle after capture (DR-23), while its input paths are bound by the hold
+# buffers that the markers need at FF, which an earlier clock makes fewer.
+if {[info exists ::env(EARLY_CLOCK_REGISTERS)] && $::env(EARLY_CLOCK_REGISTERS) ne ""} {
+  set patterns [split $::env(EARLY_CLOCK_REGISTERS) ,]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set named 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set named 1
+      }
+    }
+    if {!$named} {
+      continue
+    }
+    set leaf_buffer ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    require {$leaf_buffer ne "" && [string match BUF* [[$leaf_buffer getMaster] getName]]} \
+      "[$inst getName] has no leaf buffer on its clock"
+    set parent [[$leaf_buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+  }
+  require {$moved > 0} "no register matches $::env(EARLY_CLOCK_REGISTERS)"
+  utl::report "$moved registers take their clock from the net above their leaf buffer"
+}
+
 # Test clock into the hclk mux
 # In test modes both roots take scan_clk. The hclk tree, with under a hundred
 # registers, then reached them about 250 ps before gclk_top's tree reached
