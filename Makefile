@@ -125,7 +125,7 @@ SC_CELL_GDS = $(foreach vt,$(SC_GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt
 # The merged file is written once more without time stamps, so that the
 # same DEF always gives the same GDS and the hash that sign-off recorded.
 $(eval $(call stamp_rule,$(SC_DIR)/gds.stamp,$(SC) gds,$(SC_DIR)/final/$(SC).def))
-$(SC_DIR)/final/$(SC).gds: $(SC_DIR)/gds.stamp
+$(SC_DIR)/final/$(SC).gds: $(SC_DIR)/gds.stamp $(SC_DIR)/final/done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(SC_DIR)/final/klayout.lyt \
 	  --lef-files $(SC_LEFS) --reference-dir $(SC_DIR)/final --map-files > $(SC_DIR)/final/gds.log 2>&1
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(SC) -rd in_def=$(SC_DIR)/final/$(SC).def -rd in_files="$(SC_CELL_GDS)" \
@@ -230,7 +230,20 @@ $(eval $(call layout_stage,$(TOP),route,flow/top_route_stage.tcl,$(TOP_DIR)/rout
 $(eval $(call layout_stage,$(TOP),finish,flow/finish_stage.tcl,$(TOP_DIR)/route/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route/$(TOP)))
 $(eval $(call layout_stage,$(TOP),eco,flow/top_eco_stage.tcl,$(TOP_DIR)/finish/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/finish/$(TOP)))
 $(eval $(call layout_stage,$(TOP),eco_shift,flow/top_eco_shift_stage.tcl,$(TOP_DIR)/eco/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/eco/$(TOP)))
-$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/eco_shift/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/eco_shift/$(TOP),.odb .def .v .spef))
+# A speed grade may swap the thresholds of the hold buffers on its port
+# paths after the repairs (TOP_PORT_SWAP names the registers): one stage at
+# SS swaps, one at FF takes back what hold cannot spare. Release 1.0 has
+# none, and its final stage reads the shift repair's database.
+TOP_PORT_SWAP ?=
+ifneq ($(TOP_PORT_SWAP),)
+TOP_PORT_SWAP_ENV = PORT_SWAP_REGISTERS=$(TOP_PORT_SWAP) PORT_SWAP_SETUP=5 PORT_SWAP_HOLD=5
+$(eval $(call layout_stage,$(TOP),port_setup,flow/top_port_swap_stage.tcl,$(TOP_DIR)/eco_shift/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) $(TOP_PORT_SWAP_ENV) CORNER=slow IN=$(TOP_DIR)/eco_shift/$(TOP),.odb .def .v .swaps))
+$(eval $(call layout_stage,$(TOP),port_hold,flow/top_port_swap_stage.tcl,$(TOP_DIR)/port_setup/$(TOP).odb $(TOP_DIR)/port_setup/$(TOP).swaps $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) $(TOP_PORT_SWAP_ENV) CORNER=fast IN=$(TOP_DIR)/port_setup/$(TOP),.odb .def .v .swaps))
+TOP_FINAL_IN = port_hold
+else
+TOP_FINAL_IN = eco_shift
+endif
+$(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/$(TOP_FINAL_IN)/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/$(TOP_FINAL_IN)/$(TOP),.odb .def .v .spef))
 route-global-top: $(TOP_DIR)/route_global/$(TOP).odb
 route-top: $(TOP_DIR)/route/$(TOP).odb
 finish-top: $(TOP_DIR)/finish/$(TOP).odb
@@ -243,7 +256,7 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PL
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(word 1,$(SC_ROUTED_VIEWS))
 TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SC_DIR)/final/$(SC).gds)
 $(eval $(call stamp_rule,$(TOP_DIR)/gds.stamp,$(TOP) gds,$(TOP_DIR)/final/$(TOP).def $(SC_DIR)/final/$(SC).gds))
-$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/gds.stamp
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/gds.stamp $(TOP_DIR)/final/done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(TOP_DIR)/final/klayout.lyt \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)/final --map-files > $(TOP_DIR)/final/gds.log 2>&1
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final/$(TOP).def -rd in_files="$(TOP_CELL_GDS)" \

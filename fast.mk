@@ -19,12 +19,17 @@ FAST_PERIOD := 888
 # release 1.0 (plan, Release 1.2)
 FAST_INSIDE := --inside samples
 # The top's marker registers, whose window between setup at SS and hold at
-# FF is the narrowest at 888 ps (DR-24): the slot table's copy takes its
-# clock one level above its leaf, and hold on both copies is repaired with
-# no uncertainty beyond the 10 ps margin (plan, Release 1.2, run fast4)
-FAST_TOP_ENV := EARLY_CLOCK_REGISTERS=u_ctx_manager.table_mark_* \
+# FF is the narrowest at 888 ps (DR-24): hold on both marker copies is
+# repaired with no uncertainty beyond the 10 ps margin, and the slot table's
+# copy, whose output paths run 840 ps of logic in the cycle after capture
+# (DR-23), takes SLVT scan flops (plan, Release 1.2, runs fast5 and fast6)
+FAST_TOP_ENV := SLVT_REGISTERS=u_ctx_manager.table_mark_* \
   HOLD_LOW_REGISTERS=u_ctx_manager.mark_*,u_ctx_manager.table_mark_* HOLD_LOW_UNCERTAINTY=0 \
   ROUTE_OVERFLOW_ALLOWED=10
+# After the routed repairs, hold buffers on the marker inputs that miss
+# setup at SS take their SLVT twin while FF hold keeps 5 ps (DR-24, run
+# fast6)
+FAST_PORT_SWAP := u_ctx_manager.mark_*,u_ctx_manager.table_mark_*
 FAST_BUILD := $(BUILD)/fast
 RELEASE_SDC := $(addprefix constraints/,$(SC).sdc $(SC)_shift.sdc $(TOP).sdc $(TOP)_shift.sdc)
 FAST_SDC := $(addprefix constraints/fast/,$(notdir $(RELEASE_SDC)))
@@ -37,7 +42,8 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) GRADE=fast \
   SC_SDC=constraints/fast/$(SC).sdc SC_SHIFT_SDC=constraints/fast/$(SC)_shift.sdc \
   TOP_SDC=constraints/fast/$(TOP).sdc TOP_SHIFT_SDC=constraints/fast/$(TOP)_shift.sdc \
   SC_VTS="RVT LVT SLVT" GRADE_PATCHES="$(FAST_PATCHES)" \
-  TOP_RTL="$(FAST_TOP_RTL)" TOP_INCLUDE_DIRS=$(FAST_SRC)/rtl/pkg TOP_GRADE_ENV="$(FAST_TOP_ENV)"
+  TOP_RTL="$(FAST_TOP_RTL)" TOP_INCLUDE_DIRS=$(FAST_SRC)/rtl/pkg TOP_GRADE_ENV="$(FAST_TOP_ENV)" \
+  TOP_PORT_SWAP="$(FAST_PORT_SWAP)"
 
 .PHONY: fast fast-constraints fast-constraints-check signoff-fast-sc signoff-fast-top fast-checks fast-early-sc fast-early-top
 

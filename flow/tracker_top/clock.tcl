@@ -128,6 +128,40 @@ if {[info exists ::env(EARLY_CLOCK_REGISTERS)] && $::env(EARLY_CLOCK_REGISTERS) 
   utl::report "$moved registers take their clock from the net above their leaf buffer"
 }
 
+# Registers in SLVT
+# A speed grade may name registers (SLVT_REGISTERS, instance patterns,
+# comma-separated) whose scan flops take the SLVT twin of their master ahead
+# of every repair, for a shorter clock-to-output on the paths they launch.
+# The slot table's marker copy is the one at 888 ps (DR-23): its output
+# paths run about 840 ps of logic to slot_leaf, so the earlier launch leaves
+# their hold at FF far from the margin, while its inputs' hold depends on
+# its clock and hold time, not on its launch.
+if {[info exists ::env(SLVT_REGISTERS)] && $::env(SLVT_REGISTERS) ne ""} {
+  set patterns [split $::env(SLVT_REGISTERS) ,]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(SDF\w+_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} {
+      continue
+    }
+    set named 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set named 1
+      }
+    }
+    if {!$named || $vt eq "SL"} {
+      continue
+    }
+    set master [$db findMaster ${stem}SL]
+    require {$master ne "NULL"} "no SLVT twin of $master_name"
+    $inst swapMaster $master
+    incr swapped
+  }
+  require {$swapped > 0} "no register matches $::env(SLVT_REGISTERS)"
+  utl::report "$swapped registers take the SLVT twin of their master"
+}
+
 # Test clock into the hclk mux
 # In test modes both roots take scan_clk. The hclk tree, with under a hundred
 # registers, then reached them about 250 ps before gclk_top's tree reached
