@@ -229,7 +229,10 @@ $(eval $(call layout_stage,$(TOP),route_global,flow/top_route_global_stage.tcl,$
 $(eval $(call layout_stage,$(TOP),route,flow/top_route_stage.tcl,$(TOP_DIR)/route_global/$(TOP).odb $(TOP_DIR)/route_global/$(TOP).guide,$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route_global/$(TOP)))
 $(eval $(call layout_stage,$(TOP),finish,flow/finish_stage.tcl,$(TOP_DIR)/route/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/route/$(TOP)))
 $(eval $(call layout_stage,$(TOP),eco,flow/top_eco_stage.tcl,$(TOP_DIR)/finish/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/finish/$(TOP)))
-$(eval $(call layout_stage,$(TOP),eco_shift,flow/top_eco_shift_stage.tcl,$(TOP_DIR)/eco/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/eco/$(TOP)))
+# TOP_SHIFT_HOLD_ENV carries a speed grade's settings of the shift repair
+# on the routed top; release 1.0 leaves it empty.
+TOP_SHIFT_HOLD_ENV ?=
+$(eval $(call layout_stage,$(TOP),eco_shift,flow/top_eco_shift_stage.tcl,$(TOP_DIR)/eco/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC)$(if $(TOP_SHIFT_HOLD_ENV), $(TOP_SHIFT_HOLD_ENV)) IN=$(TOP_DIR)/eco/$(TOP)))
 # A speed grade may swap the thresholds of the hold buffers on its port
 # paths after the repairs (TOP_PORT_SWAP names the registers): one stage at
 # SS swaps, one at FF takes back what hold cannot spare. Release 1.0 has

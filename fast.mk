@@ -16,16 +16,24 @@
 FAST_PERIOD := 888
 # The partition keeps release 1.0's 216 ps for its samples after their
 # budget, so their cut falls on the top's wire, which had 121 ps to spare in
-# release 1.0 (plan, Release 1.2)
-FAST_INSIDE := --inside samples
+# release 1.0 (plan, Release 1.2); the top's sample inputs keep the
+# specification's 425 ps
+FAST_INSIDE := --inside $(SC):samples
 # The top's marker registers, whose window between setup at SS and hold at
 # FF is the narrowest at 888 ps (DR-24): hold on both marker copies is
 # repaired with no uncertainty beyond the 10 ps margin, and the slot table's
 # copy, whose output paths run 840 ps of logic in the cycle after capture
-# (DR-23), takes SLVT scan flops (plan, Release 1.2, runs fast5 and fast6)
+# (DR-23), takes SLVT scan flops (plan, Release 1.2, runs fast5 and fast6).
+# M2 to M4 hold 22% of their tracks from the global router, not 25%: the
+# grade's routes crowd the top gcell row along the north edge, where fast7's
+# ended 78 tracks over and fast8's none (run record Speed grade fast)
 FAST_TOP_ENV := SLVT_REGISTERS=u_ctx_manager.table_mark_* \
   HOLD_LOW_REGISTERS=u_ctx_manager.mark_*,u_ctx_manager.table_mark_* HOLD_LOW_UNCERTAINTY=0 \
-  ROUTE_OVERFLOW_ALLOWED=10
+  PIN_LAYER_ADJUSTMENT=0.22
+# The AHB side's registers get their shift hold repaired on the routed top
+# with 35 ps of uncertainty in place of 8, since the flow reads their test
+# clock's long wire about 31 ps faster at FF than sign-off does (fast8)
+FAST_SHIFT_HOLD_ENV := SHIFT_HOLD_REGISTERS=u_ahb_regs.u_slave.* SHIFT_HOLD_UNCERTAINTY=35
 # After the routed repairs, hold buffers on the marker inputs that miss
 # setup at SS take their SLVT twin while FF hold keeps 5 ps (DR-24, run
 # fast6)
@@ -43,7 +51,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) GRADE=fast \
   TOP_SDC=constraints/fast/$(TOP).sdc TOP_SHIFT_SDC=constraints/fast/$(TOP)_shift.sdc \
   SC_VTS="RVT LVT SLVT" GRADE_PATCHES="$(FAST_PATCHES)" \
   TOP_RTL="$(FAST_TOP_RTL)" TOP_INCLUDE_DIRS=$(FAST_SRC)/rtl/pkg TOP_GRADE_ENV="$(FAST_TOP_ENV)" \
-  TOP_PORT_SWAP="$(FAST_PORT_SWAP)"
+  TOP_PORT_SWAP="$(FAST_PORT_SWAP)" TOP_SHIFT_HOLD_ENV="$(FAST_SHIFT_HOLD_ENV)"
 
 .PHONY: fast fast-constraints fast-constraints-check signoff-fast-sc signoff-fast-top fast-checks fast-early-sc fast-early-top
 

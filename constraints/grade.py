@@ -6,12 +6,14 @@ partition) and the one-period crossing bounds (set_max_delay) set to the
 grade's period. Every other line, the external delays included, stays as
 released: the specification's port delays are the neighbours' and absolute,
 so the whole cut of the period falls inside the block. Inside the block, a
-budget named with --inside (an SDC variable of ports) keeps the block's own
-share of the period, so that the cut falls on the level above: its -max
-delay moves by the grade's period less the release's. Shift mode runs on
+budget named with --inside LEVEL:VARIABLE (an SDC variable of ports in the
+constraints of that level, the file's name less .sdc or _shift.sdc) keeps the level's
+own share of the period, so that the cut falls on the level above: its -max
+delay moves by the grade's period less the release's. The same variable in
+another level's file stays as released. Shift mode runs on
 scan_clk alone and comes out unchanged but for its header.
 
-    python3 constraints/grade.py --grade fast --period 888 --inside samples \
+    python3 constraints/grade.py --grade fast --period 888 --inside tracker_sc:samples \
         --out constraints/fast constraints/tracker_sc.sdc ...
     python3 constraints/grade.py --check ...    compares with the committed files
 
@@ -26,8 +28,10 @@ import sys
 MAIN_CLOCKS = ("dsp_clk", "gclk_sc")
 
 
-def grade_text(path, grade, period, inside):
+def grade_text(path, grade, period, inside_all):
     text = path.read_text()
+    # A level's shift-mode file (LEVEL_shift.sdc) belongs to the level
+    inside = [variable for level, variable in inside_all if path.stem in (level, f"{level}_shift")]
     clock = re.search(r"^create_clock -name (\S+) -period (\d+) ", text, re.M)
     if clock is None:
         raise SystemExit(f"{path}: no create_clock line")
@@ -68,15 +72,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--grade", required=True)
     parser.add_argument("--period", required=True, type=int, help="ps")
-    parser.add_argument("--inside", action="append", default=[],
-                        help="an SDC variable of ports whose budget keeps the block's share")
+    parser.add_argument("--inside", action="append", default=[], metavar="LEVEL:VARIABLE",
+                        help="an SDC variable of ports in LEVEL's file whose budget keeps the level's share")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--check", action="store_true", help="compare with the files in --out")
     parser.add_argument("sdc", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
+    inside = []
+    for value in args.inside:
+        level, colon, variable = value.partition(":")
+        if not colon or not level or not variable:
+            raise SystemExit(f"--inside {value}: give LEVEL:VARIABLE")
+        if not any(path.stem == level for path in args.sdc):
+            raise SystemExit(f"--inside {value}: no file of level {level}")
+        inside.append((level, variable))
     stale = 0
     for path in args.sdc:
-        text, count = grade_text(path, args.grade, args.period, args.inside)
+        text, count = grade_text(path, args.grade, args.period, inside)
         target = args.out / path.name
         if args.check:
             if not target.exists() or target.read_text() != text:

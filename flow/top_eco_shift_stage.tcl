@@ -25,6 +25,26 @@ tee -append -file $summary {report_tns -min}
 # Shift has microseconds of setup in hand, so only hold is aimed at. The
 # stage before repairs func alone, and its buffers and moves can cost shift
 # hold.
+# A speed grade may repair the shift hold of registers named by
+# SHIFT_HOLD_REGISTERS (instance patterns, comma-separated) with a larger
+# hold uncertainty (SHIFT_HOLD_UNCERTAINTY, ps). The AHB side's registers take
+# their test clock over the 278 um wire from the scan_clk pin, which this
+# stage's extraction reads about 31 ps faster at FF than sign-off's: on
+# fast8 the flow read +14.7 ps of shift hold at FF into the dsp ready
+# synchronizer where sign-off read -12.7 ps.
+if {[info exists ::env(SHIFT_HOLD_REGISTERS)] && $::env(SHIFT_HOLD_REGISTERS) ne ""} {
+  set pins {}
+  foreach pattern [split $::env(SHIFT_HOLD_REGISTERS) ,] {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  require {[llength $pins] > 0} "no register matches $::env(SHIFT_HOLD_REGISTERS)"
+  set_clock_uncertainty -hold $::env(SHIFT_HOLD_UNCERTAINTY) $pins
+  utl::report "Shift hold of [llength $pins] registers repaired with $::env(SHIFT_HOLD_UNCERTAINTY) ps of uncertainty"
+}
 remove_fillers
 repair_on_extracted_wires 0 $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] $route_layers
 filler_placement $fill_cells

@@ -30,7 +30,13 @@ read_constraints $::env(SDC)
 # against the east column.
 set_routing_layers -signal $signal_layers
 set_routing_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M4 0.25
+# A speed grade may hold fewer tracks on M2 to M4 (PIN_LAYER_ADJUSTMENT):
+# the grade's routes crowd the top gcell row along the north edge, which
+# the last gcell stretches to 1.08 um, on M2 and M4 beside the AHB side's
+# cells. With a quarter held, fast7's routes ended 78 tracks over there; with
+# 22% held, fast8's ended with none, and with 20%, one track.
+set pin_layer_adjustment [expr {[info exists ::env(PIN_LAYER_ADJUSTMENT)] ? $::env(PIN_LAYER_ADJUSTMENT) : 0.25}]
+set_global_routing_layer_adjustment M2-M4 $pin_layer_adjustment
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
@@ -91,11 +97,6 @@ write_db $::env(OUT).odb
 write_def $::env(OUT).def
 write_guides $::env(OUT).guide
 
-# The detailed router must not start on overflow. A speed grade may allow
-# a few tracks (ROUTE_OVERFLOW_ALLOWED) in gcells that keep free tracks: the
-# grade's first build (fast3) went to detailed routing 5 tracks over, along
-# the north edge, and routed without a violation, while routes made again
-# from scratch there ended 37 over (fast4).
+# The detailed router must not start on overflow.
 set overflow [route_overflow $route_log]
-set overflow_allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] ? $::env(ROUTE_OVERFLOW_ALLOWED) : 0}]
-require {$overflow <= $overflow_allowed} "global routes overflow by $overflow tracks"
+require {$overflow == 0} "global routes overflow by $overflow tracks"
