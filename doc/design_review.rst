@@ -11,7 +11,10 @@ every cycle of one subcarrier a row of their own, with the rule that the
 interface specification states for them. DR-18 to DR-21 came from a review
 of the release 1.1 change (lock indication of the live leaf), worked through
 with the requirements, the whole plan and the released interface
-specification before the change was made. Each fix is now part of the plan
+specification before the change was made. DR-22 to DR-26 came from a review of
+the release 1.2 speed grade, which recomputed the grade's budgets at 888 ps
+from the requirements, the whole plan, the locked limits and the released
+project before the grade was built. Each fix is now part of the plan
 or the interface specification.
 
 Tests are runs of the top testbench (``+test=workload``, ``markers``,
@@ -377,3 +380,89 @@ DR-4 plant) were all caught.
      - Passes (eco1): 286 cells added against 300, no start cell moved,
        removed or resized, 2,290 nets rerouted against 2,500
        (``runs/eco.rst``).
+   * - DR-22
+     - Release 1.2. The grade signed off with release 1.1's design files,
+       whose main clock has a period and target of 0.941 ns. Sign-off runs
+       the workload at that period and wants the clock with the most
+       registers within 1% of the constraints' (0.888 ns), so the power
+       check fails at both levels, drop has no valid power, and the top's
+       sum of the partitions' power carries the error up.
+     - serious
+     - Each level of the grade has a design file of its own, equal to
+       release 1.1's but for the main clock's period and target of
+       0.888 ns.
+     - sign-off of ``tracker_sc-fast`` and ``tracker_top-fast``: ``power``
+       and ``ir`` with the workload at 888 ps, and the goal on
+       ``period_ns``
+     - Passes in the partition (fast2, whole run): 14.3 mW with the
+       workload at 888 ps against 13.5 mW at 941 ps, drop within its
+       share, ``period_ns`` 0.888. The top (fast9, whole run): 137.7 mW
+       with the workload at 888 ps against 130.3 mW at 941 ps, drop 1.65%
+       and 1.71%, ``period_ns`` 0.888.
+   * - DR-23
+     - Release 1.2. The top had no stated way to find its 29 ps, and the
+       example restructure chose a slot owner a cycle ahead. A cold leaf's
+       marker captured at edge 0 with seven slots busy then misses the free
+       slot of that cycle, waits 8 cycles and has its master word read at
+       edge 9, past the 8-cycle restore bound and off the model's cycles.
+     - serious
+     - Only marker-independent terms may be computed ahead; the marker
+       compare, rank match and bypass stay in the cycle after capture, and
+       that cycle is budgeted at 888 ps before layout (plan, Release 1.2).
+       The grade's layout closed the group without it: the slot table's
+       marker copy takes SLVT scan flops, so the grade's RTL is release
+       1.1's. An earlier clock for the copy closed it too (fast5) but broke
+       the 100 ps skew across the hierarchy, and was dropped.
+     - the top bench's runs on the grade's RTL in its sign-off, unchanged
+       (``markers`` and ``backtoback`` among them), and the grade's worst
+       paths before and after
+     - Passes: the grade's RTL is release 1.1's, whose bench passes in the
+       grade's sign-off (16 of 16 runs). The group ``table_mark_leaf`` to
+       ``slot_leaf`` read -15.9 ps in fast3's own report and +7.6 ps in
+       the flat check at SS on fast8 and fast9 (run record Speed grade fast).
+   * - DR-24
+     - Release 1.2 (minor). The slot table's marker copy is a second capture
+       register on the marker inputs, up to about 200 um from the pins; at
+       888 ps its wire has about 207 ps after uncertainty and setup.
+     - minor
+     - Its placement and buffering are budgeted with the port budgets
+       (plan, Release 1.2), and its hold, which the inputs need at FF, is
+       repaired with no uncertainty beyond the margin, so that the window
+       holds both sides. Read without credit for the common clock path
+       between the input delay's reference register and the capture, the
+       window is about 20 ps wide, so a scripted ECO on the routed top
+       gives the marker inputs' hold buffers that miss 5 ps of setup at SS
+       their SLVT twin while FF hold keeps 5 ps.
+     - the grade's sign-off port-path slack on ``mrk_*`` at SS, and the
+       flat check at SS and FF
+     - Passes on fast9: the flat check reads +5.2 ps of setup at SS
+       (``mrk_leaf[21]``) and +6.4 ps of hold at FF (``mrk_leaf[18]``) on
+       the marker inputs, where fast5 read -21.3 ps on 20 of them; the
+       copy's inputs read -17.5 ps in fast3's own report. The ECO swapped
+       89 hold buffers on 71 of those paths. Sign-off's whole run of fast9
+       passes with +14.5 ps of setup at SS.
+   * - DR-25
+     - Release 1.2 (minor). An SLVT scan flop's clock-to-output at FF is
+       about 13.5 ps shorter than RVT's, more than the partition's +10.1 ps
+       and the top's +7.5 ps (shift) hold margins, and the partition has
+       about 20 um2 for hold buffers.
+     - minor
+     - Repair swaps combinational cells on setup-critical paths; the scan
+       flops are kept from repair, so no register changes threshold.
+     - hold at FF in both modes at both levels, and the partition's
+       utilization check
+     - Passes in the partition (fast2): hold +10.0 ps in both modes at
+       sign-off, 57% utilization in the flow, 14.2% SLVT. The top (fast9),
+       where the slot table's copy and 89 marker hold buffers take SLVT:
+       hold at FF +10.1 ps (func) and +5.2 ps (shift) at sign-off, +6.4 ps (func) and +6.2 ps
+       (shift) in the flat check, 27.1% SLVT.
+   * - DR-26
+     - Release 1.2 (minor). The crossings' bounds of one dsp period (AHB
+       held words, resets) stayed at 941 ps, so at 888 ps a held word may
+       settle 53 ps after its synchronized request is first used.
+     - minor
+     - The bounds follow the grade's period: the generator of the grade's
+       constraints sets every one-period ``set_max_delay`` to 888 ps.
+     - the grade's sign-off crossing and slack checks in ``func``
+     - Constraints at 888 ps (``constraints/fast``); the top's timing
+       groups and crossings pass at 888 ps in fast9's whole run.

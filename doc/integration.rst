@@ -20,6 +20,45 @@ section Outline from the routed areas. The positions and arrivals in these
 notes are measured on the routed top of run46 (commit 812369b) with the
 partition of run35 in all eight places.
 
+Speed grades
+------------
+
+Release 1.2 adds the grade ``fast`` of release 1.1's design: ``dsp_clk``
+and the gated clocks at 1.125 GHz (timed at 888 ps) for a 4.5 GBd
+subcarrier, beside the 1.0625 GHz grade of releases 1.0 and 1.1. Both grades
+have the same ports, registers, cycles, outlines (185.76 x 278.10 um at the
+top, 76.41 x 69.12 um for the partition), pin positions and chip-level
+pins, so the chip takes either in the same place. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade of releases 1.0 and 1.1
+     - Grade ``fast`` (release 1.2)
+   * - ``dsp_clk`` and gated clocks
+     - 1.0625 GHz, 941 ps
+     - 1.125 GHz, 888 ps
+   * - Subcarrier symbol rate
+     - 4.25 GBd
+     - 4.5 GBd
+   * - Neighbours' budgets at the ports
+     - 425, 612, 470 and 1,000 ps
+     - the same, absolute: the cut of the period is taken inside the block
+   * - AHB crossing and reset bounds
+     - 941 ps
+     - 888 ps
+   * - Timing views and netlists
+     - release 1.0's partition, release 1.1's top
+     - the grade's own, built afresh at 888 ps (``make fast``); the partition
+       uses SLVT cells beside RVT and LVT
+   * - Constraints
+     - ``constraints/``
+     - ``constraints/fast/``
+
+The grade's power, drop and timing figures are in the README's targets
+table and in runs/, each with the run that measured it.
+
 Release 1.1 and its changes
 ---------------------------
 
@@ -550,6 +589,33 @@ the top's own logic moves by less than 0.05 mW. The release 1.0 run (``make sign
 394bf5f) rebuilt the same layouts, byte for byte, and its sign-off runs gave
 the same figures.
 
+The speed grade ``fast`` (release 1.2's candidate) runs its workload at
+888 ps in its own sign-off runs, whose design files give the main clock
+that period (DR-22). Its partition is run fast2's layout, rebuilt at commit
+``ca1dbf3``, and its top is run fast9's.
+
+.. list-table:: Grade ``fast``: workload power at TT and static IR drop
+   :header-rows: 1
+
+   * - Part
+     - Grade ``fast`` (888 ps)
+     - Releases 1.0 and 1.1 (941 ps)
+   * - each partition, with its SRAM
+     - 14.3 mW
+     - 13.5 mW
+   * - block
+     - 137.7 mW
+     - 130.3 mW
+   * - partition's drop, VDD and VSS
+     - 0.33%, 0.34%
+     - 0.35%, 0.36%
+   * - top's drop, VDD and VSS
+     - 1.65%, 1.71%
+     - 1.57%, 1.63%
+   * - both levels, added
+     - 1.98%, 2.05% (3% allowed)
+     - 1.92%, 1.99%
+
 Hand-off views
 --------------
 
@@ -558,6 +624,12 @@ into ``build/handoff/``, with a manifest that names the level, view, corner
 or mode, run and commit of each file. It stops and names the input when a
 database or view is missing, and it stops when the partition's timing views
 carry no arc at ``scan_out``.
+
+``make fast-handoff`` builds the same views of the speed grade ``fast``
+from the grade's own final databases into ``build/fast/handoff/``. Its
+manifest's first line names release 1.2, the grade and the ``dsp_clk``
+period of 888 ps, where release 1.1's names the 1.0625 GHz grade and
+941 ps, so the two sets cannot be taken for each other.
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,21 @@ adds one register, LOCK_LOST at offset 0x024 (section "Lock indication of the
 live leaf"). Where a rule differs between the releases, both are given and
 marked; every other rule holds for release 1.0 and release 1.1 alike.
 
+Speed grades
+------------
+
+Release 1.2 adds a second grade of release 1.1's design, the 1.125 GHz grade
+``fast``, for a 4.5 GBd subcarrier. Beside the grade of releases 1.0 and
+1.1 (``dsp_clk`` and the gated clocks at 1.0625 GHz, a period of 941 ps),
+it runs ``dsp_clk`` and every gated clock at 1.125 GHz (a period of at most
+888.9 ps; the grade is timed at 888 ps). ``hclk`` (400 MHz) and
+``scan_clk`` are the same in both. Every rule of this document holds for
+both grades cycle for cycle: the ports, registers and their offsets, reset
+values, cycle counts, latency and restore bounds, the outlines and the pin
+positions are the same, so a rule counted in cycles takes 5.6% less time in
+the grade ``fast``. The grades differ in their clock, their symbol rate and
+their timing views, which the integration notes list.
+
 Cycle numbering
 ---------------
 

@@ -1261,3 +1261,253 @@ the east strip and the read data register at the spine's north end, so the
 new cells of each subcarrier spread over three columns (``runs/eco_cells.png``).
 The ECO places each cell by the pull of its nets, weighted by the release's
 slack, so that taps on tight nets cost them little.
+
+Release 1.2: a 1.125 GHz speed grade (variant ``fast``)
+-------------------------------------------------------
+
+Release 1.2 adds a faster grade of release 1.1's design for a 4.5 GBd
+subcarrier: ``dsp_clk`` and every gated clock at 1.125 GHz, a period of at
+most 888.9 ps, constrained at 888 ps. The function, the model and the
+testbench are release 1.1's, cycle for cycle: no stage is added, the 22-cycle
+bound and the one-cycle NCO keep their counts, and the latency in time falls
+by 5.6%. ``hclk`` (2.5 ns) and ``scan_clk`` (10 ns) are unchanged. Ports,
+registers, outlines, pin positions and the chip-level pins are release 1.0's
+at both levels, so the chip takes either grade in the same place. Releases
+1.0 and 1.1 stay as they are, and ``make`` rebuilds them byte for byte; the
+grade is a second implementation beside them, built by ``make fast`` under
+``build/fast`` from the same sources.
+
+Port budgets at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's external delays are the neighbours' and stay absolute
+(425, 612, 470 and 1,000 ps), so the whole 53 ps cut of the period is taken
+inside the block. From the mean clock arrival at the port registers:
+
+.. list-table:: Top ports at 888 ps
+   :header-rows: 1
+
+   * - Group
+     - Outside
+     - Period less outside (release 1.0)
+     - Inside, less 30 ps setup uncertainty
+     - Inside path
+   * - ``smp_`` in
+     - 425 ps
+     - 463 ps (516)
+     - 433 ps
+     - pin, strip buffer, crossing, partition edge register
+   * - ``mrk_`` in
+     - 612 ps
+     - 276 ps (329)
+     - 246 ps
+     - pin to the marker register in the west strip, and to the slot
+       table's marker copy
+   * - ``cmd_`` out
+     - 612 ps
+     - 276 ps (329)
+     - 246 ps
+     - output register in the west strip to the pin
+   * - ``crx_`` out
+     - 470 ps
+     - 418 ps (471)
+     - 388 ps
+     - output register in the east strip to the pin
+   * - ``ahb_`` in and out
+     - 1.0 ns
+     - 1.5 ns (unchanged)
+     - 1.425 ns
+     - on ``hclk``
+
+The marker capture and command registers stay in the west strip at their
+pins, with a buffer and the wire between, and the east output registers at
+their pins in the east strip. The slot table's own copy of the markers
+(``table_mark_*``, 72 flops) is a second capture register on the marker
+inputs and stands beside the slot table, up to about 200 um from the pins.
+After the 30 ps setup uncertainty and a setup time of about 20 ps its wire
+has about 207 ps at 888 ps (about 260 at 941). Its buffering is budgeted
+here: the long marker nets are held to M5 to M7 like every net spanning
+more than 30 um, and a driver at the pin and one at the copy take about
+60 ps at SS, which leaves the wire about 150 ps for up to 200 um. The hold
+buffers that the marker inputs need at FF (their minimum outside delay is 0)
+come out of the same window, so the marker paths are the top's narrowest
+port paths at 888 ps (DR-24), and the grade's sign-off reads their slack at
+SS and FF.
+
+The partition's budgets split each path between the two levels. The grade
+keeps the partition's share of the samples at release 1.0's 216 ps, so the
+partition's sample input delay becomes 672 ps and the 53 ps cut falls on the
+top's wire: release 1.0's top met its sample paths with 121 ps to spare at
+SS (run ``release``, 1.0), and the partition's edge registers, whose window
+at 163 ps did not hold both the setup at SS and the hold at FF in the first
+build of the grade (run fast1: -1.9 ps setup, -7.9 ps hold), have release
+1.0's window again. The other partition budgets stay absolute (600 ps for
+commands and results, 300 ps for settings and reset), and the partition's
+inside shares shrink by 53 ps, to 258 ps and 558 ps. The generator of the
+grade's constraints (``constraints/grade.py``) makes these moves and nothing
+else.
+
+The crossings' bounds of one dsp period (the AHB held words against their
+synchronized strobe, and the resets) follow the grade's period: 888 ps
+(DR-26).
+
+Slack to find
+~~~~~~~~~~~~~
+
+At 888 ps every path of a dsp clock has 53 ps less. From the released
+figures this leaves about -38 ps in the partition (+15.1 ps at 941 in its
+sign-off), -29 ps at the top (+24.0 in release 1.1's) and -36 ps in the flat
+check (+17.0), before the repair margins of 10 ps setup and hold.
+
+The partition's outline is held at 5,281.5 um2, and its routed utilization
+is 57.6% against the 58% limit, so its cells can grow by about 0.4% of its
+5,125 um2 core, about 20 um2. Its speed must therefore come from the
+threshold set and placement, not from buffers or larger cells. In the kit's
+SS libraries an SLVT cell is 15 to 20% faster than its LVT twin in the same
+footprint, so the grade's partition flow reads RVT, LVT and SLVT (release
+1.0's reads RVT and LVT), and repair swaps combinational cells on the
+setup-critical paths. Registers keep their threshold: scan flops are kept
+from repair, since an SLVT scan flop launches about 13 ps earlier at FF than
+an RVT one, more than the partition's +10.1 ps hold margin (DR-25). The
+partition's SLVT share stays within 35%.
+
+The top has 25.4% SLVT and room in its area (49.1% against 52%), but its
+setup repair has used SLVT since the first routed runs, so SLVT alone will
+not find its 29 ps. Its worst group in release 1.0 runs from the slot
+table's marker copy ``u_ctx_manager.table_mark_leaf`` to ``slot_leaf``,
+``leaf_slot`` and the master SRAM's read address (about 505 ps of logic and
+162 ps of wire at 941 ps), beside the master loop's ``write_word`` to the
+command sums and ``leaf_slot`` to the combiner's accumulators, all within
+5 ps of each other at +28 to +30 ps. If the grade's layout cannot close that
+group, it gets the restructure of DR-23: the terms that do not depend on
+the marker (``keep``, ``free``, ``free_rank`` and the ``slot_leaf``
+compares) are computed a cycle ahead from registered state, and the marker
+compare, rank match and bypass stay in the cycle after capture, so that no
+output moves by a cycle. The patch would sit in ``fast/`` and be applied
+after release 1.1's, with its timing report as its reason.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The trunk, gates and trees are built again on the grade's layout to the
+same budgets: insertion 520 ps planned at SS against the 595 ps target,
+gate spread within 15 ps planned against 25 ps, partition skew within its
+45 ps share, skew 100 ps across the hierarchy and 80 ps in a partition. A
+gate's enable is launched about 290 ps after its gate's clock and has about
+407 ps for clock-to-output and wire at 888 ps (460 at 941).
+
+Dynamic power scales with frequency: about 6% more on the workload, about
+138 mW at TT against release 1.1's 130.3 mW. Static drop scales with it, to
+about 2.1% summed across the levels against 3%, within each level's share
+(1.0% in the partition, 2.0% at the top). The grade's sign-off runs its
+workload at 888 ps, since each level's design file gives the main clock a
+period and target of 0.888 ns (DR-22).
+
+Closure of the top at 888 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's top closed without the restructure of DR-23 (runs fast1 to
+fast9 in the run record Speed grade fast). The slot table's marker copy
+stands between a port window and a long cycle: its inputs share the
+marker inputs' window, and its outputs run about 840 ps of logic to
+``slot_leaf`` in the cycle after capture. Its 72 scan flops take the SLVT
+twin of their master ahead of every repair, which launches those outputs
+about 13 ps earlier at SS; their hold at FF is hundreds of ps above the
+margin, and the copy's own hold depends on its clock, not on its launch.
+An earlier clock for the copy, one buffer above its leaf, closed the same
+paths in fast5 but put its registers 22 ps ahead of the earliest other sink
+and the skew across the hierarchy at 115 ps against the specification's
+100 ps, so it is not used.
+
+The marker inputs' window at 888 ps is about 20 ps wide when no common
+clock path is credited between the register that the input delay counts
+from and the capture register, as the flat check reads it: setup at SS
+leaves the path about 178 ps, and hold at FF needs about 68 ps of it (about
+157 ps at SS). The hold of both marker copies is therefore repaired with no
+uncertainty beyond the 10 ps margin, and after the routed repairs a
+scripted ECO on the routed database gives each hold buffer on a marker
+input that misses 5 ps of setup at SS its SLVT twin, the slowest first,
+taking a swap back where FF hold would fall under 5 ps. The swap keeps the
+footprint and the wires. On fast9 it swapped 89 buffers on 71 paths (the
+worst from -19.4 ps at SS) and took none back.
+
+Global routing of the grade's top holds 22% of the tracks on M2 to M4 for
+the detailed router, not the platform's 25%: the grade's routes crowd the
+top gcell row along the north edge beside the AHB side's cells, where a
+quarter held left 78 tracks of overflow (fast7) and 22% none (fast8). The
+detailed router starts only on routes without overflow, as in release 1.0.
+
+The AHB side's 85 registers take their test clock in shift mode over the
+278 um wire from the ``scan_clk`` pin to the hclk mux. The flow's
+extraction reads that wire about 31 ps faster at FF than sign-off's
+(107 against 138 ps into the first delay buffer on fast8), so sign-off read
+-12.7 ps of shift hold at FF into the dsp ready synchronizer where the
+flow read +14.7 ps. The grade's shift repair on the routed top therefore
+gives those registers 35 ps of hold uncertainty in place of 8; on fast9 it
+added 213 hold buffers, and sign-off's shift hold reads +5.2 ps at FF, +14.4 ps at TT and +26.4 ps at SS.
+
+.. list-table:: Arrival at the gates' clock input on the grade's routed top
+   (fast9; ps, extracted wires, without derates)
+   :header-rows: 1
+
+   * - Gate
+     - SS
+     - TT
+     - FF
+   * - ``gclk_sc0``
+     - 180.3
+     - 141.6
+     - 120.2
+   * - ``gclk_sc1``
+     - 180.0
+     - 141.3
+     - 119.9
+   * - ``gclk_sc2``
+     - 178.8
+     - 140.5
+     - 119.4
+   * - ``gclk_sc3``
+     - 179.0
+     - 140.8
+     - 119.6
+   * - ``gclk_sc4``
+     - 180.3
+     - 141.5
+     - 120.1
+   * - ``gclk_sc5``
+     - 179.8
+     - 141.1
+     - 119.7
+   * - ``gclk_sc6``
+     - 178.4
+     - 140.1
+     - 118.9
+   * - ``gclk_sc7``
+     - 178.6
+     - 140.3
+     - 119.2
+   * - ``gclk_top``
+     - 179.8
+     - 141.1
+     - 119.7
+
+The spread at the nine gates is 1.9 ps at SS against the 15 ps budget, the
+insertion delay 451.6 ps to the latest sink (a partition's SRAM) against
+595 ps, and the skew across the hierarchy 83.5 ps at SS (71.6 ps at TT,
+69.0 ps at FF) against 100 ps, from the project's clock check on fast9.
+
+How the grade is made
+~~~~~~~~~~~~~~~~~~~~~
+
+The release's flow scripts take the threshold set (``FLOW_VTS``) and, through
+the constraints, the period as inputs, with release 1.0's values as
+defaults. ``fast.mk`` runs this Makefile again with the grade's build folder,
+its constraints (generated from release 1.0's by ``constraints/grade.py``),
+the partition's threshold sets and the top's sources from release 1.1's
+patches (``make eco-src`` in the grade's folder). Each level is a fresh run
+at 888 ps: synthesis, scan with 36 chains and a chain table from the new
+netlists, floorplan with release 1.0's outlines and pin positions, power
+grid, placement, the planned trunk and the trees below the gates, global
+and detailed routing, the repair stages in both modes at SS and FF, fill,
+the top's threshold swap of marker hold buffers (one stage at SS, one at
+FF), and GDS with the grade's partition GDS in all eight places.

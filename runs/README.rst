@@ -368,6 +368,106 @@ its blocks and SRAM, fill and decaps.
      - 0; 80,015 markers in rules not judged
      - 3,913
      - 49.1%; 286 cells added, 2,290 nets rerouted, SIGNOFF PASS
+   * - fast1
+     - partition, grade fast
+     - routed, flow's report (888 ps)
+     - -1.9
+     - -53.9
+     - -7.9
+     -
+     - 0
+     - 2,532
+     - 56%; samples' window too short at the edge registers
+   * - fast2
+     - partition, grade fast
+     - routed, whole sign-off run
+     - +11.1
+     - 0
+     - +10.0
+     -
+     - 0
+     - 2,532
+     - 57%; samples at 672 ps, 14.2% SLVT, SIGNOFF PASS
+   * - fast2
+     - top, grade fast
+     - global route
+     - -15.9
+     - -96.2
+     - +1.0
+     - 5 overflow
+     -
+     -
+     - stopped by the overflow check
+   * - fast3
+     - top, grade fast
+     - routed, sign-off's timing groups
+     - -7.1
+     -
+     - -25.3
+     - 5 overflow
+     - 0
+     -
+     - fast2's routes taken on by hand; marker copy -17.5 ps, slot table -15.9 ps in the flow's report
+   * - fast4
+     - top, grade fast
+     - global route
+     - -14.0
+     -
+     -
+     - 37 overflow
+     -
+     -
+     - routes made again from scratch after hold; stopped
+   * - fast5
+     - top, grade fast
+     - routed, sign-off's timing groups
+     - +12.4
+     - 0
+     - +1.9
+     - 3 overflow
+     - 0
+     -
+     - marker copy clocked one buffer earlier, marker hold without extra uncertainty; own checks: skew across the hierarchy 115.3 ps, flat setup -21.3 ps
+   * - fast6
+     - top, grade fast
+     - routed, ECO swap, own checks and sign-off's timing groups
+     - +12.3
+     - 0
+     - +0.7
+     - 8 overflow
+     - 0
+     -
+     - marker copy in SLVT flops, 7 marker hold buffers swapped to SLVT; skew 93.8 ps, flat setup +5.8 ps; top samples at 372 ps, not the specification's 425
+   * - fast7
+     - top, grade fast
+     - global route
+     -
+     -
+     -
+     - 78 overflow
+     -
+     -
+     - top samples at 425 ps; stopped by the overflow check (north edge row, M2 and M4)
+   * - fast8
+     - top, grade fast
+     - routed, ECO swap, own checks and sign-off (stopped in DRC)
+     - 
+     - 0
+     - -12.7
+     - 0 overflow
+     - 0
+     -
+     - 50.4%; M2 to M4 hold 22%, 84 marker hold buffers swapped to SLVT; slack failed on shift hold into the AHB side
+   * - fast9
+     - top, grade fast
+     - routed, ECO swap, own checks and whole sign-off run
+     - +14.5
+     - 0
+     - +5.2
+     - 0 overflow
+     - 0
+     - 4,044
+     - 50.6%; AHB side's shift hold repaired with 35 ps uncertainty, 89 marker hold buffers swapped to SLVT; SIGNOFF PASS
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -383,7 +483,10 @@ levels at the outline goal), ``closing_run.rst`` (the closing
 1.0, commit ``c77799c``), ``faults.rst`` (the design review's faults
 planted in sign-off) and ``eco.rst`` (eco1, release 1.1's ECO on the routed
 top, with the picture ``eco_cells.png`` of its new cells from ``make
-eco-image``). ``release_1.0.sha256`` holds the SHA-256 sums of release
+eco-image``). ``fast.rst`` records the speed grade's runs (fast1 to
+fast9, release 1.2), with the routed partition and top of fast9 in
+``fast9_sc_routed.png`` and ``fast9_top_routed.png`` (``make
+fast-image-sc fast-image-top RUN=fast9``). ``release_1.0.sha256`` holds the SHA-256 sums of release
 1.0's final DEF and GDS of both levels and of the partition's views, written
 by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)

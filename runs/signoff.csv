@@ -12,6 +12,19 @@ tracker_sc,setup_slack_ns,0.0151
 tracker_sc,synth_cells,16459
 tracker_sc,timed_endpoints,7780
 tracker_sc,wire_length_um,77363
+tracker_sc-fast,bench_cycles,1807
+tracker_sc-fast,cell_area_um2,2532.12
+tracker_sc-fast,core_area_um2,5125.45
+tracker_sc-fast,die_area_um2,5281.46
+tracker_sc-fast,excepted_endpoints,0
+tracker_sc-fast,exceptions,4
+tracker_sc-fast,hold_slack_ns,0.010042
+tracker_sc-fast,period_ns,0.888
+tracker_sc-fast,power_mw,14.3037
+tracker_sc-fast,setup_slack_ns,0.011068
+tracker_sc-fast,synth_cells,16758
+tracker_sc-fast,timed_endpoints,7780
+tracker_sc-fast,wire_length_um,79083.3
 tracker_top,bench_cycles,1600
 tracker_top,bench_symbols_per_clock,4
 tracker_top,cell_area_um2,3870.03
@@ -42,3 +55,18 @@ tracker_top-eco,setup_slack_ns,0.023998
 tracker_top-eco,synth_cells,19074
 tracker_top-eco,timed_endpoints,19488
 tracker_top-eco,wire_length_um,623165
+tracker_top-fast,bench_cycles,1600
+tracker_top-fast,bench_symbols_per_clock,4
+tracker_top-fast,cell_area_um2,4043.88
+tracker_top-fast,core_area_um2,51160.1
+tracker_top-fast,die_area_um2,51659.9
+tracker_top-fast,excepted_endpoints,158
+tracker_top-fast,exceptions,12
+tracker_top-fast,hold_slack_ns,0.005237
+tracker_top-fast,max_delays_ns,0.888
+tracker_top-fast,period_ns,0.888
+tracker_top-fast,power_mw,137.741
+tracker_top-fast,setup_slack_ns,0.014461
+tracker_top-fast,synth_cells,19863
+tracker_top-fast,timed_endpoints,19488
+tracker_top-fast,wire_length_um,601490

@@ -11,16 +11,32 @@ state in a two-port SRAM), builds the delay and frequency commands, and has
 an AHB-Lite register slave. It is built in ASAP7 at 1.0625 GHz (941 ps).
 Release 1.1 shows carrier recovery the lock of the live leaf alone and adds
 the LOCK_LOST register; it is an ECO on release 1.0's routed top, which
-leaves the partition exactly as released.
+leaves the partition exactly as released. The speed grade `fast`, to be
+release 1.2, is a second implementation of release 1.1's design at
+1.125 GHz (888 ps) for a 4.5 GBd subcarrier: both levels built afresh
+beside the releases, with the same ports, registers, cycles, outlines and
+pin positions.
 
 ![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
 The design documents are in `doc/`: the plan, the interface specification,
 the constraints and budgets, the review table and the integration notes.
 The records of the layout runs are under `runs/`, with the routed top in
-`runs/run46_top_routed.png`.
+`runs/run46_top_routed.png` and the grade's in `runs/fast9_top_routed.png`.
 
 ## Targets and results
+
+Current releases: 1.0 and 1.1 at 1.0625 GHz, both signed off (see Release
+below). The speed grade `fast` at 1.125 GHz (release 1.2) is built by `make
+fast` from the committed files. Its layouts of run fast9 (`runs/fast.rst`)
+gave **SIGNOFF PASS** at both levels in whole sign-off runs with the
+workload at 888 ps (`tracker_sc-fast`: 29 passed; `tracker_top-fast`: 30
+passed), and every own check passed on them (`make fast-checks`). Release
+1.2's release run (`make release` from a clean clone, with sign-off's
+release bars) has not been made, so release 1.2 is not yet a release. The grade's figures
+stand in the last column of the table below, from run fast9 at commit
+`ca1dbf3`: sign-off's from its whole runs (equal to those in
+`runs/signoff.csv`), the own checks' from `make fast-checks`.
 
 Release 1.1 is commit `eda2827` (tag `release-1.1`) and is signed off.
 One `make release` from a clean clone of it (105 minutes) rebuilt release
@@ -38,29 +54,29 @@ check-flat-timing`, and `make eco-checks` for release 1.1), at SS unless a
 corner is named. Where release 1.1's top differs from release 1.0's, its
 figure stands first.
 
-| Target (specification) | Limit | Partition | Top |
-|---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | release 1.1: +24.0 ps (func), +5.40 ns (shift); release 1.0: +28.1 ps, +5.41 ns |
-| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | release 1.1: +8.6 ps (func), +7.5 ps (shift); release 1.0: +8.7 ps, +8.3 ps |
-| Clock-gating checks of the eight partition gates | met at SS and FF, no exception | | setup +219 ps or more at SS, hold +189 ps or more at FF (`gclk_top`'s enable is tied to 1) |
-| Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) |
-| Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port |
-| Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 |
-| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.9 ps to the latest sink (own check; 467.5 ps in release 1.0) |
-| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.4 ps across the hierarchy (own check; 89.6 ps in release 1.0) |
-| Arrival at the nine gates | 25 ps | | 4.1 ps spread at SS (own check) |
-| Utilization | 58% partition, 52% top | 57.6% (own check) | 49.1% (own check; 48.6% in release 1.0) |
-| Die area (outline goal) | 5,300 um2, 51,800 um2 | 5,281.5 um2 (76.41 x 69.12 um) | 51,660 um2 (185.76 x 278.10 um) |
-| Top outline | 1.5:1, long edge west | | 1.497:1, long edge west (own check) |
-| Channel between partitions | 12 um | | 11.99 um spine |
-| Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 |
-| SLVT share | 35% | 0% | 25.4% (own check; 25.7% in release 1.0) |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | 0.35% VDD, 0.36% VSS | 1.57% VDD, 1.63% VSS; with the partition 1.92% and 1.99% |
-| Flat timing of the hierarchy | met in both modes | | func +17.0 ps setup (SS), +10.3 ps hold (FF); shift +10.4 ps hold (FF) (own check; release 1.0: +20.5, +10.6, +10.3 ps) |
-| Global-route overflow, router violations | none | 0, 0 | 0, 0 |
-| Power on the workload at TT | | 13.5 mW | 130.3 mW for the block, eight partitions included |
-| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells in release 1.0, and 286 added by the ECO (goal 300, estimate 250); about 150,600 in all |
-| ECO of release 1.1 (frozen) | no start cell moved or removed | | 0 moved, 0 removed, 0 resized; 2,290 nets rerouted against 2,500 |
+| Target (specification) | Limit | Partition | Top | Grade `fast` (release 1.2 candidate, run fast9) |
+|---|---|---|---|---|
+| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | release 1.1: +24.0 ps (func), +5.40 ns (shift); release 1.0: +28.1 ps, +5.41 ns | 888 ps: partition +11.1 ps (func), +5.45 ns (shift); top +14.5 ps (func), +5.09 ns (shift) |
+| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | release 1.1: +8.6 ps (func), +7.5 ps (shift); release 1.0: +8.7 ps, +8.3 ps | partition +10.0 ps (func and shift); top +10.1 ps (func), +5.2 ps (shift) |
+| Clock-gating checks of the eight partition gates | met at SS and FF, no exception | | setup +219 ps or more at SS, hold +189 ps or more at FF (`gclk_top`'s enable is tied to 1) | setup +197.0 ps or more at SS, hold +180.2 ps or more at FF (the flow's timer, flat) |
+| Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) | 4.0 (bench and workload runs at 888 ps) |
+| Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port | the same cycles (release 1.1's RTL); 5.6% less time |
+| Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 | the same cycles |
+| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.9 ps to the latest sink (own check; 467.5 ps in release 1.0) | partition 226.9 ps; top 451.6 ps to the latest sink (own check) |
+| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.4 ps across the hierarchy (own check; 89.6 ps in release 1.0) | partition 42.0 ps (23.8 ps nominal); top's tree 51.8 ps (28.3 ps nominal), 83.5 ps across the hierarchy (own check) |
+| Arrival at the nine gates | 25 ps | | 4.1 ps spread at SS (own check) | 1.9 ps spread at SS (own check) |
+| Utilization | 58% partition, 52% top | 57.6% (own check) | 49.1% (own check; 48.6% in release 1.0) | partition 57.0%, top 50.6% (own check) |
+| Die area (outline goal) | 5,300 um2, 51,800 um2 | 5,281.5 um2 (76.41 x 69.12 um) | 51,660 um2 (185.76 x 278.10 um) | the same outlines |
+| Top outline | 1.5:1, long edge west | | 1.497:1, long edge west (own check) | the same |
+| Channel between partitions | 12 um | | 11.99 um spine | the same |
+| Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 | the same |
+| SLVT share | 35% | 0% | 25.4% (own check; 25.7% in release 1.0) | partition 14.2%, top 27.1% (own check) |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | 0.35% VDD, 0.36% VSS | 1.57% VDD, 1.63% VSS; with the partition 1.92% and 1.99% | partition 0.33% VDD, 0.34% VSS; top 1.65% VDD, 1.71% VSS; with the partition 1.98% and 2.05% |
+| Flat timing of the hierarchy | met in both modes | | func +17.0 ps setup (SS), +10.3 ps hold (FF); shift +10.4 ps hold (FF) (own check; release 1.0: +20.5, +10.6, +10.3 ps) | func +5.2 ps setup (SS), +6.4 ps hold (FF); shift +6.2 ps hold (FF) (own check) |
+| Global-route overflow, router violations | none | 0, 0 | 0, 0 | partition 0, 0; top 0, 0 (M2 to M4 hold 22% for the detailed router) |
+| Power on the workload at TT | | 13.5 mW | 130.3 mW for the block, eight partitions included | partition 14.3 mW; block 137.7 mW (workload at 888 ps) |
+| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells in release 1.0, and 286 added by the ECO (goal 300, estimate 250); about 150,600 in all | partition 16,758; top 19,863 own cells (release 1.1's RTL synthesized at 888 ps) |
+| ECO of release 1.1 (frozen) | no start cell moved or removed | | 0 moved, 0 removed, 0 resized; 2,290 nets rerouted against 2,500 | not an ECO: both levels built afresh |
 
 The SRAMs of both levels (`fakeram7_128x64` in each partition,
 `fakeregfile_128x64` at the top) have typical views only, derated by 10% in
@@ -118,9 +134,37 @@ Closed:
   lock, design and bench (11 steps, 7 minutes on a clean clone of
   `baedf1e`).
 
+- The speed grade `fast` (plan, section Release 1.2; review table DR-22 to
+  DR-26): the budgets at 888 ps, constraints generated from release 1.0's
+  (`constraints/grade.py`, `constraints/fast/`), both levels built afresh by
+  `make fast` with release 1.0's outlines and pins, closure by class at SS
+  and FF in both modes without an RTL change (runs fast1 to fast9,
+  `runs/fast.rst`), the sign-off configurations `tracker_sc-fast` and
+  `tracker_top-fast` with design files at 0.888 ns, every own check on the
+  grade's layouts, and CI's early checks of both grade levels.
+
 Open:
 - The pending list is empty, and releases 1.0 and 1.1 are both signed off
   (see Release below).
+- Release 1.2 is not made: the grade's release run (`make release` from a
+  clean clone, about three hours with the grade) has not been run, so the
+  grade is not tagged and `release-1.2` does not exist. Its figures above
+  are from the working build of commit `ca1dbf3`.
+- The grade's margins are thin where its windows are narrow: the marker
+  inputs keep +5.2 ps of setup at SS and +6.4 ps of hold at FF in the flat
+  check, and sign-off's worst hold is +5.2 ps (shift, FF, into the AHB side). The flat check's timer
+  credits no common clock path between the register that an input delay
+  counts from and the capture register, where sign-off credits it (37.4 ps
+  on one marker path of fast5), so the grade is closed to the stricter
+  reading.
+- The flow's extraction reads the 278 um test clock wire to the AHB side
+  about 31 ps faster at FF than sign-off's. The grade covers it with 35 ps of
+  shift hold uncertainty on the AHB side's registers; the cause of the
+  difference between the two extractions is not found.
+- The grade's global routes need 22% of M2 to M4 held in place of 25%, and
+  its north edge's top gcell row stays the most crowded place; each new
+  netlist of the grade's top can move that row's overflow (3 to 78 tracks
+  over the builds fast5 to fast7 with 25%).
 - Release 1.1 keeps the master flag through an end, so a leaf that returns
   to a subcarrier it left while it stayed live on another shows its lock
   beside that subcarrier's older master values (which `crx_freq` also shows,
@@ -158,14 +202,15 @@ Open:
 |---|---|---|---|
 | 1.0 (tag `release-1.0`) | `394bf5f` | `tracker_sc` and `tracker_top`: SIGNOFF PASS with `--release`; own checks 10 of 10 | 117 minutes from a clean clone (`runs/release_run.rst`) |
 | 1.1 (tag `release-1.1`) | `eda2827` | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS with `--release`; own checks 15 of 15 steps | 105 minutes from a clean clone, `make handoff` included (`runs/release_run.rst`) |
+| 1.2 (speed grade `fast`, not made) | candidate `ca1dbf3` | `tracker_sc-fast` and `tracker_top-fast`: SIGNOFF PASS in whole runs on the working build (without `--release`); own checks all passing | not run |
 
 Release 1.1's run took 9 minutes for release 1.0's layouts, 5 and 44
 minutes for their sign-off runs, under a minute for their own checks, 6
 minutes for the ECO, 40 minutes for its sign-off run and under a minute for
 its own checks. Release 1.0's own release run (117 minutes) and its
 candidate are recorded in the same file. CI (`.ci/run`, empty HOME) passed
-11 of 11 steps in 7 minutes on a clean clone of `baedf1e`, whose build
-inputs are those of the release.
+15 of 15 steps in 18 minutes on a clean clone of `ca1dbf3`, the grade's
+early checks of both levels included.
 
 ## Running
 
@@ -180,8 +225,9 @@ The test command, run by CI:
 
 `make signoff` builds release 1.0's two levels from the committed files to
 GDS, compares them with release 1.0's SHA-256 sums, builds release 1.1's ECO
-on that top, runs the three whole sign-off runs and every own check on the
-final layouts of both releases, and prints each step's time (outside CI). `make handoff` then writes the
+on that top and the speed grade's two levels, runs the five whole sign-off
+runs and every own check on the final layouts of all three, and prints each
+step's time (outside CI). `make handoff` then writes the
 hand-off views of release 1.1 into `build/handoff/` (release 1.0's with
 `RELEASE=1.0`; the partition's are the same in both), with a manifest that
 names the release and the level, view, corner or mode, run and commit of
@@ -194,6 +240,18 @@ Release 1.1: `make eco-src` (the patched sources and generated cases under
 1.0's top was), `make eco` (the ECO to GDS under `build/eco/layout`), `make
 signoff-eco` and `make eco-checks` (its whole sign-off run and own checks),
 `make eco-timing` and `make eco-image`.
+
+The speed grade: `make fast` (both levels to GDS under `build/fast`,
+with the grade's constraints, threshold sets and the top's sources from
+release 1.1's patches), `make signoff-fast-sc signoff-fast-top` (their
+whole sign-off runs), `make fast-checks` (every own check on the grade's
+final layouts), `make fast-early-sc fast-early-top`, `make fast-handoff`
+(the grade's hand-off views, whose manifest names release 1.2, the grade
+and its period), `make fast-constraints` (writes `constraints/fast` again
+from release 1.0's constraints) and `make fast-TARGET` for any other target
+in the grade's build. `make signoff` runs the grade's layouts, sign-off
+runs and own checks after release 1.1's, and `make release` adds the
+grade's hand-off.
 
 Other targets: `make all` (both levels through placement and the floorplan
 check), `make signoff-sc` and `make signoff-top` (one level to GDS and its
