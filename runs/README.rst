@@ -486,7 +486,9 @@ top, with the picture ``eco_cells.png`` of its new cells from ``make
 eco-image``). ``fast.rst`` records the speed grade's runs (fast1 to
 fast9, release 1.2), with the routed partition and top of fast9 in
 ``fast9_sc_routed.png`` and ``fast9_top_routed.png`` (``make
-fast-image-sc fast-image-top RUN=fast9``). ``release_1.0.sha256`` holds the SHA-256 sums of release
+fast-image-sc fast-image-top RUN=fast9``). ``fast9.sha256`` holds the SHA-256 sums of fast9's final DEF and GDS of both
+levels and of the grade's partition views, written by ``sha256sum`` from the
+working build. ``release_1.0.sha256`` holds the SHA-256 sums of release
 1.0's final DEF and GDS of both levels and of the partition's views, written
 by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)

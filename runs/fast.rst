@@ -5,7 +5,7 @@ The grade ``fast`` builds release 1.1's design afresh at 888 ps (plan,
 Release 1.2). ``make fast`` runs the release's flow under ``build/fast``
 with the grade's constraints (``constraints/fast``, generated from release
 1.0's), SLVT among the partition's threshold sets, and the top's sources
-from release 1.1's patches. A build from an empty folder takes about 12
+from release 1.1's patches. A build from an empty folder takes about 27
 minutes at 8 threads, most of it in the top's repair stages. Figures are
 the flow's own unless marked as sign-off's, and every sign-off run named
 here is a whole run unless its groups are listed.
@@ -341,3 +341,9 @@ and 888 ps.
 
 The routed partition and top of fast9 are in ``fast9_sc_routed.png`` and
 ``fast9_top_routed.png``.
+
+``make fast`` from a clean clone of commit ``ab6a132`` with an empty build
+folder, at 8 threads, took 27 minutes and rebuilt fast9's final DEF and GDS
+of both levels and the partition's four views byte for byte: their SHA-256
+sums, written by ``sha256sum`` from the working build, are in
+``fast9.sha256`` and matched the clone's (``sha256sum --strict -c``).
