@@ -34,6 +34,7 @@ step eco-xprop-netlist make check-xprop XPROP_NETLIST="$eco_top $final_sc"
 
 # Release 1.2: the 1.125 GHz speed grade, both levels built afresh
 step fast-layout make fast THREADS="$threads"
+step fast-bytes sha256sum --strict -c runs/fast9.sha256
 step signoff-fast-sc make signoff-fast-sc THREADS="$threads"
 step signoff-fast-top make signoff-fast-top SIGNOFF_THREADS=4
 step fast-own-checks make fast-checks

@@ -225,7 +225,8 @@ The test command, run by CI:
 
 `make signoff` builds release 1.0's two levels from the committed files to
 GDS, compares them with release 1.0's SHA-256 sums, builds release 1.1's ECO
-on that top and the speed grade's two levels, runs the five whole sign-off
+on that top and the speed grade's two levels, compares the grade's with
+fast9's SHA-256 sums (`runs/fast9.sha256`), runs the five whole sign-off
 runs and every own check on the final layouts of all three, and prints each
 step's time (outside CI). `make handoff` then writes the
 hand-off views of release 1.1 into `build/handoff/` (release 1.0's with
