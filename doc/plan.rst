@@ -1445,6 +1445,14 @@ extraction reads that wire about 31 ps faster at FF than sign-off's
 flow read +14.7 ps. The grade's shift repair on the routed top therefore
 gives those registers 35 ps of hold uncertainty in place of 8; on fast9 it
 added 213 hold buffers, and sign-off's shift hold reads +5.2 ps at FF, +14.4 ps at TT and +26.4 ps at SS.
+The two extractions give the wire the same resistance and nearly the same
+capacitance (3,623 and 3,614 ohm, 51.9 and 48.6 fF), but sign-off's makes
+its 173 um M7 piece one resistor of 2,167 ohm with all 27 fF of that
+piece's coupling on the end towards the load, where the flow's spreads the
+wire over 78 resistors; that alone accounts for about 21 of the 27 ps of
+wire delay between them (run records of the grade, section Cause of the
+test clock's extraction difference). A repeater halfway along the wire
+would shorten that piece in both readings.
 
 .. list-table:: Arrival at the gates' clock input on the grade's routed top
    (fast9; ps, extracted wires, without derates)

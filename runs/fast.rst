@@ -347,3 +347,39 @@ folder, at 8 threads, took 27 minutes and rebuilt fast9's final DEF and GDS
 of both levels and the partition's four views byte for byte: their SHA-256
 sums, written by ``sha256sum`` from the working build, are in
 ``fast9.sha256`` and matched the clone's (``sha256sum --strict -c``).
+
+Cause of the test clock's extraction difference (fast9)
+--------------------------------------------------------
+
+The flow's extraction and sign-off's read the AHB side's test clock apart
+by about 30 ps at FF (fast8, above). With the same timer (OpenROAD on
+sign-off's database, libraries and shift constraints of fast9 at FF) and
+only the parasitics swapped, the path into the dsp ready synchronizer
+differs in one net alone, ``hclk_test_drive11652``, the 278 um wire from
+the ``scan_clk`` pin's drive buffer to the first of the twelve delay
+buffers: its wire delay is 100.3 ps on sign-off's parasitics and 73.0 ps
+on the flow's, and the first delay buffer, driven with a slew of 302
+against 218 ps, takes 3.6 ps longer. The capture clock reaches the
+synchronizer 31.4 ps later on sign-off's parasitics (365.0 against
+333.6 ps), the data 4.7 ps later, and the hold slack is 19.6 against
+46.3 ps. No other net of the clock path differs by more than 1 ps.
+
+``tests/spef_net.py`` (each node's grounded and coupling capacitance and
+the Elmore delay of one net in a SPEF file) shows why. Both extractions
+read the same wire: 3,623 and 3,614 ohm, 51.9 and 48.6 fF. The flow's
+spreads it over 78 resistors of about 49 ohm with all its capacitance
+grounded along them. Sign-off's reduces it to 13 resistors with 35.0 fF of
+coupling, and the longest M7 piece, 173 um from y = 72.3 to 245.5 um, is
+one resistor of 2,167 ohm whose 4.76 fF of grounded capacitance is split
+between its two ends while all of its 27.0 fF of coupling sits on the end
+towards the load. The Elmore delay to the load is 128.8 ps on sign-off's
+network and 91.1 ps on the flow's. With half of that coupling moved to the
+piece's other end in a copy of sign-off's SPEF file, the wire delay fell to
+79.3 ps and the slack rose to 43.5 ps: the lumping explains about 21 of the
+27 ps, and the rest comes from the shorter pieces, whose coupling also sits
+on one end, and 3 fF more capacitance.
+
+Sign-off is the reference, so the grade's 35 ps of shift hold uncertainty
+on the AHB side (``TOP_SHIFT_HOLD_ENV``) stays as fast9 has it. A repeater
+halfway along the wire would shorten each piece and both readings; it is
+not in release 1.2, whose layouts are fast9's.

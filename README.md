@@ -159,8 +159,12 @@ Open:
   reading.
 - The flow's extraction reads the 278 um test clock wire to the AHB side
   about 31 ps faster at FF than sign-off's. The grade covers it with 35 ps of
-  shift hold uncertainty on the AHB side's registers; the cause of the
-  difference between the two extractions is not found.
+  shift hold uncertainty on the AHB side's registers. The cause is the
+  extractions' networks, not their totals (`runs/fast.rst`, section Cause of
+  the test clock's extraction difference): sign-off's makes the wire's
+  173 um M7 piece one resistor of 2,167 ohm with all its 27 fF of coupling
+  on the load's end, where the flow's spreads the wire over 78 resistors.
+  A repeater halfway along it would shorten that piece; fast9 has none.
 - The grade's global routes need 22% of M2 to M4 held in place of 25%, and
   its north edge's top gcell row stays the most crowded place; each new
   netlist of the grade's top can move that row's overflow (3 to 78 tracks
