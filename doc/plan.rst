@@ -583,7 +583,8 @@ These shares are budgets. The partition's side is met, since its whole
 sign-off run (run8, commit f870bb7) passes the port budget checks with the
 budgets counted from the mean clock arrival at its registers. Flat timing of
 the whole hierarchy in both modes and corners checks the split on the routed
-design, and has not been run.
+design; it passes on the final layouts of releases 1.0, 1.1 and 1.2 (the
+own check in make signoff, release run of release 1.2).
 
 Resets
 ------

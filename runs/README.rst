@@ -479,8 +479,8 @@ trees) and ``top_global_route.rst`` (run12, the top's setup and overflow at
 global route), ``top_routing.rst`` (run14 to run34, the top's routing,
 ECO stages and sign-off), ``outline_closure.rst`` (run35 to run46, both
 levels at the outline goal), ``closing_run.rst`` (the closing
-``make signoff`` run), ``release_run.rst`` (``make release`` at release
-1.0, commit ``c77799c``), ``faults.rst`` (the design review's faults
+``make signoff`` run), ``release_run.rst`` (``make release`` at the
+release candidate ``c77799c`` and at releases 1.0, 1.1 and 1.2), ``faults.rst`` (the design review's faults
 planted in sign-off) and ``eco.rst`` (eco1, release 1.1's ECO on the routed
 top, with the picture ``eco_cells.png`` of its new cells from ``make
 eco-image``). ``fast.rst`` records the speed grade's runs (fast1 to

@@ -336,7 +336,7 @@ block draws 137.7 mW on the workload at 888 ps (130.3 mW at 941 ps). The
 partition's whole run at the same commit gave SIGNOFF PASS for
 ``tracker_sc-fast`` (29 passed) with run fast2's figures: setup +11.1 ps,
 hold +10.0 ps, 14.3 mW, drop 0.33% and 0.34%. ``make fast-handoff`` wrote
-the grade's 28 hand-off files with a manifest naming release 1.2, the grade
+the grade's 26 hand-off files and a manifest naming release 1.2, the grade
 and 888 ps.
 
 The routed partition and top of fast9 are in ``fast9_sc_routed.png`` and

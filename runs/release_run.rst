@@ -1,6 +1,88 @@
 Release runs
 ============
 
+Release 1.2, commit 64576fe
+---------------------------
+
+Release 1.2 is commit ``64576fe`` (tag ``release-1.2``): release 1.0's two
+levels and release 1.1's ECO, rebuilt from the committed files, and the
+speed grade ``fast`` at 888 ps, both levels built afresh. ``make release``
+ran once from a clean clone inside the project's folder with an empty build
+folder, on 8 layout threads (pinned), sign-off at 8 threads for the
+partitions and 4 for the three tops. It ran from 02:10 to 06:51 UTC
+(280 min 55 s): ``make signoff SIGNOFF_FLAGS=--release`` took 279 minutes
+(the sum of its steps' times) and ``make handoff RUN=release`` and ``make
+fast-handoff RUN=release`` under 2 minutes together. From the run's log::
+
+   == layout: pass (1146 s)
+   == release-1.0-bytes: pass (1 s)
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tracker_sc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   == signoff-sc: pass (603 s)
+   PASS  faults       3 of 3 items passed, 92 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracker_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   == signoff-top: pass (4096 s)
+   == utilization: pass (1 s)
+   == slvt: pass (4 s)
+   == clock: pass (5 s)
+   == flat-timing: pass (22 s)
+   == scan-shift-sc: pass (1 s)
+   == scan-shift-top: pass (5 s)
+   == xprop-netlist: pass (1 s)
+   == eco: pass (409 s)
+   PASS  frozen       7 of 7 items passed, 140 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracker_top-eco: 32 passed; not applicable: antenna, rebuilt
+   == signoff-eco: pass (4229 s)
+   == eco-own-checks: pass (52 s)
+   == eco-xprop-netlist: pass (1 s)
+   == fast-layout: pass (1400 s)
+   == fast-bytes: pass (1 s)
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 25 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_cycles=1807 synth_cells=16758 die_area_um2=5281.5 core_area_um2=5125.5 cell_area_um2=2532.1 wire_length_um=79083 power_mw=14.304 period_ns=0.888 setup_slack_ns=0.011068 hold_slack_ns=0.010042 timed_endpoints=7780 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS tracker_sc-fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   == signoff-fast-sc: pass (526 s)
+   PASS  mutants      2 of 2 items passed, 3875 s
+   PASS  drc          3 of 3 items passed, 3917 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 260 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_symbols_per_clock=4 bench_cycles=1600 synth_cells=19863 die_area_um2=51660 core_area_um2=51160 cell_area_um2=4043.9 wire_length_um=6.0149e+05 power_mw=137.74 period_ns=0.888 setup_slack_ns=0.014461 hold_slack_ns=0.005237 timed_endpoints=19488 exceptions=12 excepted_endpoints=158 max_delays_ns=0.888
+   SIGNOFF PASS tracker_top-fast: 31 passed; not applicable: frozen, antenna, rebuilt
+   == signoff-fast-top: pass (4192 s)
+   == fast-own-checks: pass (67 s)
+   signoff: 20 passed, 0 failed
+
+Release 1.0's final DEF and GDS of both levels and the partition's four
+views matched ``release_1.0.sha256``, the grade's matched ``fast9.sha256``,
+and the ECO's DEF and GDS have eco1's SHA-256 (``c8fb16f1...`` and
+``dc057451...``), so the release signs off the layouts recorded in
+``closing_run.rst``, ``eco.rst`` and ``fast.rst``. Every sign-off figure
+equals its row in ``signoff.csv``, which sign-off's ``record`` check
+compared, and every own check's figure equals the README's: for the grade
+setup +11.1 ps (partition) and +14.5 ps (top) at SS, hold +10.0 ps and
++10.1 ps (func) and +5.2 ps (shift) at FF, 137.7 mW, utilization 57.0% and
+50.6%, SLVT 14.2% and 27.1%, insertion 226.9 and 451.6 ps, skew 42.0 ps in
+the partition, 51.8 ps in the top's tree and 83.5 ps across the hierarchy,
+gate spread 1.9 ps, flat setup +5.2 ps (func, SS) and hold +6.4 ps (func,
+FF) and +6.2 ps (shift, FF), scan shift through every chain with no bit
+wrong. ``make handoff`` wrote release 1.1's 26 files and a manifest naming
+release 1.1 at 941 ps, and ``make fast-handoff`` the grade's 26 files and a
+manifest naming release 1.2, grade ``fast`` (1.125 GHz) and 888 ps, each
+file with run ``release`` and commit ``64576fe``; the grade's six Liberty
+views and two GDS files have the same SHA-256 as the working build's.
+
+The machine ran slower than in release 1.1's run: the same steps took 19
+against 9 minutes for release 1.0's layouts, 68 against 44 for its top's
+sign-off run and 70 against 40 for the ECO's, with nothing else running
+beside the sign-off runs. During the first layout step, three timing
+sessions of 2 to 4 threads ran beside it for about 6 minutes, which may
+account for part of its time.
+
 Release 1.1, commit eda2827
 ---------------------------
 

@@ -11,11 +11,11 @@ state in a two-port SRAM), builds the delay and frequency commands, and has
 an AHB-Lite register slave. It is built in ASAP7 at 1.0625 GHz (941 ps).
 Release 1.1 shows carrier recovery the lock of the live leaf alone and adds
 the LOCK_LOST register; it is an ECO on release 1.0's routed top, which
-leaves the partition exactly as released. The speed grade `fast`, to be
-release 1.2, is a second implementation of release 1.1's design at
-1.125 GHz (888 ps) for a 4.5 GBd subcarrier: both levels built afresh
-beside the releases, with the same ports, registers, cycles, outlines and
-pin positions.
+leaves the partition exactly as released. Release 1.2, the speed grade
+`fast`, is a second implementation of release 1.1's design at 1.125 GHz
+(888 ps) for a 4.5 GBd subcarrier: both levels built afresh beside the
+releases, with the same ports, registers, cycles, outlines and pin
+positions.
 
 ![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
@@ -26,20 +26,26 @@ The records of the layout runs are under `runs/`, with the routed top in
 
 ## Targets and results
 
-Current releases: 1.0 and 1.1 at 1.0625 GHz, both signed off (see Release
-below). The speed grade `fast` at 1.125 GHz (release 1.2) is built by `make
-fast` from the committed files. Its layouts of run fast9 (`runs/fast.rst`)
-gave **SIGNOFF PASS** at both levels in whole sign-off runs with the
-workload at 888 ps (`tracker_sc-fast`: 29 passed; `tracker_top-fast`: 30
-passed), and every own check passed on them (`make fast-checks`). Release
-1.2's release run (`make release` from a clean clone, with sign-off's
-release bars) has not been made, so release 1.2 is not yet a release. The grade's figures
-stand in the last column of the table below, from run fast9 at commit
-`ca1dbf3`: sign-off's from its whole runs (equal to those in
-`runs/signoff.csv`), the own checks' from `make fast-checks`.
+Current releases: 1.0 and 1.1 at 1.0625 GHz and 1.2, the speed grade
+`fast` at 1.125 GHz, all three signed off (see Release below). Release 1.2
+is commit `64576fe` (tag `release-1.2`). One `make release` from a clean
+clone of it (281 minutes, `runs/release_run.rst`) rebuilt release 1.0's two
+levels and release 1.1's ECO to the same bytes as before, built the grade's
+two levels from the committed files to the same DEF, GDS and partition
+views as run fast9 (`runs/fast9.sha256`), and gave **SIGNOFF PASS** with
+sign-off's release bars at all five configurations: `tracker_sc`,
+`tracker_top`, `tracker_top-eco`, `tracker_sc-fast` (30 passed) and
+`tracker_top-fast` (31 passed), lock, record, goals and planted faults
+included, the grade's workload at 888 ps. Every own check passed on all
+three releases' layouts, and `make handoff` and `make fast-handoff` wrote
+release 1.1's and the grade's views. The grade's figures stand in the last
+column of the table below, from run fast9 (`runs/fast.rst`), which the
+release run rebuilt byte for byte and whose figures it gave again:
+sign-off's from its whole runs (equal to those in `runs/signoff.csv`), the
+own checks' from `make fast-checks`.
 
-Release 1.1 is commit `eda2827` (tag `release-1.1`) and is signed off.
-One `make release` from a clean clone of it (105 minutes) rebuilt release
+Release 1.1 is commit `eda2827` (tag `release-1.1`). One `make release`
+from a clean clone of it (105 minutes) rebuilt release
 1.0's two levels from the committed files to the same DEF and GDS bytes
 (SHA-256 sums in `runs/release_1.0.sha256`), built the lock indication ECO
 on that top with `make eco`, and gave **SIGNOFF PASS** with sign-off's
@@ -54,7 +60,7 @@ check-flat-timing`, and `make eco-checks` for release 1.1), at SS unless a
 corner is named. Where release 1.1's top differs from release 1.0's, its
 figure stands first.
 
-| Target (specification) | Limit | Partition | Top | Grade `fast` (release 1.2 candidate, run fast9) |
+| Target (specification) | Limit | Partition | Top | Grade `fast` (release 1.2, run fast9) |
 |---|---|---|---|---|
 | Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | release 1.1: +24.0 ps (func), +5.40 ns (shift); release 1.0: +28.1 ps, +5.41 ns | 888 ps: partition +11.1 ps (func), +5.45 ns (shift); top +14.5 ps (func), +5.09 ns (shift) |
 | Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | release 1.1: +8.6 ps (func), +7.5 ps (shift); release 1.0: +8.7 ps, +8.3 ps | partition +10.0 ps (func and shift); top +10.1 ps (func), +5.2 ps (shift) |
@@ -144,12 +150,8 @@ Closed:
   grade's layouts, and CI's early checks of both grade levels.
 
 Open:
-- The pending list is empty, and releases 1.0 and 1.1 are both signed off
+- The pending list is empty, and releases 1.0, 1.1 and 1.2 are signed off
   (see Release below).
-- Release 1.2 is not made: the grade's release run (`make release` from a
-  clean clone, about three hours with the grade) has not been run, so the
-  grade is not tagged and `release-1.2` does not exist. Its figures above
-  are from the working build of commit `ca1dbf3`.
 - The grade's margins are thin where its windows are narrow: the marker
   inputs keep +5.2 ps of setup at SS and +6.4 ps of hold at FF in the flat
   check, and sign-off's worst hold is +5.2 ps (shift, FF, into the AHB side). The flat check's timer
@@ -206,9 +208,13 @@ Open:
 |---|---|---|---|
 | 1.0 (tag `release-1.0`) | `394bf5f` | `tracker_sc` and `tracker_top`: SIGNOFF PASS with `--release`; own checks 10 of 10 | 117 minutes from a clean clone (`runs/release_run.rst`) |
 | 1.1 (tag `release-1.1`) | `eda2827` | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS with `--release`; own checks 15 of 15 steps | 105 minutes from a clean clone, `make handoff` included (`runs/release_run.rst`) |
-| 1.2 (speed grade `fast`, not made) | candidate `ca1dbf3` | `tracker_sc-fast` and `tracker_top-fast`: SIGNOFF PASS in whole runs on the working build (without `--release`); own checks all passing | not run |
+| 1.2 (tag `release-1.2`, speed grade `fast`) | `64576fe` | releases 1.0 and 1.1 rebuilt byte for byte with their three configurations, and `tracker_sc-fast` and `tracker_top-fast`: SIGNOFF PASS with `--release` at all five; own checks 20 of 20 steps | 279 minutes from a clean clone, 281 with both hand-offs (`runs/release_run.rst`) |
 
-Release 1.1's run took 9 minutes for release 1.0's layouts, 5 and 44
+Release 1.2's run took 19 minutes for release 1.0's layouts, 10 and 68
+for their sign-off runs, 7 for the ECO and 70 for its sign-off run, 23 for
+the grade's layouts, 9 and 70 for their sign-off runs and about a minute
+for each release's own checks; the machine ran slower than in release
+1.1's run. Release 1.1's run took 9 minutes for release 1.0's layouts, 5 and 44
 minutes for their sign-off runs, under a minute for their own checks, 6
 minutes for the ECO, 40 minutes for its sign-off run and under a minute for
 its own checks. Release 1.0's own release run (117 minutes) and its
