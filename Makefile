@@ -51,8 +51,8 @@ all: place-sc abstract-sc place-top check-floorplan
 define stamp_rule
 $(1): $(3) tools/tools.mk FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(2)'; sha256sum $(3) tools/tools.mk; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(2)'; sha256sum $(3) tools/tools.mk; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Partition synthesis
@@ -104,7 +104,10 @@ scan-shift-sc: $(SCAN_NETLIST) $(SC_DIR)/scan/$(SC).chains tests/scan_shift.sh t
 .PHONY: scan-shift-sc
 
 # Clock tree and the repairs after it
-$(eval $(call layout_stage,$(SC),clock,flow/clock_stage.tcl,$(SC_DIR)/place/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/place/$(SC)))
+# A base with spare cells (GRADE=spare) places its groups in a stage of its
+# own between placement and the tree, at both levels.
+CLOCK_FROM := $(if $(filter spare,$(GRADE)),spares,place)
+$(eval $(call layout_stage,$(SC),clock,flow/clock_stage.tcl,$(SC_DIR)/$(CLOCK_FROM)/$(SC).odb $(SC_SDC),$(SC_SETUP),$(SC_ENV) IN=$(SC_DIR)/$(CLOCK_FROM)/$(SC)))
 clock-sc: $(SC_DIR)/clock/$(SC).odb
 
 # Routing, repair on extracted wires, fill and the final database
@@ -216,7 +219,7 @@ scan-shift-top: $(TOP_SCAN_NETLIST) $(TOP_DIR)/scan/$(TOP).chains $(SCAN_NETLIST
 TOP_GRADE_ENV ?=
 TOP_CLOCK_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(word 1,$(SC_ROUTED_VIEWS)) PARTITION_LIB=$(word 2,$(SC_ROUTED_VIEWS)) \
   PARTITION_LIB_SLOW=$(word 2,$(SC_ROUTED_VIEWS)) PARTITION_LIB_TYPICAL=$(word 3,$(SC_ROUTED_VIEWS)) PARTITION_LIB_FAST=$(word 4,$(SC_ROUTED_VIEWS))$(if $(TOP_GRADE_ENV), $(TOP_GRADE_ENV))
-$(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/place/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/place/$(TOP),.odb .def .v .spef))
+$(eval $(call layout_stage,$(TOP),clock,flow/top_clock_stage.tcl,$(TOP_DIR)/$(CLOCK_FROM)/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/$(CLOCK_FROM)/$(TOP),.odb .def .v .spef))
 clock-top: $(TOP_DIR)/clock/$(TOP).odb
 .PHONY: clock-top
 
@@ -475,3 +478,4 @@ check-flat-timing:
 include handoff.mk
 include eco.mk
 include fast.mk
+include spare.mk

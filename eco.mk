@@ -62,8 +62,8 @@ define eco_stamp_rule
 $(1): $(3) tools/tools.mk FORCE
 	@mkdir -p $$(@D)
 	@for file in $(4); do test -f $$$$file || { echo "$$$$file is missing"; exit 1; }; done
-	@{ echo '$(2)'; sha256sum $(3) $(4) tools/tools.mk; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(2)'; sha256sum $(3) $(4) tools/tools.mk; } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Patch synthesis, with the top's libraries and cells to avoid

@@ -23,6 +23,13 @@ foreach inst [instances_of fakeram7_*] {
 
 source flow/$level/clock.tcl
 
+# Spare flops, left free for the tree builder until now
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Each SRAM clock pin then hangs on the register tree through a buffer of
 # its own, driven from the net above the leaf buffer nearest to it. The
 # SRAM pin loads about as much as a whole leaf cluster, which would slow

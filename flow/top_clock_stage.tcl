@@ -20,6 +20,57 @@ source flow/$level/trunk.tcl
 detailed_placement
 source flow/$level/clock.tcl
 
+# Spare flops, left free for the tree builder until now
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Test clock repeater
+# A base may name a repeater cell for the test clock's wire from the
+# scan_clk pin's driver to the hclk mux's delay chain. It stands in the
+# spine halfway up that wire, so that no piece runs much over 140 um on M7,
+# where sign-off's extraction and the flow's part most.
+if {[info exists ::env(HCLK_TEST_REPEATER)] && $::env(HCLK_TEST_REPEATER) ne ""} {
+  set drives [lmap inst [$block getInsts] {expr {[string match hclk_test_drive* [$inst getName]] ? $inst : [continue]}}]
+  require {[llength $drives] == 1} "the test clock has [llength $drives] drivers at its pin"
+  set drive [lindex $drives 0]
+  set drive_net [[$drive findITerm Y] getNet]
+  set loads [lmap iterm [$drive_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  require {[llength $loads] == 1} "the test clock's driver has [llength $loads] loads"
+  set head_iterm [lindex $loads 0]
+  set head [$head_iterm getBBox]
+  set start [$drive getBBox]
+  set partitions [lmap inst [instances_of tracker_sc] {$inst getBBox}]
+  set column_edges [lsort -integer -unique [concat {*}[lmap box $partitions {list [$box xMin] [$box xMax]}]]]
+  set spine_middle [expr {([lindex $column_edges 1] + [lindex $column_edges 2]) / 2}]
+  set middle_y [expr {([$start yMin] + [$head yMin]) / 2}]
+  # Kept 5.4 um off the SRAM's ends, where its pin channel's routes come in
+  set sram [[lindex [instances_of fakeregfile_*] 0] getBBox]
+  set approach [ord::microns_to_dbu 5.4]
+  if {$middle_y > [$sram yMin] - $approach && $middle_y < [$sram yMax] + $approach} {
+    set middle_y [expr {[$sram yMin] - $approach}]
+  }
+  $drive_net setDoNotTouch 0
+  [$head_iterm getInst] setDoNotTouch 0
+  insert_buffer -buffer_cell $::env(HCLK_TEST_REPEATER) \
+    -load_pins [get_pins [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]] \
+    -location [list [ord::dbu_to_microns $spine_middle] [ord::dbu_to_microns $middle_y]] \
+    -buffer_name hclk_test_repeater -net_name hclk_test_repeater
+  set repeater [[lindex [lmap iterm [[$head_iterm getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  require {[string match hclk_test_repeater* [$repeater getName]]} "the test clock's head is driven by [$repeater getName]"
+  $repeater setDoNotTouch 1
+  [$head_iterm getInst] setDoNotTouch 1
+  foreach net [list $drive_net [[$repeater findITerm Y] getNet]] {
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+  }
+  detailed_placement
+  utl::report "Test clock repeater at ([ord::dbu_to_microns $spine_middle], [ord::dbu_to_microns $middle_y])"
+}
+
 # Port budgets follow the tree, so the constraints are read again once it is
 # built and its wires estimated.
 estimate_parasitics -placement
