@@ -1,0 +1,154 @@
+# Release 1.3: the top of the ECO-ready base (plan, Release 1.3), release
+# 1.1's patched RTL and bench built afresh at 941 ps with spare groups, on
+# the base's partition
+include = "signoff/tracker_top.limits.toml"
+name = "tracker_top-$variant"
+design = "eco/design.json"
+patience = 4
+
+[vars]
+variant = "spare"
+sc_lef = "build/spare/tracker_sc/views/tracker_sc.lef"
+sc_slow = "build/spare/tracker_sc/views/tracker_sc_slow.lib"
+sc_typical = "build/spare/tracker_sc/views_typical/tracker_sc_typical.lib"
+sc_fast = "build/spare/tracker_sc/views_fast/tracker_sc_fast.lib"
+
+[files]
+synth = "build/spare/tracker_top/synth/tracker_top.v"
+def = "build/spare/tracker_top/final/tracker_top.def"
+gds = "build/spare/tracker_top/final/tracker_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tracker_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tracker_top_shift.sdc"]
+
+# Master-state SRAM and the partitions' context SRAM, with our own models
+# on the Liberty's pin names
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/src/rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/eco/src/rtl/models/fakeram7_128x64.sv"]
+
+# The base's partition, hardened once, with the views of its own build.
+# The views can be pointed elsewhere with -D, for example at a placed build.
+[[macro]]
+name = "tracker_sc"
+lef = "$sc_lef"
+gds = "build/spare/tracker_sc/final/tracker_sc.gds"
+lib = { slow = "$sc_slow", typical = "$sc_typical", fast = "$sc_fast" }
+
+# Ports that the specification leaves to us
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# In shift the tester drives and strobes every pin on scan_clk.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone, and no register field lies above bit 27, so write data bits 31:28 are never stored"
+
+# Scan is stitched in the layout flow, and its ports are tied off in the RTL.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_en holds them in functional mode"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "hclk_rst_n"]
+modes = ["func"]
+reason = "each reset clears its own two-flop synchronizer asynchronously and is released on that domain's clock"
+
+# AHB handshake, hclk to dsp
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_slave.req", "u_ahb_regs.u_slave.slave_ready"]
+gated_by = ["u_clock_trunk.rst_top_n"]
+reason = "four-phase request, and the slave's out-of-reset flag, each through a two-flop synchronizer on gclk_top"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_slave.req_addr", "u_ahb_regs.u_slave.req_write", "u_ahb_regs.u_slave.req_wdata"]
+reason = "held from before the request rises until after the acknowledge is seen, and read only when the synchronized request is high"
+
+# AHB handshake, dsp to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_reg_file.ack", "u_ahb_regs.u_reg_file.ready_delay"]
+gated_by = ["u_clock_trunk.u_hclk_reset_sync.rst_sync_n"]
+reason = "four-phase acknowledge, and the register file's out-of-reset flag, each through a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_reg_file.ack_rdata"]
+reason = "loaded before the acknowledge rises and held until the request falls, and taken only when the synchronized acknowledge is high"
+
+# Faults of the design review, planted one at a time in a copy of release
+# 1.1's patched sources: the bench must fail on each. The first three are
+# release 1.0's (review table, DR-1, DR-3 and DR-4), rewritten for the
+# patched copy, and the last three release 1.1's (DR-18, DR-19 and DR-4's
+# first plant).
+[[fault]]
+name = "leaf_gain_per_subcarrier"
+patch = "spare/faults/leaf_gain_per_subcarrier.patch"
+fails = "bench:run/test=multi"
+
+[[fault]]
+name = "untagged_errors"
+patch = "spare/faults/untagged_errors.patch"
+fails = "bench:run/test=backtoback"
+
+[[fault]]
+name = "transfer_through_dsp_reset"
+patch = "spare/faults/transfer_through_dsp_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "gate_behind_lock_copy"
+patch = "eco/faults/gate_behind_lock_copy.patch"
+fails = "bench:run/test=lock"
+
+[[fault]]
+name = "lost_on_lock_fall"
+patch = "eco/faults/lost_on_lock_fall.patch"
+fails = "bench:run/test=lost"
+
+[[fault]]
+name = "dsp_ready_data_phase"
+patch = "eco/faults/dsp_ready_data_phase.patch"
+fails = "bench:run/test=resets"
