@@ -105,9 +105,14 @@ if {$spef ne ""} {
 set sinks {}
 set untreed 0
 set leaf_nets [dict create]
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $ref]} continue
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   lappend sinks $pin
   set net [get_full_name [get_nets -of_objects $pin]]
   if {![dict exists $leaf_nets $net]} {
@@ -124,6 +129,9 @@ foreach pin [all_registers -clock_pins] {
 }
 if {[llength $sinks] == 0} {
   cannot_run "no register clock pins found"
+}
+if {$spares > 0} {
+  puts "note: spare flops with tied clocks left out $spares"
 }
 if {$untreed > 0} {
   cannot_run "$untreed of [llength $sinks] clock pins hang on no tree buffer"

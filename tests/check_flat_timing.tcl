@@ -148,6 +148,11 @@ proc dangling {name} {
   return [expr {$others <= 1}]
 }
 
+# Spare cells carry tied clocks and open outputs, and no check counts them
+proc spare_pin {name} {
+  return [regexp {(^|/)spare_[^/]*/[^/]+$} $name]
+}
+
 proc listing {names} {
   return "[join [lrange $names 0 9] { }][expr {[llength $names] > 10 ? " ..." : ""}]"
 }
@@ -182,6 +187,7 @@ foreach level {partitions top} {
 tee -variable log {check_setup -verbose -unconstrained_endpoints -no_clock}
 set untimed {}
 set unused {}
+set spare_pins 0
 set listed 0
 foreach line [split $log \n] {
   if {[regexp {There (are|is) \d+} $line]} {
@@ -194,6 +200,10 @@ foreach line [split $log \n] {
       }
     }
     if {$allowed} continue
+    if {[spare_pin $pin]} {
+      incr spare_pins
+      continue
+    }
     if {[llength [get_ports -quiet $pin]] == 1 && [dangling $pin]} {
       lappend unused $pin
     } else {
@@ -208,6 +218,7 @@ if {[llength $untimed] > 0} {
 if {[llength $unused] > 0} {
   puts "note: unused input ports [listing $unused]"
 }
+puts "note: spare pins left out of the unconstrained count $spare_pins"
 
 # Partition internals
 # Every register of each copy must be clocked, and each copy must have the
@@ -215,6 +226,7 @@ if {[llength $unused] > 0} {
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set prefix [lindex [split [get_full_name $pin] /] 0]
+  if {[spare_pin [get_full_name $pin]]} continue
   if {$prefix in $partitions && [llength [get_property $pin clocks]] == 0} {
     incr unclocked
   }
@@ -254,7 +266,7 @@ set inner_hold 1e6
 foreach pin [sta::endpoints] {
   set pin_name [get_full_name $pin]
   set prefix [lindex [split $pin_name /] 0]
-  if {![dict exists $timed $prefix]} continue
+  if {![dict exists $timed $prefix] || [spare_pin $pin_name]} continue
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
     dict incr timed $prefix
