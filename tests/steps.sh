@@ -27,3 +27,59 @@ finish() {
     exit 1
   fi
 }
+
+# Lanes of steps that run side by side
+# Each lane runs its steps in order in the background, its lines prefixed
+# with its name; wait_lanes adds the lanes' tallies to this list's.
+lanes=""
+lane_dir=$(mktemp -d)
+
+lane() {
+  local name=$1
+  shift
+  lanes="$lanes $name"
+  {
+    passed=0
+    failed=0
+    failures=""
+    "$@"
+    echo "$passed $failed $failures" > "$lane_dir/$name"
+  } 2>&1 | sed -u "s/^/[$name] /" &
+}
+
+wait_lanes() {
+  local name lane_passed lane_failed lane_failures
+  wait
+  for name in $lanes; do
+    if [ ! -s "$lane_dir/$name" ]; then
+      failed=$((failed + 1))
+      failures="$failures $name(ended-early)"
+      continue
+    fi
+    read -r lane_passed lane_failed lane_failures < "$lane_dir/$name"
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+    failures="$failures $lane_failures"
+  done
+  lanes=""
+}
+
+# Runs a command holding one of N slots, for steps too large in memory to
+# run more than N at once
+with_slot() {
+  local slots=$1 index fd status
+  shift
+  while true; do
+    for index in $(seq 1 "$slots"); do
+      exec {fd}> "$lane_dir/slot$index"
+      if flock -n "$fd"; then
+        "$@"
+        status=$?
+        exec {fd}>&-
+        return $status
+      fi
+      exec {fd}>&-
+    done
+    sleep 10
+  done
+}
