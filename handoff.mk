@@ -5,15 +5,16 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-# RELEASE picks the top: 1.1, the lock indication ECO, or 1.0. The
-# partition is the same in both. In the speed grade's make (make
+# RELEASE picks the release: 1.3, the ECO-ready base, whose views come
+# from the base's own make, or 1.1, the lock indication ECO, or 1.0, which
+# share release 1.0's partition. In the speed grade's make (make
 # fast-handoff) the views are release 1.2's, both levels from the grade's
 # own build.
-RELEASE ?= $(if $(filter fast,$(GRADE)),1.2,1.1)
+RELEASE ?= $(if $(filter fast,$(GRADE)),1.2,1.3)
 HANDOFF_GRADE = $(if $(filter fast,$(GRADE)),fast (1.125 GHz),1.0625 GHz)
 HANDOFF_PERIOD = $(if $(filter fast,$(GRADE)),888,941)
 HANDOFF_SC_DB ?= $(SC_DIR)/final/$(SC).odb
-HANDOFF_TOP_DB ?= $(if $(filter 1.0 1.2,$(RELEASE)),$(TOP_DIR)/final/$(TOP).odb,$(ECO_DIR)/layout/$(TOP).odb)
+HANDOFF_TOP_DB ?= $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR)/layout/$(TOP).odb,$(TOP_DIR)/final/$(TOP).odb)
 HANDOFF_SC_LEF ?= $(word 1,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_slow ?= $(word 2,$(SC_ROUTED_VIEWS))
 HANDOFF_SC_LIB_typical ?= $(word 3,$(SC_ROUTED_VIEWS))
@@ -62,6 +63,10 @@ SC_HANDOFF_ENV = ROUTED_LIB=$(HANDOFF_SC_LIB_$(1))
 TOP_HANDOFF_ENV = PARTITION_LEF=$(HANDOFF_SC_LEF) PARTITION_LIB=$(HANDOFF_SC_LIB_$(1)) \
   PARTITION_MACROS=$(notdir $(basename $(lastword $(SC_LIBERTY))))
 
+ifeq ($(RELEASE)$(GRADE),1.3)
+handoff:
+	$(SPARE_MAKE) handoff
+else
 handoff: THREADS = 4
 handoff:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -101,4 +106,5 @@ handoff:
 	  echo "handoff: $(SC)_$$corner.lib has $$arcs timing arcs at scan_out"; \
 	  if [ $$arcs -eq 0 ]; then failed=1; fi; \
 	done; exit $$failed
+endif
 .PHONY: handoff

@@ -121,3 +121,12 @@ spare-faults-check:
 	@failed=0; $(foreach fault,$(SPARE_TOP_FAULTS),\
 	  if $(call spare_fault_text,$(fault)) | cmp -s - spare/faults/$(fault).patch; then echo "spare/faults/$(fault).patch: up to date"; \
 	  else echo "spare/faults/$(fault).patch: differs from tests/faults/$(fault).patch"; failed=1; fi;) exit $$failed
+
+# Picture of the top's spare groups on its routed layout, drawn by OpenROAD
+spare-image: $(SPARE_BUILD)/$(TOP)/final/$(TOP).def flow/spare_image.tcl
+	LEVEL=$(TOP) IN=$(SPARE_BUILD)/$(TOP)/final/$(TOP) PARTITION_LEF=$(SPARE_BUILD)/$(SC)/views/$(SC).lef PARTITION_LIB=$(SPARE_BUILD)/$(SC)/views/$(SC)_slow.lib \
+	  RESOLUTION=0.2 OUT=$(abspath runs/$(RUN)_top_spares.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/spare_image.tcl > $(SPARE_BUILD)/spare_image.log 2>&1 \
+	  || { tail -5 $(SPARE_BUILD)/spare_image.log; exit 1; }
+	@test -s runs/$(RUN)_top_spares.png
+.PHONY: spare-image
