@@ -14,7 +14,10 @@ with the requirements, the whole plan and the released interface
 specification before the change was made. DR-22 to DR-26 came from a review of
 the release 1.2 speed grade, which recomputed the grade's budgets at 888 ps
 from the requirements, the whole plan, the locked limits and the released
-project before the grade was built. Each fix is now part of the plan
+project before the grade was built. DR-27 to DR-34 came from a review of the
+release 1.3 base with spare cells, which worked the spare plan through the
+flow, the project's own checks, the release run and the floorplan before
+the base was built. Each fix is now part of the plan
 or the interface specification.
 
 Tests are runs of the top testbench (``+test=workload``, ``markers``,
@@ -466,3 +469,114 @@ DR-4 plant) were all caught.
      - the grade's sign-off crossing and slack checks in ``func``
      - Constraints at 888 ps (``constraints/fast``); the top's timing
        groups and crossings pass at 888 ps in fast9's whole run.
+   * - DR-27
+     - Release 1.3. The spares went in after global placement, kept from
+       repair as they were made, and the trunk and trees followed. A
+       protected spare flop with tied inputs stops the tree builder, so
+       ``make spare`` would end at the clock stage of both levels, with 50
+       such flops at the top and 12 in the partition.
+     - serious
+     - The gates, tie cells and tie nets are protected when they are
+       created; the flops stay free until the trees are built, and each
+       clock stage protects them right after the tree, before its repair.
+     - ``make spare`` to GDS at both levels, and the spare check on both
+       final DEFs
+     - Passes (spare2): both levels reach GDS, the partition's and the
+       top's clock stages build their trees with the spare flops free, and
+       the spare check finds 6 and 25 complete groups on the final DEFs
+       (``runs/spare.rst``).
+   * - DR-28
+     - Release 1.3. The project's own clock check required every register
+       clock pin to hang on a tree buffer, and the flat check counted
+       partition registers without a clock against a limit of 0, so the
+       tied spare flops (146 clock pins in the flat hierarchy) would fail
+       both. Put in before scan, the partition's spare flops would be
+       stitched into the chains.
+     - serious
+     - The spares go in after scan stitching and carry one name prefix
+       (``spare_``). The clock and flat-timing checks leave out exactly
+       the instances of that prefix and print how many, and the spare check
+       proves that their clock pins are on their group's low tie and that
+       no spare is in a chain.
+     - the clock, flat-timing, scan shift and spare checks on the base's
+       final layouts; the spare check on a DEF with a spare flop on a tree
+       leaf, in a chain, or with an input on a rail
+     - Passes (spare2): the clock check leaves out 12 tied flops in the
+       partition and 146 in the flat top, flat timing leaves out 146 spare
+       pins and passes in both modes at SS and FF, scan shift passes through
+       all 36 chains (4 in the partition, 32 at the top), and the spare
+       check fails on each of its four faulty copies (``make
+       spare-check-faults``).
+   * - DR-29
+     - Release 1.3. ``make signoff`` signed two of seven configurations.
+       The specification defines it as rebuilding every level, ECOs
+       included, and signing them; signed one after another the seven take
+       about 6.4 hours.
+     - serious
+     - ``make signoff`` runs three lanes side by side (releases 1.0 and
+       1.1, the grade, the base), each building its layouts and signing
+       its configurations at pinned thread counts, with no more than two
+       whole runs of a top at once; it prints each step's time.
+     - the release run's seven verdicts and step times
+     - Open: release 1.3's release run has not been made. The lanes were
+       tried on a short list of steps (the tallies and the slots work), and
+       each layout and configuration of the base passed on its own.
+   * - DR-30
+     - Release 1.3. The spare pool was sized for no stated change. Release
+       1.1's patch, the only change the design has seen, was 284 cells with
+       24 flops and 38 XOR and XNOR, which would take every group on the die
+       and still lack XOR.
+     - major
+     - The plan states what a metal-only fix must carry (about 40 gates and
+       8 flops over the spine and the west strip), adds an XNOR2 and a hold
+       delay cell to each group, and leaves changes of release 1.1's size to
+       placement ECOs.
+     - the next release's metal-only ECO on the base
+     - Open: no metal-only ECO has been made. The plan maps the fix onto
+       the 19 groups of the spine and the west strip (Release 1.3, What a
+       metal-only fix must carry).
+   * - DR-31
+     - Release 1.3. The distance rule failed at the partition's corners and
+       in the east strip: a two-by-three grid on the partition's core puts a
+       corner 30.2 um from its group against 30 um, four groups in the east
+       strip leave a row end 38 to 40 um from its group, and the spine's
+       sixth grid point falls on the two-port SRAM.
+     - major
+     - The partition's rule is 35 um to the nearest cell of a complete
+       group; the east strip has five groups; the spine's groups are spaced
+       evenly along the spine outside the SRAM's keep-out.
+     - the spare check's distance figures on both final DEFs
+     - Passes (spare2): the farthest own cell is 28.0 um from a group in
+       the partition (limit 35) and 37.3 um at the top (limit 40), a cell
+       at the two-port SRAM's pins.
+   * - DR-32
+     - Release 1.3. The planned repair margins doubled the partition's
+       setup target: 20 ps of setup margin was named as the release's,
+       where release 1.0 repairs to 10 ps at both levels, and the partition
+       had about 11 um2 left after its spares for the upsizing and buffers
+       that 20 ps would need.
+     - major
+     - Release 1.0's stage margins are kept unchanged.
+     - the partition's utilization with its spares, and setup at SS at
+       both levels
+     - Passes (spare2): the partition's utilization is 57.9% against 58%;
+       sign-off reads setup +16.7 ps in the partition and +17.5 ps at the
+       top, both at SS.
+   * - DR-33
+     - Release 1.3 (minor). Seven of the twelve planned spare types were xp
+       gates, which the flow's synthesis never uses.
+     - minor
+     - The spares are x1 and larger gates.
+     - the spare check's type count
+     - Passes (spare2): every group has the 14 spare cells and 2 tie cells
+       of the plan's list, none an xp gate but the HB4xp67 delay cell.
+   * - DR-34
+     - Release 1.3 (minor). Two more early checks, built as the grade's
+       were, take CI to about 29 minutes against its 20.
+     - minor
+     - The base's early checks reuse the netlists that CI already builds
+       (release 1.0's globally placed partition and release 1.1's patched
+       synthesis), and CI runs three lanes of independent steps side by
+       side.
+     - CI's step times on a clean clone
+     - See the run record of the base (``runs/spare.rst``), section CI.

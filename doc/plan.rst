@@ -1520,3 +1520,193 @@ grid, placement, the planned trunk and the trees below the gates, global
 and detailed routing, the repair stages in both modes at SS and FF, fill,
 the top's threshold swap of marker hold buffers (one stage at SS, one at
 FF), and GDS with the grade's partition GDS in all eight places.
+
+Release 1.3: an ECO-ready base with spare cells (variant ``spare``)
+-------------------------------------------------------------------
+
+Releases 1.0 and 1.1 hold no spare cell, so no later fix of the 1.0625 GHz
+part can be made in metal only, and release 1.1 is an ECO repaired to
+reduced margins. Release 1.3 rebuilds release 1.1's design at 941 ps, both
+levels afresh, with spare cells designed into both levels, as the base for
+new tape-outs of the 1.0625 GHz part. Function, model, testbench, ports,
+registers, cycles, outlines and pin positions are release 1.1's, so the chip
+takes the base in release 1.1's place. Releases 1.0, 1.1 and 1.2 stay as
+they are, and ``make`` still rebuilds their DEF and GDS byte for byte.
+
+What a metal-only fix must carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool is sized for a fix of up to about 40 gates and 8 flops over the
+spine and the west strip, which is a few gates and one flop for each
+subcarrier, as the two open rules of release 1.1 would need. Each new cell
+should stand within one or two groups of its loads. A change of release
+1.1's size (284 cells, 24 flops, 38 XOR and XNOR) is beyond any reasonable
+pool and stays a placement ECO.
+
+The spine and the west strip hold 19 groups (ten in the spine, eight in the
+west strip and one beside the register file), that is 38 flops, 19 XOR2,
+19 XNOR2 and 190 other gates. A fix of 40 gates and 8 flops spread evenly
+over the eight subcarriers takes about 5 gates and one flop in each, and
+each partition row (two subcarriers, 69 um tall) faces two or three spine
+groups and two west strip groups, with 4 to 6 flops and 48 to 60 gates.
+Such a fix thus uses a quarter to a third of the groups beside its loads,
+and a subcarrier's gates and flop come from the one or two groups nearest
+its logic.
+
+Spare group
+~~~~~~~~~~~
+
+A group is 14 spare cells and their own two tie cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs tied to
+   * - SDFHx1 scan flop
+     - 2
+     - TIELOx1 (D, SI, SE and CLK)
+   * - INVx2, BUFx4f, HB4xp67 (hold delay)
+     - 2, 1, 1
+     - TIELOx1
+   * - XOR2x2, XNOR2x2
+     - 1, 1
+     - TIELOx1
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - TIEHIx1
+   * - AOI21x1, OAI21x1
+     - 1, 1
+     - TIEHIx1
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - outputs ``<group>_lo`` and ``<group>_hi``
+
+The gates are x1 and larger, because synthesis keeps off the xp gates for
+pin access and a metal fix needs that access most. The delay cell serves a
+flop that a fix stitches into a chain. Each tie cell drives about half of
+the group's 30 inputs (16 on the low tie, 14 on the high one), and every
+output is open. A group is 16 cells, 7.61 um of row and 2.06 um2, in three
+rows of 2.59, 2.43 and 2.59 um (48 sites wide) with the tie cells in the
+middle row, so every tie wire stays inside a box of about 2.6 by 0.8 um.
+Every spare instance is named ``spare_<region><index>_<role>`` (for
+example ``spare_spine3_nand2_1``), and nothing else in the design starts
+with ``spare_``. The plan first counted 18 cells a group (450 at the top,
+108 in the partition) against a list of 16 cells whose area it gave as
+2.06 um2. The list is what is built, so the top has 400 spare cells and the
+partition 96.
+
+Where the groups stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+The groups go where each level's own logic is, at points that the spare
+stage finds from the floorplan by query (``flow/spares/``): the partitions'
+columns give the spine and the strips, the placement regions give the port
+register bands, the two-port SRAM gives the spine's keep-out, and the
+placed register file cells give the two north groups. At each point the
+stage takes the nearest spot where three whole rows are free of fixed
+cells, blocks, regions and keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, area
+     - Groups
+     - Points
+   * - partition
+     - 6
+     - grid of two columns and three rows over the core (x at 25% and
+       75%, y at 1/6, 1/2 and 5/6); the SRAM's halo is clear of all six
+   * - top, spine
+     - 10
+     - evenly along the spine's length outside the SRAM's keep-out, 23 um
+       apart, from the reset synchronizers at the south end to the AHB
+       slave at the north end
+   * - top, west strip
+     - 8
+     - 34.6 um apart, between the die edge and the port register band,
+       beside the marker capture, slot table and command registers
+   * - top, east strip
+     - 5
+     - 55.4 um apart, beside the carrier recovery registers
+   * - top, north end
+     - 2
+     - at the register file's cells in the spine and in the east strip
+
+The SRAM and its pin channel west of it are kept clear with 5.4 um above
+and below. With only two rows, the group south of the SRAM stood at the
+channel's south end and the top's global routes ended one track over on M3
+there (run spare1, below). Every own standard cell lies within 35 um
+(partition) or 40 um (top), Manhattan distance, of the nearest cell of a
+complete group. On the base's final layouts the farthest cell is 28.0 um
+from a group in the partition and 37.3 um at the top, a cell at the
+two-port SRAM's pins, which lies between the spine groups either side of
+the keep-out.
+
+The groups take 12.3 um2 in the partition and 51.4 um2 at the top. The
+partition's routed utilization is 57.9% against 58% (2,965 um2 of cells
+and SRAM in 5,125 um2 of core, from 57.6% in release 1.0), and the top's
+49.4% against 52%.
+
+When they go in
+~~~~~~~~~~~~~~~
+
+The groups go in after scan stitching and detailed placement, before the
+trunk and the trees, at fixed placement: a stage ``spares`` between the
+stages ``place`` and ``clock`` in the base's make. Cells that stood in the
+groups' rows are moved aside by the detailed placer, and no spare moves
+after. Placed before scan, the spare flops would be stitched into the
+chains, since the scan stage collects every scan flop. The gates, tie cells
+and tie nets are kept from repair, sizing and buffer removal as they are
+created. The flops stay free until the trees are built, because a protected
+spare flop stops the tree builder, and each clock stage protects them right
+after the tree. Their clock pins are on the low tie, so they are no sinks
+of any tree. The project's clock and flat-timing checks leave out exactly
+the instances named ``spare_`` (146 tied flops in the flat hierarchy), and
+the spare check proves that those clock pins are on their group's low tie.
+Sign-off flags none of the tied flops or open outputs, so its
+configurations name no spare. The 36 chains and the scan shift test are
+unchanged.
+
+A metal-only fix that uses a group cuts the short wire from the tie cell to
+each input that it takes, wires the cell's inputs and output to the design's
+nets, and, for a flop, its clock to the nearest leaf of the tree and its
+scan input and output into a chain, with the delay cell on the scan input
+if the chain's hold asks for it. The base layers stay as they are.
+
+Margins and thresholds
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's stage margins stand: 10 ps of setup and 10 ps of hold in the
+partition's and the top's repair stages, 50 ps of hold at the partition's
+SRAM and 20 ps at the top's. Release 1.1's reduced ECO margins do not carry
+over, since the base is not an ECO. The partition keeps RVT and LVT, and
+the top may use SLVT in repair, as in release 1.0.
+
+Test clock of the AHB side
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.2 one BUFx12f at the ``scan_clk`` pin drives the
+278 um wire to the hclk mux's delay chain at the north edge, and sign-off's
+extraction reads its 173 um M7 piece about 27 ps slower than the flow's,
+because it lumps that piece's coupling at the load's end (release 1.2's run
+record). The base puts a second BUFx12f on that wire halfway up, in the
+spine, kept 5.4 um off the SRAM's south end like the groups, so that each
+piece is about half as long. The AHB side's shift repair then uses the
+release's hold uncertainty, with no register set given more.
+
+How the base is made
+~~~~~~~~~~~~~~~~~~~~
+
+``spare.mk`` runs this Makefile again with the base's build folder
+``build/spare`` and the top's sources from release 1.1's patches. Each level
+is a fresh run at 941 ps with release 1.0's constraints: synthesis, scan
+with 36 chains, floorplan with release 1.0's outlines and pin positions,
+power grid, placement, the spare groups, the planned trunk and the trees
+below the gates, global and detailed routing, release 1.0's repair stages
+in both modes at SS and FF, fill, and GDS with the base's partition GDS in
+all eight places. Up to placement the partition's run is release 1.0's,
+input for input, so CI's early check of the base's partition reads release
+1.0's globally placed netlist, and the early check of the base's top reads
+release 1.1's patched synthesis, which is the base's.
