@@ -5,19 +5,26 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-# A whole sign-off run of a top takes up to about 20 GB, so no more than
-# TOP_SLOTS of them run at once
-top_slots=${TOP_SLOTS:-2}
+# A whole sign-off run of a top used under 12 GB here, so three run at once
+# at most (TOP_SLOTS)
+top_slots=${TOP_SLOTS:-3}
 source tests/steps.sh
 
 final_sc=build/tracker_sc/final/tracker_sc.v
 final_top=build/tracker_top/final/tracker_top.v
 eco_top=build/eco/layout/tracker_top.v
 
-# Releases 1.0 and 1.1: release 1.0's two levels, then the ECO on its top
-release_steps() {
+# Release 1.0's two levels, then the ECO of release 1.1 on its top
+layout_steps() {
   step layout make -j2 THREADS="$threads" gds-sc views-sc gds-top
   step release-1.0-bytes sha256sum --strict -c runs/release_1.0.sha256
+  step eco make eco THREADS="$threads"
+  mark layouts
+}
+
+# Release 1.0's sign-off runs and own checks
+release_steps() {
+  wait_for layouts
   step signoff-sc make signoff-sc THREADS=4
   step signoff-top with_slot "$top_slots" make signoff-top SIGNOFF_THREADS=4
   step utilization make check-utilization LEVEL_STAGE=final
@@ -27,8 +34,15 @@ release_steps() {
   step scan-shift-sc make scan-shift-sc SCAN_NETLIST="$final_sc"
   step scan-shift-top make scan-shift-top SCAN_NETLIST="$final_sc" TOP_SCAN_NETLIST="$final_top"
   step xprop-netlist make check-xprop XPROP_NETLIST="$final_top $final_sc"
-  step eco make eco THREADS="$threads"
+  mark release-checks
+}
+
+# Release 1.1's sign-off run and own checks
+eco_steps() {
+  wait_for layouts
   step signoff-eco with_slot "$top_slots" make signoff-eco SIGNOFF_THREADS=4
+  # Its checks write the partition's check logs that release 1.0's write
+  wait_for release-checks
   step eco-own-checks make eco-checks
   step eco-xprop-netlist make check-xprop XPROP_NETLIST="$eco_top $final_sc"
 }
@@ -53,9 +67,12 @@ spare_steps() {
 }
 
 # The patched sources are shared by releases 1.1 and 1.3, so they are
-# made once before the lanes start
+# made once before the lanes start. Release 1.0's and 1.1's sign-off runs
+# wait for their layouts, which the first lane builds.
 step eco-src make eco-src
+lane layouts layout_steps
 lane release release_steps
+lane eco eco_steps
 lane fast fast_steps
 lane spare spare_steps
 wait_lanes

@@ -83,3 +83,13 @@ with_slot() {
     sleep 10
   done
 }
+
+# Waits until another lane has marked a point it passed
+mark() {
+  touch "$lane_dir/mark-$1"
+}
+wait_for() {
+  while [ ! -e "$lane_dir/mark-$1" ]; do
+    sleep 10
+  done
+}
