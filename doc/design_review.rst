@@ -513,10 +513,12 @@ DR-4 plant) were all caught.
        included, and signing them; signed one after another the seven take
        about 6.4 hours.
      - serious
-     - ``make signoff`` runs three lanes side by side (releases 1.0 and
-       1.1, the grade, the base), each building its layouts and signing
-       its configurations at pinned thread counts, with no more than two
-       whole runs of a top at once; it prints each step's time.
+     - ``make signoff`` runs five lanes side by side (release 1.0's and
+       1.1's layouts, release 1.0's sign-off, release 1.1's sign-off, the
+       grade, the base), building the layouts and signing the
+       configurations at pinned thread counts, with no more than three
+       whole runs of a top at once (one used under 12 GB of the machine's
+       47 GB); it prints each step's time.
      - the release run's seven verdicts and step times
      - Open: release 1.3's release run has not been made. The lanes were
        tried on a short list of steps (the tallies and the slots work), and
@@ -579,4 +581,7 @@ DR-4 plant) were all caught.
        synthesis), and CI runs three lanes of independent steps side by
        side.
      - CI's step times on a clean clone
-     - See the run record of the base (``runs/spare.rst``), section CI.
+     - Passes: 18 of 18 steps in 10.7 minutes on a clean clone of
+       ``0217c52`` (``runs/spare.rst``, section CI), where release 1.2's CI
+       took 18 minutes for 15 steps; the base's early checks take 210 s in
+       the flow lane.

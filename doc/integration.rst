@@ -62,7 +62,7 @@ table and in runs/, each with the run that measured it.
 Release 1.1 and its changes
 ---------------------------
 
-Two releases stand. Release 1.0 is commit ``394bf5f``. Release 1.1 is an ECO
+Release 1.0 is commit ``394bf5f``. Release 1.1 is an ECO
 on release 1.0's routed top (eco1): carrier recovery sees ``crx_lock`` only
 for the leaf that is live and loaded on a subcarrier, and firmware reads
 LOCK_LOST at offset 0x024 (Interface and behaviour, Lock indication of the
@@ -115,6 +115,55 @@ masks needs all of them again. The new flops hang on existing leaf nets of
 ``gclk_top``'s tree and no clock buffer was added, so the trunk, the gates
 and the arrivals in these notes stand. The top's timing views change with
 the new paths and must be taken from release 1.1's hand-off.
+
+Release 1.3, the ECO-ready base
+-------------------------------
+
+Release 1.3 is release 1.1's design rebuilt afresh at 941 ps at both levels,
+with spare cells for metal-only fixes (Plan of the upstream tracker, section
+Release 1.3). It takes release 1.1's place in the chip: nothing changes at
+the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - ports, pins, outlines, power pins, function, registers and cycles
+     - as released
+     - unchanged
+   * - layout
+     - release 1.0's layout with an ECO at the top
+     - both levels built afresh with release 1.0's scripts and margins;
+       every cell position, wire and timing view is new
+   * - spare cells
+     - none
+     - 25 groups at the top (400 cells) and 6 in each partition (96 cells,
+       768 in the block), each group 14 spare gates and flops with their own
+       low and high tie cells, all named ``spare_``
+   * - test clock of the AHB side
+     - one buffer drives the 278 um wire from ``scan_clk`` to the hclk mux
+     - a second buffer halfway up, in the spine
+   * - scan chains
+     - 36 chains, 1,074 flops on chain 33
+     - 36 chains from the new netlists (the chain table of the base's
+       build); the spare flops are on no chain
+   * - views
+     - ``make handoff RELEASE=1.1``
+     - ``make handoff`` (the default), from the base's own build
+
+The spare flops' clock, data, scan input and scan enable are tied low, so
+they never toggle, need no test pattern and are no clock sinks. Test
+generation should take the netlist of the base's hand-off, whose spare flops
+sit on no chain, and treat them as constant.
+
+A metal-only fix on the base will be delivered as a new set of views from
+its own release, with the same manifest, and will change only the metal
+and via layers: the cells of the base, fill included, keep their places, so
+a chip that has taped out the base's masks needs only the changed metal and
+via masks again. Its sign-off compares the fixed layout with the base's and
+fails on any moved or added base-layer cell.
 
 Pins
 ----
@@ -619,12 +668,15 @@ that period (DR-22). Its partition is run fast2's layout, rebuilt at commit
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final databases of both levels
-into ``build/handoff/``, with a manifest that names the level, view, corner
+``make handoff`` builds the views from the final databases of both levels,
+with a manifest that names the level, view, corner
 or mode, run and commit of each file. It stops and names the input when a
 database or view is missing, and it stops when the partition's timing views
 carry no arc at ``scan_out``.
 
+``make handoff`` builds release 1.3's views, from the base's final
+databases into ``build/spare/handoff/``; ``make handoff RELEASE=1.1`` (or
+``1.0``) builds those of the earlier releases into ``build/handoff/``.
 ``make fast-handoff`` builds the same views of the speed grade ``fast``
 from the grade's own final databases into ``build/fast/handoff/``. Its
 manifest's first line names release 1.2, the grade and the ``dsp_clk``

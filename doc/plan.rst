@@ -1696,6 +1696,99 @@ spine, kept 5.4 um off the SRAM's south end like the groups, so that each
 piece is about half as long. The AHB side's shift repair then uses the
 release's hold uncertainty, with no register set given more.
 
+Clock of the base
+~~~~~~~~~~~~~~~~~
+
+The trunk, gates and trees are built as in release 1.0, after the spares,
+and the trunk's cells stand where release 1.0's do. On the base's routed top
+(spare2) the gates' clock inputs are reached at these times, from the
+project's clock check at each corner:
+
+.. list-table:: Arrival at the gates' clock input on the base's routed top
+   (spare2; ps, extracted wires, without derates)
+   :header-rows: 1
+
+   * - Gate
+     - SS
+     - TT
+     - FF
+   * - ``gclk_sc0``
+     - 191.8
+     - 151.8
+     - 129.5
+   * - ``gclk_sc1``
+     - 195.0
+     - 155.0
+     - 132.9
+   * - ``gclk_sc2``
+     - 186.1
+     - 147.1
+     - 125.6
+   * - ``gclk_sc3``
+     - 187.3
+     - 148.4
+     - 126.9
+   * - ``gclk_sc4``
+     - 191.8
+     - 151.7
+     - 129.4
+   * - ``gclk_sc5``
+     - 194.9
+     - 154.9
+     - 132.8
+   * - ``gclk_sc6``
+     - 185.8
+     - 146.8
+     - 125.2
+   * - ``gclk_sc7``
+     - 186.9
+     - 147.9
+     - 126.4
+   * - ``gclk_top``
+     - 194.8
+     - 154.8
+     - 132.7
+
+The spread is 9.2 ps at SS (8.2 at TT, 7.7 at FF) against the 15 ps budget,
+where release 1.0's was 4.1 ps. The south branch from the H's centre to the
+pair buffer of rows 0 and 1 routed about 35% longer than in release 1.0
+(1,508 against 1,117 ohm in the flow's extraction, 9.2 against 5.8 ps of
+wire delay), so the five gates below it come about 7 ps after the four
+above. The insertion delay is 467.1 ps to the latest sink (a partition's
+SRAM) against 595 ps, and the skew across the hierarchy 88.4 ps at SS
+(76.4 ps at TT, 75.4 ps at FF) against 100 ps.
+
+The test clock's wire now has two pieces, from the pin's buffer to the
+repeater and from the repeater to the delay chain. Both extractions give
+each piece the same resistance (1,828 and 1,834 ohm, 1,900 and 1,906 ohm),
+and sign-off's again lumps each piece's M7 coupling (18.8 and 21.0 fF) on
+one resistor of about 1,650 ohm at the load's end:
+
+.. list-table:: Elmore delay of the test clock's wire on the base (spare2; ps)
+   :header-rows: 1
+
+   * - Piece
+     - Flow
+     - Sign-off
+   * - pin buffer to repeater
+     - 25.8
+     - 39.2
+   * - repeater to delay chain
+     - 25.8
+     - 45.2
+   * - whole wire
+     - 51.6
+     - 84.4
+
+Each reading of the wire is shorter than on release 1.2's layouts (91.1 and
+128.8 ps), and the gap is 32.8 ps, where it was 37.7 ps. The repeater halves
+each piece's length, but the two pieces hold about 265 um of M7 between
+them (from their resistance), where the single wire had a 173 um piece, so
+the gap shrinks less than planned. With the release's hold uncertainty and
+no register set given more, sign-off reads +19.1 ps of shift hold at FF into
+the dsp ready synchronizer (the path that failed in fast8) and +18.0 ps
+into the AHB slave's registers.
+
 How the base is made
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -468,6 +468,36 @@ its blocks and SRAM, fill and decaps.
      - 0
      - 4,044
      - 50.6%; AHB side's shift hold repaired with 35 ps uncertainty, 89 marker hold buffers swapped to SLVT; SIGNOFF PASS
+   * - spare1
+     - partition, base
+     - routed, own checks and whole sign-off run
+     - +16.7
+     - 0
+     - +11.0
+     - 0 overflow
+     - 0
+     - 2,576
+     - 57.9%; six spare groups; SIGNOFF PASS
+   * - spare1
+     - top, base
+     - global route
+     -
+     -
+     -
+     - 1 overflow
+     -
+     -
+     - spare group and test clock repeater at the south end of the two-port SRAM's pin channel; stopped by the overflow check
+   * - spare2
+     - top, base
+     - routed, own checks and whole sign-off run
+     - +17.5
+     - 0
+     - +10.1
+     - 0 overflow
+     - 0
+     - 
+     - 49.4%; 25 spare groups, SRAM keep-out 5.4 um beyond its halo, test clock repeater; SIGNOFF PASS
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -488,7 +518,14 @@ fast9, release 1.2), with the routed partition and top of fast9 in
 ``fast9_sc_routed.png`` and ``fast9_top_routed.png`` (``make
 fast-image-sc fast-image-top RUN=fast9``). ``fast9.sha256`` holds the SHA-256 sums of fast9's final DEF and GDS of both
 levels and of the grade's partition views, written by ``sha256sum`` from the
-working build. ``release_1.0.sha256`` holds the SHA-256 sums of release
+working build. ``spare.rst`` records the runs of the ECO-ready base (spare1
+and spare2, release 1.3), with the routed partition and top of spare2 in
+``spare2_sc_routed.png`` and ``spare2_top_routed.png`` (``make
+spare-image-sc spare-image-top RUN=spare2``) and its 25 spare groups at the
+top in ``spare2_top_spares.png`` (``make spare-image RUN=spare2``).
+``spare.sha256`` holds the SHA-256 sums of spare2's final DEF and GDS of
+both levels and of the base's partition views, written by ``sha256sum``
+from the working build. ``release_1.0.sha256`` holds the SHA-256 sums of release
 1.0's final DEF and GDS of both levels and of the partition's views, written
 by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)

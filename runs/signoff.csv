@@ -25,6 +25,19 @@ tracker_sc-fast,setup_slack_ns,0.011068
 tracker_sc-fast,synth_cells,16758
 tracker_sc-fast,timed_endpoints,7780
 tracker_sc-fast,wire_length_um,79083.3
+tracker_sc-spare,bench_cycles,1807
+tracker_sc-spare,cell_area_um2,2575.56
+tracker_sc-spare,core_area_um2,5125.45
+tracker_sc-spare,die_area_um2,5281.46
+tracker_sc-spare,excepted_endpoints,0
+tracker_sc-spare,exceptions,4
+tracker_sc-spare,hold_slack_ns,0.011007
+tracker_sc-spare,period_ns,0.941
+tracker_sc-spare,power_mw,13.486
+tracker_sc-spare,setup_slack_ns,0.016652
+tracker_sc-spare,synth_cells,16459
+tracker_sc-spare,timed_endpoints,7780
+tracker_sc-spare,wire_length_um,77477.7
 tracker_top,bench_cycles,1600
 tracker_top,bench_symbols_per_clock,4
 tracker_top,cell_area_um2,3870.03
@@ -70,3 +83,18 @@ tracker_top-fast,setup_slack_ns,0.014461
 tracker_top-fast,synth_cells,19863
 tracker_top-fast,timed_endpoints,19488
 tracker_top-fast,wire_length_um,601490
+tracker_top-spare,bench_cycles,1600
+tracker_top-spare,bench_symbols_per_clock,4
+tracker_top-spare,cell_area_um2,3937.85
+tracker_top-spare,core_area_um2,51160.1
+tracker_top-spare,die_area_um2,51659.9
+tracker_top-spare,excepted_endpoints,158
+tracker_top-spare,exceptions,12
+tracker_top-spare,hold_slack_ns,0.010098
+tracker_top-spare,max_delays_ns,0.941
+tracker_top-spare,period_ns,0.941
+tracker_top-spare,power_mw,130.094
+tracker_top-spare,setup_slack_ns,0.017527
+tracker_top-spare,synth_cells,19074
+tracker_top-spare,timed_endpoints,19488
+tracker_top-spare,wire_length_um,601044

@@ -15,7 +15,10 @@ leaves the partition exactly as released. Release 1.2, the speed grade
 `fast`, is a second implementation of release 1.1's design at 1.125 GHz
 (888 ps) for a 4.5 GBd subcarrier: both levels built afresh beside the
 releases, with the same ports, registers, cycles, outlines and pin
-positions.
+positions. Release 1.3, the base `spare`, rebuilds release 1.1's design
+afresh at 941 ps with spare cell groups at both levels (25 at the top, 6 in
+each partition), so that later fixes of the 1.0625 GHz part can be made in
+metal only; it takes release 1.1's place in the chip.
 
 ![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
@@ -27,7 +30,14 @@ The records of the layout runs are under `runs/`, with the routed top in
 ## Targets and results
 
 Current releases: 1.0 and 1.1 at 1.0625 GHz and 1.2, the speed grade
-`fast` at 1.125 GHz, all three signed off (see Release below). Release 1.2
+`fast` at 1.125 GHz, all three signed off (see Release below). Release
+1.3, the ECO-ready base, is built and both of its levels give SIGNOFF PASS
+in whole runs with every own check passing (runs spare1 and spare2,
+`runs/spare.rst`, on the layouts that commit `0217c52` rebuilds byte for
+byte), but its release run (`make release`, all seven configurations from
+a clean clone) has not been made, so release 1.3 is not yet released and
+release 1.1 stays the released 1.0625 GHz part. The base's figures stand in
+the last column of the table below. Release 1.2
 is commit `64576fe` (tag `release-1.2`). One `make release` from a clean
 clone of it (281 minutes, `runs/release_run.rst`) rebuilt release 1.0's two
 levels and release 1.1's ECO to the same bytes as before, built the grade's
@@ -60,29 +70,29 @@ check-flat-timing`, and `make eco-checks` for release 1.1), at SS unless a
 corner is named. Where release 1.1's top differs from release 1.0's, its
 figure stands first.
 
-| Target (specification) | Limit | Partition | Top | Grade `fast` (release 1.2, run fast9) |
-|---|---|---|---|---|
-| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | release 1.1: +24.0 ps (func), +5.40 ns (shift); release 1.0: +28.1 ps, +5.41 ns | 888 ps: partition +11.1 ps (func), +5.45 ns (shift); top +14.5 ps (func), +5.09 ns (shift) |
-| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | release 1.1: +8.6 ps (func), +7.5 ps (shift); release 1.0: +8.7 ps, +8.3 ps | partition +10.0 ps (func and shift); top +10.1 ps (func), +5.2 ps (shift) |
-| Clock-gating checks of the eight partition gates | met at SS and FF, no exception | | setup +219 ps or more at SS, hold +189 ps or more at FF (`gclk_top`'s enable is tied to 1) | setup +197.0 ps or more at SS, hold +180.2 ps or more at FF (the flow's timer, flat) |
-| Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) | 4.0 (bench and workload runs at 888 ps) |
-| Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port | the same cycles (release 1.1's RTL); 5.6% less time |
-| Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 | the same cycles |
-| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.9 ps to the latest sink (own check; 467.5 ps in release 1.0) | partition 226.9 ps; top 451.6 ps to the latest sink (own check) |
-| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.4 ps across the hierarchy (own check; 89.6 ps in release 1.0) | partition 42.0 ps (23.8 ps nominal); top's tree 51.8 ps (28.3 ps nominal), 83.5 ps across the hierarchy (own check) |
-| Arrival at the nine gates | 25 ps | | 4.1 ps spread at SS (own check) | 1.9 ps spread at SS (own check) |
-| Utilization | 58% partition, 52% top | 57.6% (own check) | 49.1% (own check; 48.6% in release 1.0) | partition 57.0%, top 50.6% (own check) |
-| Die area (outline goal) | 5,300 um2, 51,800 um2 | 5,281.5 um2 (76.41 x 69.12 um) | 51,660 um2 (185.76 x 278.10 um) | the same outlines |
-| Top outline | 1.5:1, long edge west | | 1.497:1, long edge west (own check) | the same |
-| Channel between partitions | 12 um | | 11.99 um spine | the same |
-| Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 | the same |
-| SLVT share | 35% | 0% | 25.4% (own check; 25.7% in release 1.0) | partition 14.2%, top 27.1% (own check) |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | 0.35% VDD, 0.36% VSS | 1.57% VDD, 1.63% VSS; with the partition 1.92% and 1.99% | partition 0.33% VDD, 0.34% VSS; top 1.65% VDD, 1.71% VSS; with the partition 1.98% and 2.05% |
-| Flat timing of the hierarchy | met in both modes | | func +17.0 ps setup (SS), +10.3 ps hold (FF); shift +10.4 ps hold (FF) (own check; release 1.0: +20.5, +10.6, +10.3 ps) | func +5.2 ps setup (SS), +6.4 ps hold (FF); shift +6.2 ps hold (FF) (own check) |
-| Global-route overflow, router violations | none | 0, 0 | 0, 0 | partition 0, 0; top 0, 0 (M2 to M4 hold 22% for the detailed router) |
-| Power on the workload at TT | | 13.5 mW | 130.3 mW for the block, eight partitions included | partition 14.3 mW; block 137.7 mW (workload at 888 ps) |
-| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells in release 1.0, and 286 added by the ECO (goal 300, estimate 250); about 150,600 in all | partition 16,758; top 19,863 own cells (release 1.1's RTL synthesized at 888 ps) |
-| ECO of release 1.1 (frozen) | no start cell moved or removed | | 0 moved, 0 removed, 0 resized; 2,290 nets rerouted against 2,500 | not an ECO: both levels built afresh |
+| Target (specification) | Limit | Partition | Top | Grade `fast` (release 1.2, run fast9) | Base `spare` (release 1.3, run spare2) |
+|---|---|---|---|---|---|
+| Clock period, setup at SS | 941 ps | +15.1 ps (func), +5.40 ns (shift) | release 1.1: +24.0 ps (func), +5.40 ns (shift); release 1.0: +28.1 ps, +5.41 ns | 888 ps: partition +11.1 ps (func), +5.45 ns (shift); top +14.5 ps (func), +5.09 ns (shift) | partition +16.7 ps (func); top +17.5 ps (func), +5.29 ns (shift) |
+| Hold at FF | 8 ps uncertainty | +10.1 ps (func and shift) | release 1.1: +8.6 ps (func), +7.5 ps (shift); release 1.0: +8.7 ps, +8.3 ps | partition +10.0 ps (func and shift); top +10.1 ps (func), +5.2 ps (shift) | partition +11.0 ps; top +10.1 ps (func and shift), +19.1 ps (shift) into the dsp ready synchronizer with the release's uncertainty |
+| Clock-gating checks of the eight partition gates | met at SS and FF, no exception | | setup +219 ps or more at SS, hold +189 ps or more at FF (`gclk_top`'s enable is tied to 1) | setup +197.0 ps or more at SS, hold +180.2 ps or more at FF (the flow's timer, flat) | within the flat check's worst setup (+8.2 ps, SS) and hold (+10.1 ps, FF), which include the gates' enable checks (own check) |
+| Throughput | 4 symbols per polarization per clock | 4.0 (workload run) | 4.0 (bench) | 4.0 (bench and workload runs at 888 ps) | 4.0 (bench and workload runs) |
+| Latency, sample to command | 22 cycles | | 21 (frequency path), 10 (differential path), port to port | the same cycles (release 1.1's RTL); 5.6% less time | release 1.1's cycles |
+| Context restore | 8 cycles | staged at edge 3, loaded at edge 6 | master word read by edge 8 | the same cycles | release 1.1's cycles |
+| Insertion delay at SS | 595 ps | 230.5 ps (own check) | 467.9 ps to the latest sink (own check; 467.5 ps in release 1.0) | partition 226.9 ps; top 451.6 ps to the latest sink (own check) | partition 226.4 ps; top 467.1 ps to the latest sink (own check) |
+| Skew, with 5% OCV | 80 ps in a tree, 100 ps across | 45.1 ps (27.6 ps nominal against the 45 ps share) | 52.8 ps in the top's tree (30.1 ps nominal), 89.4 ps across the hierarchy (own check; 89.6 ps in release 1.0) | partition 42.0 ps (23.8 ps nominal); top's tree 51.8 ps (28.3 ps nominal), 83.5 ps across the hierarchy (own check) | partition 39.7 ps (22.2 ps nominal); top's tree 48.3 ps (24.8 ps nominal), 88.4 ps across the hierarchy (own check) |
+| Arrival at the nine gates | 25 ps | | 4.1 ps spread at SS (own check) | 1.9 ps spread at SS (own check) | 9.2 ps spread at SS (own check) |
+| Utilization | 58% partition, 52% top | 57.6% (own check) | 49.1% (own check; 48.6% in release 1.0) | partition 57.0%, top 50.6% (own check) | partition 57.9%, top 49.4% (own check) |
+| Die area (outline goal) | 5,300 um2, 51,800 um2 | 5,281.5 um2 (76.41 x 69.12 um) | 51,660 um2 (185.76 x 278.10 um) | the same outlines | the same outlines |
+| Top outline | 1.5:1, long edge west | | 1.497:1, long edge west (own check) | the same | the same |
+| Channel between partitions | 12 um | | 11.99 um spine | the same | the same |
+| Layers | M1-M5 partition, M1-M7 top | signals on M2-M5 | M1-M7 | the same | the same |
+| SLVT share | 35% | 0% | 25.4% (own check; 25.7% in release 1.0) | partition 14.2%, top 27.1% (own check) | partition 0%, top 23.1% (own check) |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | 0.35% VDD, 0.36% VSS | 1.57% VDD, 1.63% VSS; with the partition 1.92% and 1.99% | partition 0.33% VDD, 0.34% VSS; top 1.65% VDD, 1.71% VSS; with the partition 1.98% and 2.05% | partition 0.28% VDD, 0.29% VSS; top 1.74% VDD, 1.75% VSS; with the partition 2.02% and 2.04% |
+| Flat timing of the hierarchy | met in both modes | | func +17.0 ps setup (SS), +10.3 ps hold (FF); shift +10.4 ps hold (FF) (own check; release 1.0: +20.5, +10.6, +10.3 ps) | func +5.2 ps setup (SS), +6.4 ps hold (FF); shift +6.2 ps hold (FF) (own check) | func +8.2 ps setup (SS), +10.1 ps hold (FF); shift +10.1 ps hold (FF) (own check) |
+| Global-route overflow, router violations | none | 0, 0 | 0, 0 | partition 0, 0; top 0, 0 (M2 to M4 hold 22% for the detailed router) | partition 0, 0; top 0, 0 (run spare1's top: 1 track over, fixed in spare2) |
+| Power on the workload at TT | | 13.5 mW | 130.3 mW for the block, eight partitions included | partition 14.3 mW; block 137.7 mW (workload at 888 ps) | partition 13.5 mW; block 130.1 mW |
+| Cells at synthesis, estimate | 24,000 / 16,000 | 16,459 | 18,952 own cells in release 1.0, and 286 added by the ECO (goal 300, estimate 250); about 150,600 in all | partition 16,758; top 19,863 own cells (release 1.1's RTL synthesized at 888 ps) | partition 16,459; top 19,074 own cells (release 1.1's RTL synthesized afresh) |
+| ECO of release 1.1 (frozen) | no start cell moved or removed | | 0 moved, 0 removed, 0 resized; 2,290 nets rerouted against 2,500 | not an ECO: both levels built afresh | not an ECO: both levels built afresh; spare groups 25 at the top (400 cells), 6 in the partition (96 cells), farthest own cell 37.3 um and 28.0 um from a group (own check) |
 
 The SRAMs of both levels (`fakeram7_128x64` in each partition,
 `fakeregfile_128x64` at the top) have typical views only, derated by 10% in
@@ -148,10 +158,44 @@ Closed:
   `runs/fast.rst`), the sign-off configurations `tracker_sc-fast` and
   `tracker_top-fast` with design files at 0.888 ns, every own check on the
   grade's layouts, and CI's early checks of both grade levels.
+- The ECO-ready base `spare` (plan, section Release 1.3; review table DR-27
+  to DR-34): 25 spare groups at the top and 6 in the partition, each 14
+  spare cells with their own two tie cells, placed after scan stitching at
+  points found from the floorplan, the flops protected once the trees are
+  built, a repeater on the AHB side's test clock wire, both levels built
+  afresh by `make spare` with release 1.0's scripts and margins (runs
+  spare1 and spare2, `runs/spare.rst`), the configurations
+  `tracker_sc-spare` and `tracker_top-spare` with release 1.0's and 1.1's
+  planted faults, both SIGNOFF PASS in whole runs, every own check on the
+  base's layouts with the new spare check (seen to fail on four faulty
+  DEFs), `make handoff` for release 1.3 by default, and CI's early checks
+  of both base levels.
 
 Open:
 - The pending list is empty, and releases 1.0, 1.1 and 1.2 are signed off
-  (see Release below).
+  (see Release below). Release 1.3 is not released: its release run, which
+  builds and signs all seven configurations from a clean clone with the
+  release bars, has not been made (review table DR-29), nor has `make
+  signoff` run its lanes side by side in full. A release run takes
+  about four hours and must start early in a session.
+- No metal-only ECO has yet been made on the base, so the spare pool's
+  sizing (about 40 gates and 8 flops over the spine and the west strip) is
+  the plan's, not a tried fix (DR-30).
+- The base's top reads +8.2 ps of setup at SS in the flat check (the marker
+  inputs), against +17.5 ps in sign-off's own run, and its gates spread by
+  9.2 ps at SS (4.1 ps in release 1.0), because the trunk's south branch
+  routed 35% longer. Both are within their limits.
+- The test clock's repeater shortens the wire to the AHB side, and its
+  shift hold now passes with the release's uncertainty (+19.1 ps at FF),
+  but sign-off's extraction still reads the wire 32.8 ps slower than the
+  flow's (Elmore, 84.4 against 51.6 ps), since it lumps each piece's M7
+  coupling at the load's end (plan, Release 1.3, Clock of the base).
+- The plan first counted 18 cells a spare group (450 at the top, 108 in
+  the partition) against a list of 16 cells whose area it gave; the base
+  has the list's 16 (400 and 96).
+- The spare check reads the DEF's net lists, not the routed shapes, and
+  does not check that a group's cells form one cluster
+  (`runs/spare.rst`).
 - The grade's margins are thin where its windows are narrow: the marker
   inputs keep +5.2 ps of setup at SS and +6.4 ps of hold at FF in the flat
   check, and sign-off's worst hold is +5.2 ps (shift, FF, into the AHB side). The flat check's timer
@@ -209,6 +253,7 @@ Open:
 | 1.0 (tag `release-1.0`) | `394bf5f` | `tracker_sc` and `tracker_top`: SIGNOFF PASS with `--release`; own checks 10 of 10 | 117 minutes from a clean clone (`runs/release_run.rst`) |
 | 1.1 (tag `release-1.1`) | `eda2827` | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS with `--release`; own checks 15 of 15 steps | 105 minutes from a clean clone, `make handoff` included (`runs/release_run.rst`) |
 | 1.2 (tag `release-1.2`, speed grade `fast`) | `64576fe` | releases 1.0 and 1.1 rebuilt byte for byte with their three configurations, and `tracker_sc-fast` and `tracker_top-fast`: SIGNOFF PASS with `--release` at all five; own checks 20 of 20 steps | 279 minutes from a clean clone, 281 with both hand-offs (`runs/release_run.rst`) |
+| 1.3 (base `spare`) | not released | `tracker_sc-spare` and `tracker_top-spare`: SIGNOFF PASS in whole runs with `--record` (runs spare1 and spare2); every own check of the base passes; the seven-configuration release run has not been made | not run |
 
 Release 1.2's run took 19 minutes for release 1.0's layouts, 10 and 68
 for their sign-off runs, 7 for the ECO and 70 for its sign-off run, 23 for
@@ -219,8 +264,9 @@ minutes for their sign-off runs, under a minute for their own checks, 6
 minutes for the ECO, 40 minutes for its sign-off run and under a minute for
 its own checks. Release 1.0's own release run (117 minutes) and its
 candidate are recorded in the same file. CI (`.ci/run`, empty HOME) passed
-15 of 15 steps in 18 minutes on a clean clone of `ca1dbf3`, the grade's
-early checks of both levels included.
+18 of 18 steps in 11 minutes on a clean clone of `0217c52`, in three lanes
+side by side, the early checks of both levels of the grade and of the
+base included (`runs/spare.rst`, section CI).
 
 ## Running
 
@@ -233,18 +279,21 @@ The test command, run by CI:
 
     make ci
 
-`make signoff` builds release 1.0's two levels from the committed files to
-GDS, compares them with release 1.0's SHA-256 sums, builds release 1.1's ECO
-on that top and the speed grade's two levels, compares the grade's with
-fast9's SHA-256 sums (`runs/fast9.sha256`), runs the five whole sign-off
-runs and every own check on the final layouts of all three, and prints each
-step's time (outside CI). `make handoff` then writes the
-hand-off views of release 1.1 into `build/handoff/` (release 1.0's with
-`RELEASE=1.0`; the partition's are the same in both), with a manifest that
-names the release and the level, view, corner or mode, run and commit of
-each file.
-`make release` does both, with sign-off's release bars (`--release`) in place
-of renewing the recorded figures (`--record`).
+`make signoff` builds every release from the committed files in lanes
+side by side: release 1.0's two levels, compared with its SHA-256 sums
+(`runs/release_1.0.sha256`), and release 1.1's ECO on that top, whose
+sign-off runs then go in two lanes of their own; the speed grade's two
+levels, compared with fast9's (`runs/fast9.sha256`); and the base's two
+levels, compared with spare2's (`runs/spare.sha256`). It runs the seven whole sign-off runs, no more than three of a top at once
+(`TOP_SLOTS`), and every own check on the final layouts of all four, and
+prints each step's time (outside CI). `make handoff` then writes the
+hand-off views of release 1.3 into `build/spare/handoff/` (release 1.1's or
+1.0's into `build/handoff/` with `RELEASE=1.1` or `RELEASE=1.0`), with a
+manifest that names the release, the period and the level, view, corner or
+mode, run and commit of each file. `make release` does both, with
+sign-off's release bars (`--release`) in place of renewing the recorded
+figures (`--record`), and writes the hand-offs of releases 1.3, 1.1 and
+1.2.
 
 Release 1.1: `make eco-src` (the patched sources and generated cases under
 `build/eco/src`), `make eco-synth` (the patched RTL synthesized as release
@@ -260,9 +309,17 @@ final layouts), `make fast-early-sc fast-early-top`, `make fast-handoff`
 (the grade's hand-off views, whose manifest names release 1.2, the grade
 and its period), `make fast-constraints` (writes `constraints/fast` again
 from release 1.0's constraints) and `make fast-TARGET` for any other target
-in the grade's build. `make signoff` runs the grade's layouts, sign-off
-runs and own checks after release 1.1's, and `make release` adds the
-grade's hand-off.
+in the grade's build.
+
+The base: `make spare` (both levels to GDS under `build/spare`, with
+release 1.0's constraints and the top's sources from release 1.1's
+patches), `make signoff-spare-sc signoff-spare-top` (their whole sign-off
+runs), `make spare-checks` (every own check on the base's final layouts,
+the spare check `make check-spares` included), `make spare-check-faults`
+(the spare check on four faulty copies of the partition's DEF), `make
+spare-early-sc spare-early-top`, `make spare-faults` (writes
+`spare/faults` again from release 1.0's top faults), `make spare-image`
+and `make spare-TARGET` for any other target in the base's build.
 
 Other targets: `make all` (both levels through placement and the floorplan
 check), `make signoff-sc` and `make signoff-top` (one level to GDS and its
