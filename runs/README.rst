@@ -527,7 +527,10 @@ top in ``spare2_top_spares.png`` (``make spare-image RUN=spare2``).
 both levels and of the base's partition views, written by ``sha256sum``
 from the working build. ``release_1.0.sha256`` holds the SHA-256 sums of release
 1.0's final DEF and GDS of both levels and of the partition's views, written
-by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. Run13 is ``make all grt-top clock-top`` from a clean checkout
+by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. ``release_1.1.sha256``
+holds those of release 1.1's final top DEF and GDS (eco1's, which the
+release runs of releases 1.1 and 1.2 rebuilt), written by ``sha256sum``
+from the working build, which ``make signoff`` compares too. Run13 is ``make all grt-top clock-top`` from a clean checkout
 of commit ``34a8127``: it gave run12's figures again (43 tracks of overflow)
 and then the clock stage on that placement, whose nine gates arrive within
 0.6 ps at SS, met setup by 9.6 ps and hold by 9.7 ps on estimated wires. The pictures

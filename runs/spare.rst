@@ -147,6 +147,9 @@ check, in 85 s:
      - 6 of 16 cells, worst distance 28.0 um of 35
      - 25 of 16 cells, worst distance 37.3 um of 40
 
+The 96 spare cells of the partition and the 400 of the top stand in the
+final DEFs with the places and orientations that the spare stage gave them,
+and their tie nets with the same pins (a comparison of their DEF lines).
 The clock check left out 12 tied spare flops in the partition and 146 in
 the flat top, and the flat check 146 spare pins, all by the prefix
 ``spare_``. The spare check was first run on release 1.0's partition DEF
@@ -177,7 +180,14 @@ sums, written by ``sha256sum`` from the working build, are in
 ``spare.sha256``). Releases 1.0's and 1.2's layouts rebuilt after the clock
 stages' changes for the spares matched ``release_1.0.sha256`` and
 ``fast9.sha256``: the clock stages gave the same databases, so no later
-stage ran again.
+stage ran again. Release 1.1's ECO, built this session from release 1.0's
+final top, has eco1's DEF and GDS sums, now recorded in
+``release_1.1.sha256``.
+
+``make handoff RUN=spare2`` wrote release 1.3's 26 hand-off files and a
+manifest headed ``# release 1.3, grade 1.0625 GHz, dsp_clk period 941 ps``
+into ``build/spare/handoff``, in under a minute; the partition's three
+timing views carry 16 arcs each at ``scan_out``.
 
 CI
 --

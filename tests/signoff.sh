@@ -19,6 +19,7 @@ layout_steps() {
   step layout make -j2 THREADS="$threads" gds-sc views-sc gds-top
   step release-1.0-bytes sha256sum --strict -c runs/release_1.0.sha256
   step eco make eco THREADS="$threads"
+  step release-1.1-bytes sha256sum --strict -c runs/release_1.1.sha256
   mark layouts
 }
 

@@ -281,7 +281,8 @@ The test command, run by CI:
 
 `make signoff` builds every release from the committed files in lanes
 side by side: release 1.0's two levels, compared with its SHA-256 sums
-(`runs/release_1.0.sha256`), and release 1.1's ECO on that top, whose
+(`runs/release_1.0.sha256`), and release 1.1's ECO on that top, compared
+with eco1's (`runs/release_1.1.sha256`), whose
 sign-off runs then go in two lanes of their own; the speed grade's two
 levels, compared with fast9's (`runs/fast9.sha256`); and the base's two
 levels, compared with spare2's (`runs/spare.sha256`). It runs the seven whole sign-off runs, no more than three of a top at once
