@@ -180,8 +180,8 @@ sums, written by ``sha256sum`` from the working build, are in
 ``spare.sha256``). Releases 1.0's and 1.2's layouts rebuilt after the clock
 stages' changes for the spares matched ``release_1.0.sha256`` and
 ``fast9.sha256``: the clock stages gave the same databases, so no later
-stage ran again. Release 1.1's ECO, built this session from release 1.0's
-final top, has eco1's DEF and GDS sums, now recorded in
+stage ran again. Release 1.1's ECO, rebuilt from release 1.0's final top beside these
+runs, has eco1's DEF and GDS sums, now recorded in
 ``release_1.1.sha256``.
 
 ``make handoff RUN=spare2`` wrote release 1.3's 26 hand-off files and a
