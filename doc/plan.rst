@@ -1548,8 +1548,8 @@ west strip and one beside the register file), that is 38 flops, 19 XOR2,
 19 XNOR2 and 190 other gates. A fix of 40 gates and 8 flops spread evenly
 over the eight subcarriers takes about 5 gates and one flop in each, and
 each partition row (two subcarriers, 69 um tall) faces two or three spine
-groups and two west strip groups, with 4 to 6 flops and 48 to 60 gates.
-Such a fix thus uses a quarter to a third of the groups beside its loads,
+groups and two west strip groups, with 8 to 10 flops and 48 to 60 gates.
+Such a fix thus uses a fifth to a quarter of the spares beside its loads,
 and a subcarrier's gates and flop come from the one or two groups nearest
 its logic.
 
