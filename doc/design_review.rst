@@ -520,9 +520,12 @@ DR-4 plant) were all caught.
        whole runs of a top at once (one used under 12 GB of the machine's
        47 GB); it prints each step's time.
      - the release run's seven verdicts and step times
-     - Open: release 1.3's release run has not been made. The lanes were
-       tried on a short list of steps (the tallies and the slots work), and
-       each layout and configuration of the base passed on its own.
+     - Open: release 1.3's release run has not been made. The script ran
+       once with ``make`` replaced by a stub that only waits: 28 steps in
+       five lanes, the SHA-256 comparisons against the real builds, release
+       1.0's and 1.1's sign-off lanes waiting for the layouts, and no more
+       than ``TOP_SLOTS`` top runs at once (``runs/spare.rst``). Each layout
+       and configuration of the base passed on its own.
    * - DR-30
      - Release 1.3. The spare pool was sized for no stated change. Release
        1.1's patch, the only change the design has seen, was 284 cells with

@@ -189,6 +189,18 @@ manifest headed ``# release 1.3, grade 1.0625 GHz, dsp_clk period 941 ps``
 into ``build/spare/handoff``, in under a minute; the partition's three
 timing views carry 16 arcs each at ``scan_out``.
 
+Release run script
+------------------
+
+``make signoff`` (``tests/signoff.sh``) ran once with ``make`` replaced on
+the path by a stub that prints its arguments and waits a second, or five for
+a top's sign-off run, with ``TOP_SLOTS=2``: all 28 steps passed in 28 s,
+the four SHA-256 steps compared the real builds with ``release_1.0.sha256``,
+``release_1.1.sha256``, ``fast9.sha256`` and ``spare.sha256``, release
+1.0's and 1.1's sign-off lanes started once the layout lane had built the
+ECO, and the four top runs went two at a time. Nothing was signed in that
+run; the release run itself has not been made.
+
 CI
 --
 
