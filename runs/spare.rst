@@ -189,6 +189,23 @@ manifest headed ``# release 1.3, grade 1.0625 GHz, dsp_clk period 941 ps``
 into ``build/spare/handoff``, in under a minute; the partition's three
 timing views carry 16 arcs each at ``scan_out``.
 
+Sign-off with the release bars
+------------------------------
+
+Both configurations ran again whole with ``--release`` on the same layouts
+(the working build, which the clean clone matched byte for byte), where
+``record`` compares every figure with ``signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tracker_sc-spare: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracker_top-spare: 31 passed; not applicable: frozen, antenna, rebuilt
+
+These runs are not the release run, which builds everything from a clean
+clone at the release commit.
+
 Release run script
 ------------------
 

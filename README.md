@@ -32,7 +32,7 @@ The records of the layout runs are under `runs/`, with the routed top in
 Current releases: 1.0 and 1.1 at 1.0625 GHz and 1.2, the speed grade
 `fast` at 1.125 GHz, all three signed off (see Release below). Release
 1.3, the ECO-ready base, is built and both of its levels give SIGNOFF PASS
-in whole runs with every own check passing (runs spare1 and spare2,
+in whole runs, with sign-off's release bars too, and every own check passes (runs spare1 and spare2,
 `runs/spare.rst`, on the layouts that commit `0217c52` rebuilds byte for
 byte), but its release run (`make release`, all seven configurations from
 a clean clone) has not been made, so release 1.3 is not yet released and
@@ -253,7 +253,7 @@ Open:
 | 1.0 (tag `release-1.0`) | `394bf5f` | `tracker_sc` and `tracker_top`: SIGNOFF PASS with `--release`; own checks 10 of 10 | 117 minutes from a clean clone (`runs/release_run.rst`) |
 | 1.1 (tag `release-1.1`) | `eda2827` | `tracker_sc` and `tracker_top` (release 1.0, rebuilt byte for byte) and `tracker_top-eco`: SIGNOFF PASS with `--release`; own checks 15 of 15 steps | 105 minutes from a clean clone, `make handoff` included (`runs/release_run.rst`) |
 | 1.2 (tag `release-1.2`, speed grade `fast`) | `64576fe` | releases 1.0 and 1.1 rebuilt byte for byte with their three configurations, and `tracker_sc-fast` and `tracker_top-fast`: SIGNOFF PASS with `--release` at all five; own checks 20 of 20 steps | 279 minutes from a clean clone, 281 with both hand-offs (`runs/release_run.rst`) |
-| 1.3 (base `spare`) | not released | `tracker_sc-spare` and `tracker_top-spare`: SIGNOFF PASS in whole runs with `--record` (runs spare1 and spare2); every own check of the base passes; the seven-configuration release run has not been made | not run |
+| 1.3 (base `spare`) | not released | `tracker_sc-spare` and `tracker_top-spare`: SIGNOFF PASS in whole runs with `--record` and again with `--release` (30 and 31 passed) on the working build (runs spare1 and spare2); every own check of the base passes; the seven-configuration release run has not been made | not run |
 
 Release 1.2's run took 19 minutes for release 1.0's layouts, 10 and 68
 for their sign-off runs, 7 for the ECO and 70 for its sign-off run, 23 for
