@@ -248,6 +248,7 @@ side by side:
        242
      - 362
 
-The base's two early checks add 210 s to the flow lane and none to the
+At commit ``11780b4``, with nothing else running, CI passed 18 of 18 steps
+in 10.2 minutes. The base's two early checks add 210 s to the flow lane and none to the
 longest lane, since they read release 1.0's globally placed partition and
 release 1.1's patched synthesis, which CI builds for the other steps.

@@ -264,7 +264,7 @@ minutes for their sign-off runs, under a minute for their own checks, 6
 minutes for the ECO, 40 minutes for its sign-off run and under a minute for
 its own checks. Release 1.0's own release run (117 minutes) and its
 candidate are recorded in the same file. CI (`.ci/run`, empty HOME) passed
-18 of 18 steps in 11 minutes on a clean clone of `0217c52`, in three lanes
+18 of 18 steps in 10 minutes on a clean clone of `11780b4`, in three lanes
 side by side, the early checks of both levels of the grade and of the
 base included (`runs/spare.rst`, section CI).
 
