@@ -102,14 +102,25 @@ DR-4 plant) were all caught.
      - serious
      - Four-phase request and acknowledge, idle in reset at both ends. Each
        side holds its handshake idle while the other domain's synchronized
-       reset is active, and a transfer cut off by a reset ends with ERROR.
+       reset is active. The words that one side holds for the other (the
+       request's address, direction and data, and the read data) have no
+       reset. A transfer waiting when a dsp reset begins ends with ERROR, or
+       with OKAY and the value read when its acknowledge reaches the slave
+       first, and a request raised before an hclk reset is performed once.
      - top ``resets`` and ``ahb``: each reset alone in mid-transfer, after an
        odd and an even number of transfers, then a write and a read in the
-       first cycle after it ends
-     - Both pass (commit 3bf0139). Release 1.1's bench also counts the
-       wait states of every ERROR during a dsp reset, and catches the first
-       DR-4 plant that release 1.0's bench missed (eco1, planted fault
-       ``dsp_ready_data_phase``).
+       first cycle after it ends. Top ``crossing_resets``: the fall of
+       ``dsp_rst_n`` in 0.1 ns steps over the data phase of two reads and a
+       write, and of ``hclk_rst_n`` over the first ``hclk`` cycle after the
+       request of two writes and a read, at ten phases of ``dsp_clk``
+     - ``resets`` and ``ahb`` pass (commit 3bf0139). Release 1.1's bench
+       also counts the wait states of every ERROR during a dsp reset, and
+       catches the first DR-4 plant that release 1.0's bench missed (eco1,
+       planted fault ``dsp_ready_data_phase``). ``crossing_resets`` passes
+       on the RTL without reset on those words. On release 1.1's RTL, whose
+       reset cleared them, 101 OKAY reads returned 0 in its dsp sweep. Both
+       resets are planted as faults (``read_data_reset``,
+       ``request_words_reset``) and each makes it fail.
    * - DR-5
      - Enable flops clocked at the trunk tap (about 230 ps) against sinks at
        440 to 520 ps made a skew window of 210 to 290 ps against 100 ps, and

@@ -825,8 +825,12 @@ handshake idle while it is active:
   wait state (``ahb_hreadyout`` low, ``ahb_hresp`` low) and then
   the two cycles of an ERROR response, and raises no request.
 * A reset of the hclk domain alone restarts the slave and its handshake. The
-  configuration is kept. A request in flight is either performed once or not
-  at all, and never replayed or invented after the reset.
+  configuration is kept. A request that the slave has raised before the
+  reset's first ``hclk`` edge is performed once, with its own address,
+  direction and data, because the request words have no reset and the
+  request stays high for a whole ``hclk`` cycle, longer than the dsp side
+  needs to take it. A transfer whose request has not risen is not performed.
+  No request is replayed or invented after the reset.
 
 An ERROR response is two cycles: ``ahb_hresp`` high with ``ahb_hreadyout``
 low, then both high. ``ahb_hreadyout`` is high and ``ahb_hresp`` low when the

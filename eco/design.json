@@ -78,7 +78,8 @@
       "+test=ahb",
       "+test=consecutive",
       "+test=lock",
-      "+test=lost"
+      "+test=lost",
+      "+test=crossing_resets"
     ]
   },
   "spec": "doc/interface.rst",

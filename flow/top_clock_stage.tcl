@@ -83,9 +83,10 @@ tee -append -file $summary {report_worst_slack -max}
 tee -append -file $summary {report_worst_slack -min}
 
 # Setup, then hold
-# Hold is repaired with 10 ps in hand, and with 50 ps at the SRAM, whose
-# hold times come from a typical view alone and whose pins the estimate
-# reaches with less wire than the router will.
+# Hold is repaired with hold_margin in hand, and with macro_hold_margin at
+# the SRAM (both set in the level's setup.tcl), whose hold times come from a
+# typical view alone and whose pins the estimate reaches with less wire than
+# the router will.
 set macro_clock_pins [sram_clock_pins]
 hold_port_tree $scan_enable
 repair_timing -setup -setup_margin $setup_margin

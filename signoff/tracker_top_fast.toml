@@ -104,7 +104,7 @@ reason = "four-phase request, and the slave's out-of-reset flag, each through a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_slave.req_addr", "u_ahb_regs.u_slave.req_write", "u_ahb_regs.u_slave.req_wdata"]
-reason = "held from before the request rises until after the acknowledge is seen, and read only when the synchronized request is high"
+reason = "written only when the slave accepts a transfer, which it does only while no request is raised, and not reset, because the dsp side can still copy them for a few dsp cycles after an hclk reset drops the request. They hold from before the request rises until the next transfer and are read only when the synchronized request is high."
 
 # AHB handshake, dsp to hclk
 [[crossing]]
@@ -116,7 +116,7 @@ reason = "four-phase acknowledge, and the register file's out-of-reset flag, eac
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_reg_file.ack_rdata"]
-reason = "loaded before the acknowledge rises and held until the request falls, and taken only when the synchronized acknowledge is high"
+reason = "loaded at the edge where the acknowledge rises and not reset, because the slave can still take it before it sees a dsp reset. It holds until the next request is served and is taken only when the synchronized acknowledge is high."
 
 # The grade's period (plan, Release 1.2)
 [[goal]]
@@ -140,3 +140,14 @@ fails = "bench:run/test=lost"
 name = "dsp_ready_data_phase"
 patch = "fast/faults/dsp_ready_data_phase.patch"
 fails = "bench:run/test=resets"
+
+# Held words of the AHB crossing cleared by their own domain's reset
+[[fault]]
+name = "read_data_reset"
+patch = "fast/faults/read_data_reset.patch"
+fails = "bench:run/test=crossing_resets"
+
+[[fault]]
+name = "request_words_reset"
+patch = "fast/faults/request_words_reset.patch"
+fails = "bench:run/test=crossing_resets"

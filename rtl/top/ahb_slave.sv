@@ -155,12 +155,10 @@ module ahb_slave (
     end
   end
 
-  // Held request
+  // Held request. These words have no reset, because the dsp side can still
+  // copy them for a few dsp cycles after an hclk reset has dropped the request.
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
-      req_addr <= '0;
-      req_write <= 1'b0;
-    end else if (accept && !bad) begin
+    if (accept && !bad) begin
       req_addr <= ahb_haddr[11:2];
       req_write <= ahb_hwrite;
     end
@@ -169,9 +167,7 @@ module ahb_slave (
   // Write data arrives in the data phase and is held steady by the master
   // until the transfer ends.
   always_ff @(posedge hclk) begin
-    if (!rst_n) begin
-      req_wdata <= '0;
-    end else if ((state == DATA) && req_write) begin
+    if ((state == DATA) && req_write) begin
       req_wdata <= ahb_hwdata[27:0];
     end
   end

@@ -321,11 +321,10 @@ module reg_file (
     end
   end
 
-  // Read data, held for the AHB side until the next read
+  // Read data, held for the AHB side until the next read. It has no reset,
+  // because the slave can still take it before it sees a dsp reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-    end else if (read_enable || status_done) begin
+    if (read_enable || status_done) begin
       ack_rdata <= read_word;
     end
   end
