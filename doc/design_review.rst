@@ -305,7 +305,8 @@ DR-4 plant) were all caught.
      - A start followed within four cycles by another start or a flush is
        superseded (Interface and behaviour, Context SRAM and valid flags). It
        saves and loads nothing, sets no valid flag in the partition, and its
-       errors are dropped. Only the last start of a run swaps, with the word
+       errors are dropped unless its leaf is the one still loaded in the
+       partition. Only the last start of a run swaps, with the word
        that its own read ahead staged, and its save never meets a read,
        because a start close enough to read in that cycle would have
        superseded it.

@@ -428,7 +428,7 @@ alone.
        included, to reset values and opens every partition's clock gate.
        SRAM contents are kept but every leaf's valid flag clears. Samples
        and markers are ignored, commands and east outputs are held at 0, and
-       from within three ``hclk`` cycles the AHB slave answers every NONSEQ
+       from within four ``hclk`` cycles the AHB slave answers every NONSEQ
        or SEQ transfer with ERROR.
      - a marker or sample in cycle 0 is accepted like any other. AHB
        transfers get ERROR until the slave sees the dsp side ready, which
@@ -447,8 +447,8 @@ alone.
        synchronizers have settled, three ``hclk`` cycles, and the dsp side
        has seen it ready, and then ends with OKAY.
 
-A transfer cut off by a dsp reset ends with ERROR, even where its write was
-performed, since the reset clears the register anyway. The resets are timed
+A transfer waiting when a dsp reset begins can end with ERROR or with OKAY,
+and its write may have been performed either way. The resets are timed
 only to the clear of their synchronizers, with one ``dsp_clk`` period for the
 wire, and need no relation to either clock. In shift ``test_mode`` holds the
 synchronizers' clear inactive, so the reset pins have no effect there. The
@@ -464,9 +464,11 @@ not zero, ends with a two-cycle ERROR, and IDLE and BUSY get a zero-wait
 OKAY. The registers live in the dsp domain, so every other transfer waits
 with ``ahb_hreadyout`` low while it crosses to ``dsp_clk`` and back. A
 subcarrier is switched off and on through its bit in ``SC_ENABLE``. While
-``SC_STATE`` does not show it ON, its markers are ignored and its command
-holds, so the demultiplexer should send it bursts only once it reads ON
-again. The register map is in Interface and behaviour, section Registers.
+``SC_STATE`` does not show it ON its markers are ignored, so the
+demultiplexer should send it bursts only once it reads ON again. Its command
+holds once the samples already in the partition have drained (Interface and
+behaviour, section Clock gating and configuration of subcarriers). The
+register map is in Interface and behaviour, section Registers.
 
 Scan and test
 -------------

@@ -107,12 +107,16 @@ Top ports
      - out
      - 192
      - dsp
-     - delay command, 24 bits per subcarrier (``cmd_delay[24s+23:24s]``)
+     - delay command, 24 bits per subcarrier (``cmd_delay[24s+23:24s]``),
+       modulo 2^24. Positive timing errors, which the Gardner detector
+       gives for samples taken after the symbol centre, raise it.
    * - ``cmd_freq``
      - out
      - 192
      - dsp
-     - frequency command, 24 bits per subcarrier
+     - frequency command, 24 bits per subcarrier, signed. Positive
+       frequency errors, which the frequency detector gives when the phase
+       of the samples advances from one symbol to the next, raise it.
    * - ``crx_lock``
      - out
      - 8
@@ -123,7 +127,9 @@ Top ports
      - out
      - 152
      - dsp
-     - frequency for carrier recovery, 19 bits per subcarrier
+     - frequency for carrier recovery, 19 bits per subcarrier, signed. It
+       is bits 23:5 of the subcarrier's ``cmd_freq``, so one LSB is 32 LSBs
+       of ``cmd_freq`` and the sign is the same.
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
        ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
@@ -379,8 +385,9 @@ effective loaded leaf:
 * ``lock = min(lock + 1, 255)`` when ``|t_err|`` and ``|f_err|`` (17-bit
   magnitudes) are both below ``cfg_lock_thresh``, else 0.
 
-Errors of any other leaf (superseded bursts, the tail of an earlier leaf) are
-dropped here and leave with ``err_valid`` at 0.
+Errors of any other leaf are dropped here and leave with ``err_valid`` at 0.
+They include the tail of an earlier leaf and a superseded burst, unless its
+leaf is the one still loaded in the partition.
 
 The ``mst_`` inputs are registered on arrival. When the registered strobe is 1
 and its leaf equals the effective loaded leaf, the skew is updated in the same
@@ -422,10 +429,10 @@ earlier saves, or the live word itself when the leaf never left. A burst one
 cycle long followed by an end marker is restored, updated once and saved at
 the next swap or flush. A burst shorter than five cycles that is followed at
 once by another start is superseded: its samples are counted but update no
-state in the partition. In the top the superseded leaf still holds a slot
-until its subcarrier is taken over, and each service in that time runs the
-master update with zero errors (the NCO and the gear count advance, the word
-is written and its valid flag set).
+state, unless its leaf is the one still loaded in the partition. In the top
+the superseded leaf still holds a slot until its subcarrier is taken over,
+and each service in that time runs the master update with zero errors (the
+NCO and the gear count advance, the word is written and its valid flag set).
 
 Top datapath
 ------------
@@ -694,15 +701,17 @@ which it holds 0. OPENING likewise lasts four cycles.
 
 A gate never closes between bursts, so a marker can always arrive with the
 first sample of its burst. The gate of ``gclk_top`` is always enabled.
-While a subcarrier is not ON the combiner takes nothing from it and its
-command holds.
+While a subcarrier is not ON the combiner takes nothing from it. When the
+state leaves ON at edge t, the command can still change up to edge t+9 while
+the samples already in the partition drain, and then holds.
 
 Registers
 ---------
 
 Every register lives in the dsp domain and is reached from AHB through the
 handshake below. Addresses are byte offsets; only word accesses are allowed.
-Unlisted addresses read as zero and ignore writes.
+Unlisted addresses read as zero and ignore writes. Bits outside a
+register's fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -815,11 +824,13 @@ handshake idle while it is active:
   ignores samples and markers, holds commands and east outputs at zero, and
   makes the slave answer every NONSEQ or SEQ transfer with an ERROR response
   until it ends. The slave sees the dsp side's ready flag through a two-flop
-  synchronizer. The flag falls as ``dsp_rst_n`` falls and rises eight dsp
-  cycles after cycle 0, so ERROR responses begin within three ``hclk`` cycles
-  of the reset and end within three ``hclk`` cycles after the flag rises. A
-  transfer in flight when the dsp reset begins may end with ERROR even though
-  its write was performed, since the reset clears the register anyway. A transfer already waiting ends with ERROR.
+  synchronizer. The flag falls at the second rising edge of ``dsp_clk``
+  after ``dsp_rst_n`` falls and rises eight dsp cycles after cycle 0, so
+  ERROR responses begin within four ``hclk`` cycles of the reset and end
+  within three ``hclk`` cycles after the flag rises. A transfer already
+  waiting ends with ERROR, or with OKAY when its acknowledge reaches the
+  slave first. Its write may have been performed either way, and an OKAY
+  read returns the value read before the reset.
   Once the slave has been out of its own reset for three ``hclk`` cycles,
   a transfer whose address phase comes while it sees the flag low gets one
   wait state (``ahb_hreadyout`` low, ``ahb_hresp`` low) and then
@@ -839,15 +850,20 @@ slave is idle or in reset.
 Resets
 ------
 
-=================== ==========================================================
-Reset               Effect
-=================== ==========================================================
-``dsp_rst_n`` alone all dsp-domain state and the partitions, configuration
-                    included, return to reset values; SRAM contents are kept
-                    but every valid flag clears, so each leaf restarts from
-                    its default word
-``hclk_rst_n``      the AHB slave and its handshake only (alone)
-=================== ==========================================================
+==================== ==========================================================
+Reset                Effect
+==================== ==========================================================
+``dsp_rst_n`` alone  All dsp-domain state and the partitions, configuration
+                     included, return to reset values. SRAM contents are kept
+                     but every valid flag clears, so each leaf restarts from
+                     its default word. Commands and east outputs are 0 from
+                     the second rising edge of ``dsp_clk`` after the pin
+                     falls.
+``hclk_rst_n`` alone Only the AHB slave and its handshake are reset. The slave
+                     looks idle from the first rising edge of ``hclk`` after
+                     the pin falls, and a data phase in progress is dropped
+                     there.
+==================== ==========================================================
 
 LOCK_LOST is a dsp-domain register: a dsp reset clears it, and an hclk reset
 alone leaves it. The first access after a dsp reset (once its ERROR responses
