@@ -191,7 +191,10 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth.stamp
 synth-top: $(TOP_DIR)/synth/$(TOP).v
 
 # Top layout on the partition's early abstract
-TOP_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(SC_ABSTRACT).lef PARTITION_LIB=$(SC_ABSTRACT)_slow.lib
+# TOP_PLACE_ENV carries a variant's settings of the floorplan and placement;
+# release 1.0 leaves it empty.
+TOP_PLACE_ENV ?=
+TOP_ENV = SDC=$(TOP_SDC) PARTITION_LEF=$(SC_ABSTRACT).lef PARTITION_LIB=$(SC_ABSTRACT)_slow.lib$(if $(TOP_PLACE_ENV), $(TOP_PLACE_ENV))
 TOP_ABSTRACT_FILES = $(SC_ABSTRACT).lef $(SC_ABSTRACT)_slow.lib $(TOP_SDC)
 $(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_stage.tcl,$(TOP_DIR)/synth/$(TOP).v $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) NETLIST=$(TOP_DIR)/synth/$(TOP).v))
 $(eval $(call layout_stage,$(TOP),global,flow/global_place_stage.tcl,$(TOP_DIR)/floorplan/$(TOP).odb $(TOP_ABSTRACT_FILES),$(TOP_SETUP),$(TOP_ENV) IN=$(TOP_DIR)/floorplan/$(TOP)))

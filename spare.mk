@@ -1,4 +1,5 @@
-# Release 1.3: the ECO-ready base of release 1.1 with spare cells (variant spare)
+# Release 1.3, 1.0625 GHz part: the ECO-ready base of release 1.1's design
+# with spare cells (variant spare)
 # The base is built by this same Makefile in a make of its own under
 # $(BUILD)/spare: the partition from rtl/, the top from release 1.1's
 # patched sources, both with release 1.0's constraints at 941 ps, scripts
@@ -15,11 +16,14 @@ SPARE_BUILD := $(BUILD)/spare
 SPARE_SRC := $(SPARE_BUILD)/eco/src
 SPARE_TOP_RTL := $(addprefix $(SPARE_SRC)/,$(PKG_RTL) $(LIB_RTL) $(wildcard rtl/top/*.sv) $(wildcard rtl/sc/*.sv))
 # The test clock's wire to the hclk mux gets a repeater halfway, so that the
-# AHB side's shift repair needs no uncertainty beyond the release's
-SPARE_TOP_ENV := HCLK_TEST_REPEATER=BUFx12f_ASAP7_75t_L
+# AHB side's shift repair needs no uncertainty beyond the release's. The
+# SRAM's pin channel holds no cells (see the top's floorplan), and global
+# routing holds less of M5 (see the top's global route stage).
+SPARE_TOP_ENV := HCLK_TEST_REPEATER=BUFx12f_ASAP7_75t_L M5_LAYER_ADJUSTMENT=0.15
+SPARE_PLACE_ENV := SRAM_CHANNEL_EMPTY=1
 
 SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) GRADE=spare \
-  TOP_RTL="$(SPARE_TOP_RTL)" TOP_INCLUDE_DIRS=$(SPARE_SRC)/rtl/pkg TOP_GRADE_ENV="$(SPARE_TOP_ENV)"
+  TOP_RTL="$(SPARE_TOP_RTL)" TOP_INCLUDE_DIRS=$(SPARE_SRC)/rtl/pkg TOP_GRADE_ENV="$(SPARE_TOP_ENV)" TOP_PLACE_ENV="$(SPARE_PLACE_ENV)"
 
 .PHONY: spare signoff-spare-sc signoff-spare-top spare-checks spare-early-sc spare-early-top check-spares spare-check-faults \
   spare-faults spare-faults-check

@@ -37,7 +37,12 @@ set_routing_layers -clock $clock_layers
 # 22% held, fast8's ended with none, and with 20%, one track.
 set pin_layer_adjustment [expr {[info exists ::env(PIN_LAYER_ADJUSTMENT)] ? $::env(PIN_LAYER_ADJUSTMENT) : 0.25}]
 set_global_routing_layer_adjustment M2-M4 $pin_layer_adjustment
-set_global_routing_layer_adjustment M5 0.2
+# M5 carries no pins at the top. The base holds less of it
+# (M5_LAYER_ADJUSTMENT): with a fifth held, spare3's routes ended one track
+# over on M5 in the west strip, where the context manager's long nets run
+# north.
+set m5_layer_adjustment [expr {[info exists ::env(M5_LAYER_ADJUSTMENT)] ? $::env(M5_LAYER_ADJUSTMENT) : 0.2}]
+set_global_routing_layer_adjustment M5 $m5_layer_adjustment
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 hold_long_nets $long_net_layers $long_net_span
@@ -84,6 +89,87 @@ if {$repair_kept} {
 set channel [open $::env(OUT).route.rpt a]
 puts $channel $route_log
 close $channel
+
+# Gcells still over
+# The cells around each gcell that is still over get a free site on either
+# side and are legalized again, so that their nets are routed again, for up
+# to six rounds, and setup is repaired after the moves. Registers and
+# clock cells are locked meanwhile, so that the tree keeps its skew. In the
+# base's top (spare3) five gcells ended one track over, among the context
+# manager's cells in the west strip, where the die as a whole held 31% of
+# its tracks.
+proc movable_after_tree {inst} {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] ne "PLACED" || [$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+set congestion_report [expr {$repair_kept ? "$::env(OUT).congestion.rpt" : "$::env(OUT).final_congestion.rpt"}]
+set padded {}
+set locked {}
+if {[route_overflow $route_log] > 0} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![movable_after_tree $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+set reach [ord::microns_to_dbu 1.0]
+for {set round 1} {$round <= 6 && [route_overflow $route_log] > 0} {incr round} {
+  set channel [open $congestion_report]
+  set report [read $channel]
+  close $channel
+  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report]
+  set crowded {}
+  foreach {- x0 y0 x1 y1} $boxes {
+    lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![movable_after_tree $inst]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        lappend crowded [sta::find_instance [$inst getName]]
+      }
+    }
+  }
+  utl::report "Gcells still over, round $round: [expr {[llength $boxes] / 5}] gcells, [llength $crowded] cells padded"
+  set_placement_padding -instances $crowded -left 1 -right 1
+  lappend padded {*}$crowded
+  global_route -start_incremental
+  detailed_placement
+  tee -variable route_log {global_route -end_incremental -verbose}
+  set channel [open $::env(OUT).route.rpt a]
+  puts $channel $route_log
+  close $channel
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+  check_placement -verbose
+  check_regions 1
+
+  # Setup lost to the moves is repaired on the routes
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  hold_port_tree $scan_enable
+  repair_timing -setup
+  detailed_placement
+  tee -variable route_log {global_route -end_incremental -verbose}
+  set channel [open $::env(OUT).route.rpt a]
+  puts $channel $route_log
+  close $channel
+  check_placement -verbose
+  check_regions 1
+}
 estimate_parasitics -global_routing
 
 set summary $::env(OUT).summary.rpt

@@ -93,6 +93,34 @@ $sram setPlacementStatus FIRM
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# The rows left in the SRAM's pin channel take hold and repair buffers, whose
+# pins use the M3 tracks that the SRAM's pin routes need. In the base's first
+# top (spare3) the channel's M3 ended one to three tracks over beside them,
+# so a level may take those rows out, with their end caps and taps
+# (SRAM_CHANNEL_EMPTY).
+if {[info exists ::env(SRAM_CHANNEL_EMPTY)] && $::env(SRAM_CHANNEL_EMPTY)} {
+  set sram_box [$sram getBBox]
+  set channel_left [ord::microns_to_dbu $spine_left]
+  set channel_right [$sram_box xMin]
+  set channel_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+      odb::dbRow_destroy $row
+      incr channel_rows
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match PHY_EDGE_* [$inst getName]] || [string match TAP_* [$inst getName]]} {
+      if {[$box xMin] >= $channel_left && [$box xMax] <= $channel_right} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  puts "SRAM pin channel: $channel_rows rows taken out"
+}
+
 # Pins
 # dsp_clk enters the south edge below the middle of the spine, on an M5
 # track and at one of M5's allowed widths.
