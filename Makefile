@@ -387,20 +387,18 @@ ci:
 	bash tests/ci.sh
 .PHONY: ci
 
-# Every release's levels from the committed files to GDS, their whole
-# sign-off runs and the own checks on the final layouts; outside CI, since
-# it takes hours
+# Both levels of both parts of the current release from the committed files
+# to GDS, their whole sign-off runs and the own checks on the final layouts;
+# outside CI, since it takes hours
 signoff:
 	bash tests/signoff.sh
 .PHONY: signoff
 
-# Release: the same from the committed files with sign-off's release bars,
-# then the hand-off views of the base's, release 1.1's and the speed grade's
-# final layouts
+# Release: the same with sign-off's release bars, then the hand-off views of
+# the base's and the speed grade's final layouts
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff RUN=release
-	$(MAKE) handoff RELEASE=1.1 RUN=release
 	$(MAKE) fast-handoff RUN=release
 .PHONY: release
 

@@ -3,8 +3,8 @@
 # the bench of release 1.1's patched top, the power-up and four-state reset
 # runs, the partition's flow through placement with its equivalence check,
 # floorplan check and scan shift, and the early constraint checks of both
-# levels of release 1.0, of release 1.2's speed grade and of release 1.3's
-# base. Three lanes of independent steps run side by side.
+# levels of release 1.0, of the speed grade and of the base. Three lanes of
+# independent steps run side by side.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,7 +22,7 @@ signoff_step() {
 function_steps() {
   step function-sc signoff_step signoff/tracker_sc.toml build/signoff/ci_sc --only lock,design,bench,coverage,mutants
   step function-top signoff_step signoff/tracker_top.toml build/signoff/ci_top --only lock,design,bench,coverage,mutants
-  step function-eco signoff_step signoff/tracker_top_eco.toml build/signoff/ci_eco --only lock,design,bench
+  step function-patched signoff_step signoff/tracker_top_spare.toml build/signoff/ci_patched --only lock,design,bench
 }
 
 # Release 1.0's flow and early checks, then the base's, which read release
@@ -40,7 +40,7 @@ flow_steps() {
   step spare-early-top make spare-early-top
 }
 
-# Release 1.2's speed grade: its generated constraints and faults, and the
+# The speed grade: its generated constraints and faults, and the
 # early constraint checks of both of its levels
 fast_steps() {
   step fast-constraints make fast-constraints-check
