@@ -387,19 +387,17 @@ ci:
 	bash tests/ci.sh
 .PHONY: ci
 
-# Both levels of both parts of the current release from the committed files
-# to GDS, their whole sign-off runs and the own checks on the final layouts;
-# outside CI, since it takes hours
+# Both levels of the current release from the committed files to GDS, their
+# whole sign-off runs and the own checks on the final layouts; outside CI,
+# since it takes hours
 signoff:
 	bash tests/signoff.sh
 .PHONY: signoff
 
-# Release: the same with sign-off's release bars, then the hand-off views of
-# the base's and the speed grade's final layouts
+# Release: the same with sign-off's release bars, then the hand-off views
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff RUN=release
-	$(MAKE) fast-handoff RUN=release
 .PHONY: release
 
 # Own checks of the targets that sign-off does not measure

@@ -1,5 +1,5 @@
-# Release 1.3, 1.125 GHz part: the speed grade of release 1.1's design
-# (variant fast). The grade is a second implementation, built by this
+# The 1.125 GHz speed grade of release 1.1's design (variant fast), first
+# released as 1.2. The grade is a second implementation, built by this
 # same Makefile in a make of its own under $(BUILD)/fast: the partition from
 # rtl/, the top from release 1.1's patched sources (with the grade's own
 # patches after them, if fast/ holds any), the grade's constraints at 888 ps

@@ -5,12 +5,12 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-# RELEASE picks the release: 1.3, whose 1.0625 GHz part is the ECO-ready
-# base with views from the base's own make, or 1.1, the lock indication ECO,
-# or 1.0, which share release 1.0's partition. In the speed grade's make
-# (make fast-handoff) the views are release 1.3's 1.125 GHz part, both
-# levels from the grade's own build.
-RELEASE ?= 1.3
+# RELEASE picks the release: 1.3, the ECO-ready base, whose views come
+# from the base's own make, or 1.1, the lock indication ECO, or 1.0, which
+# share release 1.0's partition. In the speed grade's make (make
+# fast-handoff) the views are release 1.2's, both levels from the grade's
+# own build.
+RELEASE ?= $(if $(filter fast,$(GRADE)),1.2,1.3)
 HANDOFF_GRADE = $(if $(filter fast,$(GRADE)),fast (1.125 GHz),1.0625 GHz)
 HANDOFF_PERIOD = $(if $(filter fast,$(GRADE)),888,941)
 HANDOFF_SC_DB ?= $(SC_DIR)/final/$(SC).odb

@@ -1,5 +1,5 @@
-# Release 1.3, 1.0625 GHz part: the ECO-ready base of release 1.1's design
-# with spare cells (variant spare)
+# Release 1.3: the ECO-ready base of release 1.1's design with spare cells
+# (variant spare)
 # The base is built by this same Makefile in a make of its own under
 # $(BUILD)/spare: the partition from rtl/, the top from release 1.1's
 # patched sources, both with release 1.0's constraints at 941 ps, scripts
