@@ -85,16 +85,16 @@ tracker_top-fast,timed_endpoints,19488
 tracker_top-fast,wire_length_um,601490
 tracker_top-spare,bench_cycles,1600
 tracker_top-spare,bench_symbols_per_clock,4
-tracker_top-spare,cell_area_um2,3937.85
+tracker_top-spare,cell_area_um2,3881.06
 tracker_top-spare,core_area_um2,51160.1
 tracker_top-spare,die_area_um2,51659.9
 tracker_top-spare,excepted_endpoints,158
 tracker_top-spare,exceptions,12
-tracker_top-spare,hold_slack_ns,0.010098
+tracker_top-spare,hold_slack_ns,0.009173
 tracker_top-spare,max_delays_ns,0.941
 tracker_top-spare,period_ns,0.941
-tracker_top-spare,power_mw,130.094
-tracker_top-spare,setup_slack_ns,0.017527
-tracker_top-spare,synth_cells,19074
+tracker_top-spare,power_mw,129.751
+tracker_top-spare,setup_slack_ns,0.015248
+tracker_top-spare,synth_cells,19102
 tracker_top-spare,timed_endpoints,19488
-tracker_top-spare,wire_length_um,601044
+tracker_top-spare,wire_length_um,594054
