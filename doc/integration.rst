@@ -23,7 +23,10 @@ partition of run35 in all eight places.
 Speed grades
 ------------
 
-Release 1.2 adds the grade ``fast`` of release 1.1's design: ``dsp_clk``
+The grade has no current release. Release 1.2 carries the AHB crossing
+fault of releases 1.0 to 1.2 (see Release 1.3 below), and the grade's top
+built again with the mend is not yet signed off. Release 1.2 added the grade
+``fast`` of release 1.1's design: ``dsp_clk``
 and the gated clocks at 1.125 GHz (timed at 888 ps) for a 4.5 GBd
 subcarrier, beside the 1.0625 GHz grade of releases 1.0 and 1.1. Both grades
 have the same ports, registers, cycles, outlines (185.76 x 278.10 um at the
@@ -121,8 +124,11 @@ Release 1.3, the ECO-ready base
 
 Release 1.3 is release 1.1's design rebuilt afresh at 941 ps at both levels,
 with spare cells for metal-only fixes (Plan of the upstream tracker, section
-Release 1.3). It takes release 1.1's place in the chip: nothing changes at
-the pins.
+Release 1.3), and with the AHB crossing mended. It takes release 1.1's place
+in the chip: nothing changes at the pins. Releases 1.0 to 1.2 are withdrawn,
+since their reset of the crossing's held words can end a read cut by a dsp
+reset with OKAY and data 0, and perform a request cut by an hclk reset as a
+read of address 0.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +148,10 @@ the pins.
      - 25 groups at the top (400 cells) and 6 in each partition (96 cells,
        768 in the block), each group 14 spare gates and flops with their own
        low and high tie cells, all named ``spare_``
+   * - AHB crossing's held words (request address, direction and data,
+       read data)
+     - cleared by their own domain's reset
+     - no reset (Interface and behaviour, AHB-Lite slave and crossings)
    * - test clock of the AHB side
      - one buffer drives the 278 um wire from ``scan_clk`` to the hclk mux
      - a second buffer halfway up, in the spine

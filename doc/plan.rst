@@ -1530,8 +1530,9 @@ reduced margins. Release 1.3 rebuilds release 1.1's design at 941 ps, both
 levels afresh, with spare cells designed into both levels, as the base for
 new tape-outs of the 1.0625 GHz part. Function, model, testbench, ports,
 registers, cycles, outlines and pin positions are release 1.1's, so the chip
-takes the base in release 1.1's place. Releases 1.0, 1.1 and 1.2 stay as
-they are, and ``make`` still rebuilds their DEF and GDS byte for byte.
+takes the base in release 1.1's place. Its RTL also carries the AHB
+crossing mend (below), which releases 1.0, 1.1 and 1.2 lack. Those releases
+rebuild byte for byte at their tags.
 
 What a metal-only fix must carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1639,15 +1640,14 @@ and below. With only two rows, the group south of the SRAM stood at the
 channel's south end and the top's global routes ended one track over on M3
 there (run spare1, below). Every own standard cell lies within 35 um
 (partition) or 40 um (top), Manhattan distance, of the nearest cell of a
-complete group. On the base's final layouts the farthest cell is 28.0 um
-from a group in the partition and 37.3 um at the top, a cell at the
-two-port SRAM's pins, which lies between the spine groups either side of
-the keep-out.
+complete group. On the base's final layouts (spare3) the farthest cell is
+28.0 um from a group in the partition and 28.6 um at the top, a register of
+the east outputs.
 
 The groups take 12.3 um2 in the partition and 51.4 um2 at the top. The
 partition's routed utilization is 57.9% against 58% (2,965 um2 of cells
 and SRAM in 5,125 um2 of core, from 57.6% in release 1.0), and the top's
-49.4% against 52%.
+48.4% against 52% (spare3).
 
 When they go in
 ~~~~~~~~~~~~~~~
@@ -1701,11 +1701,11 @@ Clock of the base
 
 The trunk, gates and trees are built as in release 1.0, after the spares,
 and the trunk's cells stand where release 1.0's do. On the base's routed top
-(spare2) the gates' clock inputs are reached at these times, from the
+(spare3) the gates' clock inputs are reached at these times, from the
 project's clock check at each corner:
 
 .. list-table:: Arrival at the gates' clock input on the base's routed top
-   (spare2; ps, extracted wires, without derates)
+   (spare3; ps, extracted wires, without derates)
    :header-rows: 1
 
    * - Gate
@@ -1713,81 +1713,74 @@ project's clock check at each corner:
      - TT
      - FF
    * - ``gclk_sc0``
-     - 191.8
-     - 151.8
-     - 129.5
+     - 182.9
+     - 143.4
+     - 121.5
    * - ``gclk_sc1``
-     - 195.0
-     - 155.0
-     - 132.9
+     - 183.8
+     - 144.3
+     - 122.5
    * - ``gclk_sc2``
-     - 186.1
-     - 147.1
-     - 125.6
+     - 178.2
+     - 140.1
+     - 119.0
    * - ``gclk_sc3``
-     - 187.3
-     - 148.4
-     - 126.9
+     - 178.4
+     - 140.3
+     - 119.2
    * - ``gclk_sc4``
-     - 191.8
-     - 151.7
-     - 129.4
+     - 182.8
+     - 143.3
+     - 121.4
    * - ``gclk_sc5``
-     - 194.9
-     - 154.9
-     - 132.8
+     - 183.5
+     - 144.0
+     - 122.2
    * - ``gclk_sc6``
-     - 185.8
-     - 146.8
-     - 125.2
+     - 177.8
+     - 139.7
+     - 118.6
    * - ``gclk_sc7``
-     - 186.9
-     - 147.9
-     - 126.4
+     - 177.9
+     - 139.8
+     - 118.7
    * - ``gclk_top``
-     - 194.8
-     - 154.8
-     - 132.7
+     - 183.6
+     - 144.1
+     - 122.3
 
-The spread is 9.2 ps at SS (8.2 at TT, 7.7 at FF) against the 15 ps budget,
-where release 1.0's was 4.1 ps. The south branch from the H's centre to the
-pair buffer of rows 0 and 1 routed about 35% longer than in release 1.0
-(1,508 against 1,117 ohm in the flow's extraction, 9.2 against 5.8 ps of
-wire delay), so the five gates below it come about 7 ps after the four
-above. The insertion delay is 467.1 ps to the latest sink (a partition's
-SRAM) against 595 ps, and the skew across the hierarchy 88.4 ps at SS
-(76.4 ps at TT, 75.4 ps at FF) against 100 ps.
+The spread is 5.9 ps at SS (4.6 at TT, 3.9 at FF) against the 15 ps budget
+(release 1.0: 4.1 ps, spare2: 9.2 ps). The insertion delay is 454.3 ps to
+the latest sink (a partition's SRAM) against 595 ps, and the skew across
+the hierarchy 84.6 ps at SS (73.1 ps at TT, 71.7 ps at FF) against 100 ps.
 
-The test clock's wire now has two pieces, from the pin's buffer to the
+The test clock's wire has two pieces, from the pin's buffer to the
 repeater and from the repeater to the delay chain. Both extractions give
-each piece the same resistance (1,828 and 1,834 ohm, 1,900 and 1,906 ohm),
-and sign-off's again lumps each piece's M7 coupling (18.8 and 21.0 fF) on
-one resistor of about 1,650 ohm at the load's end:
+each piece about the same resistance (1,885 and 1,895 ohm, 1,917 and 1,923
+ohm), and sign-off's again puts the coupling of each M7 piece (18.0 and
+15.8 fF in all) at one of its ends:
 
-.. list-table:: Elmore delay of the test clock's wire on the base (spare2; ps)
+.. list-table:: Elmore delay of the test clock's wire on the base's routed top (spare3; ps)
    :header-rows: 1
 
    * - Piece
      - Flow
      - Sign-off
    * - pin buffer to repeater
-     - 25.8
-     - 39.2
+     - 23.5
+     - 29.4
    * - repeater to delay chain
-     - 25.8
-     - 45.2
+     - 21.0
+     - 37.3
    * - whole wire
-     - 51.6
-     - 84.4
+     - 44.5
+     - 66.7
 
-Each reading of the wire is shorter than on release 1.2's layouts (91.1 and
-128.8 ps), and the gap is 32.8 ps, where it was 37.7 ps. The repeater halves
-each piece's length, but the two pieces hold about 265 um of M7 between
-them (from their resistance), where the single wire had a 173 um piece, so
-the gap shrinks less than planned. With the release's hold uncertainty and
-no register set given more, sign-off reads +19.1 ps of shift hold at FF into
-the dsp ready synchronizer (the path that failed in fast8) and +18.0 ps
-into the AHB slave's registers.
+The gap is 22.2 ps, where it was 32.8 ps on the base's first top (spare2)
+and 37.7 ps on release 1.2's single wire. With the release's hold
+uncertainty and no register set given more, sign-off reads +20.4 ps of
+shift hold at FF into the dsp ready synchronizer (the path that failed in
+fast8) and +18.4 ps into the AHB slave's registers.
 
 How the base is made
 ~~~~~~~~~~~~~~~~~~~~
@@ -1803,3 +1796,27 @@ all eight places. Up to placement the partition's run is release 1.0's,
 input for input, so CI's early check of the base's partition reads release
 1.0's globally placed netlist, and the early check of the base's top reads
 release 1.1's patched synthesis, which is the base's.
+
+The top differs from release 1.0's flow in three places. The rows that the
+taps leave in the two-port SRAM's pin channel are taken out, so that the
+channel's M3 tracks serve the SRAM's pins and no hold or repair buffer
+stands there. Global routing holds 15% of M5 for the detailed router in
+place of 20%, since M5 carries no pins at the top. Where the routes still
+overflow after the repairs on them, the cells around each gcell that is
+over get a free site on either side and are legalized again, with the
+registers and clock cells locked so that the tree keeps its skew, for up to
+six rounds, and setup is then repaired on the routes. On the mended top
+(spare3) two rounds took the overflow from 8 tracks to none.
+
+AHB crossing
+~~~~~~~~~~~~
+
+The base's RTL has no reset on the words that one clock domain holds for
+the other: the slave's request address, direction and write data, and the
+register file's read data. Each is loaded before its qualifier rises and
+held until the next transfer, so a reset of its own domain cannot change it
+while the other side may still take it. In releases 1.0 to 1.2 a dsp reset
+that fell while a read's acknowledge crossed ended the read OKAY with data
+0, and an hclk reset just after a request rose cleared the words before the
+dsp side copied them, so the request was performed as a read of address 0.
+The bench run ``crossing_resets`` sweeps both cases (review table, DR-4).

@@ -498,6 +498,46 @@ its blocks and SRAM, fill and decaps.
      - 0
      - 
      - 49.4%; 25 spare groups, SRAM keep-out 5.4 um beyond its halo, test clock repeater; SIGNOFF PASS
+   * - spare3 tries
+     - top, base
+     - global route
+     -
+     -
+     -
+     - 1 to 39 overflow
+     -
+     -
+     - mended RTL; SRAM pin channel, then the west strip over; seven tries of layer holds, routes from scratch and padding (``crossing.rst``); stopped by the overflow check
+   * - spare3 with registers moved
+     - top, base
+     - routed, sign-off's slack alone
+     - -57.0
+     -
+     - +10.8
+     - 0 overflow
+     - 0
+     -
+     - padding rounds that also moved registers; 79 endpoints miss setup
+   * - spare3
+     - top, base
+     - routed, own checks and whole sign-off run
+     - +15.2
+     - 0
+     - +9.2
+     - 0 overflow
+     - 0
+     - 3,881
+     - 48.4%; mended RTL, SRAM pin channel without rows, 15% of M5 held, two padding rounds; all but levels passed in the whole run before the partition's own run, then power, ir and levels passed
+   * - fast10
+     - top, grade fast
+     - routed, own checks and whole sign-off run
+     - -0.9
+     - -0.9
+     - +7.9
+     - 0 overflow
+     - 0
+     - 4,205
+     - 52.4%; mended RTL; own checks fail on utilization, skew across the hierarchy (101.5 ps) and flat setup (-25.6 ps); SIGNOFF FAIL (slack, and levels since the partition's own run was not made in that build)
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -525,7 +565,14 @@ spare-image-sc spare-image-top RUN=spare2``) and its 25 spare groups at the
 top in ``spare2_top_spares.png`` (``make spare-image RUN=spare2``).
 ``spare.sha256`` holds the SHA-256 sums of spare2's final DEF and GDS of
 both levels and of the base's partition views, written by ``sha256sum``
-from the working build. ``release_1.0.sha256`` holds the SHA-256 sums of release
+from the working build. ``crossing.rst`` records the runs of the AHB
+crossing mend: the bench run ``crossing_resets``, the base's top spare3
+(release 1.3), with its routed top in ``spare3_top_routed.png`` and its
+spare groups in ``spare3_top_spares.png``, and the grade's top fast10.
+``spare3.sha256`` and ``fast10.sha256`` hold the SHA-256 sums of their final
+DEF and GDS of both levels and of the partition views, written by
+``sha256sum`` from the working build; ``make signoff`` compares
+``spare3.sha256``. ``release_1.0.sha256`` holds the SHA-256 sums of release
 1.0's final DEF and GDS of both levels and of the partition's views, written
 by ``sha256sum`` from the rebuilt release, which ``make signoff`` compares. ``release_1.1.sha256``
 holds those of release 1.1's final top DEF and GDS (eco1's, which the

@@ -29,7 +29,8 @@ Survivors
 Each survivor was read, and a test was added where the fault can show at the
 ports. These remain, and the closing ``make signoff`` run (commit
 ``c6e95df``, with the consecutive-marker tests in both benches) named the
-same ones:
+same ones. After the AHB crossing mend, which changed the draw, CI on
+commit ``6726424`` named the same four places at the top:
 
 .. list-table::
    :header-rows: 1
