@@ -199,6 +199,8 @@ run failed on setup by less than a picosecond, and three own checks failed:
    tracker_top check: skew-hierarchy FAIL 101.5ps 100.0ps
    tracker_top check: flat-func-slow-setup FAIL -25.6ps 0ps
 
+The latest sink is now the master SRAM's read clock (470.8 ps at SS, where
+fast9's was a partition's SRAM), which sets the skew across the hierarchy.
 The top's tree came out with 60.2 ps of skew (fast9: 51.8 ps), the marker
 inputs into the context manager miss the flat check at SS (12 endpoints,
 worst ``mrk_leaf[13]`` to ``u_ctx_manager.mark_leaf[1][6]``), and repair
