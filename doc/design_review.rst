@@ -493,10 +493,11 @@ DR-4 plant) were all caught.
        clock stage protects them right after the tree, before its repair.
      - ``make spare`` to GDS at both levels, and the spare check on both
        final DEFs
-     - Passes (spare2): both levels reach GDS, the partition's and the
-       top's clock stages build their trees with the spare flops free, and
-       the spare check finds 6 and 25 complete groups on the final DEFs
-       (``runs/spare.rst``).
+     - Passes (spare2, and spare3 with the mended RTL): both levels reach
+       GDS, the partition's and the top's clock stages build their trees
+       with the spare flops free, and the spare check finds 6 and 25
+       complete groups on the final DEFs (``runs/spare.rst``,
+       ``runs/crossing.rst``).
    * - DR-28
      - Release 1.3. The project's own clock check required every register
        clock pin to hang on a tree buffer, and the flat check counted
@@ -513,8 +514,8 @@ DR-4 plant) were all caught.
      - the clock, flat-timing, scan shift and spare checks on the base's
        final layouts; the spare check on a DEF with a spare flop on a tree
        leaf, in a chain, or with an input on a rail
-     - Passes (spare2): the clock check leaves out 12 tied flops in the
-       partition and 146 in the flat top, flat timing leaves out 146 spare
+     - Passes (spare2 and spare3): the clock check leaves out 12 tied flops
+       in the partition and 146 in the flat top, flat timing leaves out 146 spare
        pins and passes in both modes at SS and FF, scan shift passes through
        all 36 chains (4 in the partition, 32 at the top), and the spare
        check fails on each of its four faulty copies (``make
@@ -525,19 +526,18 @@ DR-4 plant) were all caught.
        included, and signing them; signed one after another the seven take
        about 6.4 hours.
      - serious
-     - ``make signoff`` runs five lanes side by side (release 1.0's and
-       1.1's layouts, release 1.0's sign-off, release 1.1's sign-off, the
-       grade, the base), building the layouts and signing the
-       configurations at pinned thread counts, with no more than three
-       whole runs of a top at once (one used under 12 GB of the machine's
-       47 GB); it prints each step's time.
-     - the release run's seven verdicts and step times
-     - Open: release 1.3's release run has not been made. The script ran
-       once with ``make`` replaced by a stub that only waits: 28 steps in
-       five lanes, the SHA-256 comparisons against the real builds, release
-       1.0's and 1.1's sign-off lanes waiting for the layouts, and no more
-       than ``TOP_SLOTS`` top runs at once (``runs/spare.rst``). Each layout
-       and configuration of the base passed on its own.
+     - ``make signoff`` builds and signs the levels of the current release
+       only. Release 1.3 is the base alone (releases 1.0 to 1.2 are
+       withdrawn for the AHB crossing fault, and the grade's mended top is
+       open), so it builds the base's two levels, compares them with run
+       spare3's sums, signs the partition and then the top, whose run reads
+       the partition's for its power and levels check, and runs every own
+       check; it prints each step's time.
+     - the release run's verdicts and step times
+     - Passes: the release run of commit ``010377f`` from a clean clone took
+       85 minutes; both levels matched spare3's sums, both configurations
+       gave SIGNOFF PASS with ``--release`` and every own check passed
+       (``runs/release_run.rst``).
    * - DR-30
      - Release 1.3. The spare pool was sized for no stated change. Release
        1.1's patch, the only change the design has seen, was 284 cells with
@@ -563,9 +563,10 @@ DR-4 plant) were all caught.
        group; the east strip has five groups; the spine's groups are spaced
        evenly along the spine outside the SRAM's keep-out.
      - the spare check's distance figures on both final DEFs
-     - Passes (spare2): the farthest own cell is 28.0 um from a group in
-       the partition (limit 35) and 37.3 um at the top (limit 40), a cell
-       at the two-port SRAM's pins.
+     - Passes: the farthest own cell is 28.0 um from a group in the
+       partition (limit 35) and 28.6 um at the top (limit 40) on spare3,
+       whose partition is spare2's (spare2's top: 37.3 um, a cell at the
+       two-port SRAM's pins).
    * - DR-32
      - Release 1.3. The planned repair margins doubled the partition's
        setup target: 20 ps of setup margin was named as the release's,
@@ -576,16 +577,16 @@ DR-4 plant) were all caught.
      - Release 1.0's stage margins are kept unchanged.
      - the partition's utilization with its spares, and setup at SS at
        both levels
-     - Passes (spare2): the partition's utilization is 57.9% against 58%;
-       sign-off reads setup +16.7 ps in the partition and +17.5 ps at the
-       top, both at SS.
+     - Passes (spare2 and spare3): the partition's utilization is 57.9%
+       against 58%; sign-off reads setup +16.7 ps in the partition and
+       +15.2 ps at the top on spare3 (spare2: +17.5 ps), both at SS.
    * - DR-33
      - Release 1.3 (minor). Seven of the twelve planned spare types were xp
        gates, which the flow's synthesis never uses.
      - minor
      - The spares are x1 and larger gates.
      - the spare check's type count
-     - Passes (spare2): every group has the 14 spare cells and 2 tie cells
+     - Passes (spare2 and spare3): every group has the 14 spare cells and 2 tie cells
        of the plan's list, none an xp gate but the HB4xp67 delay cell.
    * - DR-34
      - Release 1.3 (minor). Two more early checks, built as the grade's

@@ -1,6 +1,34 @@
 Release runs
 ============
 
+Release 1.3, commit 010377f
+---------------------------
+
+Release 1.3 is commit ``010377f`` (tag ``release-1.3``): the base ``spare``
+with the AHB crossing mend, both levels built afresh. ``make release`` ran
+once from a clean clone with an empty build folder, on 8 layout threads
+(pinned) and sign-off at 8 threads, from 09:02 to 10:27 UTC (84 min 51 s),
+``make handoff RUN=release`` included. From the run's log::
+
+   == eco-src: pass (56 s)
+   == spare-layout: pass (1675 s)
+   == spare-bytes: pass (1 s)
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tracker_sc-spare: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   == signoff-spare-sc: pass (693 s)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tracker_top-spare: 31 passed; not applicable: frozen, antenna, rebuilt
+   == signoff-spare-top: pass (2563 s)
+   == spare-own-checks: pass (55 s)
+   == spare-check-faults: pass (7 s)
+   signoff: 7 passed, 0 failed
+
+The final DEF and GDS of both levels and the partition's four views matched
+``spare3.sha256``, and every figure matched ``signoff.csv``. The hand-off
+wrote 28 files with the manifest headed ``# release 1.3, grade 1.0625 GHz,
+dsp_clk period 941 ps``. The machine's used memory peaked at 13.2 GB.
+Releases 1.0 to 1.2 and the grade were not rebuilt in this run.
+
 Release 1.2, commit 64576fe
 ---------------------------
 
