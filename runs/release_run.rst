@@ -26,7 +26,7 @@ once from a clean clone with an empty build folder, on 8 layout threads
 The final DEF and GDS of both levels and the partition's four views matched
 ``spare3.sha256``, and every figure matched ``signoff.csv``. The hand-off
 wrote 28 files with the manifest headed ``# release 1.3, grade 1.0625 GHz,
-dsp_clk period 941 ps``. The machine's used memory peaked at 13.2 GB.
+dsp_clk period 941 ps``. The machine's used memory peaked at 12.9 GB.
 Releases 1.0 to 1.2 and the grade were not rebuilt in this run.
 
 Release 1.2, commit 64576fe

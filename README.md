@@ -185,7 +185,7 @@ Open:
 | 1.3 (base `spare`) | `010377f` | `tracker_sc-spare` and `tracker_top-spare`: SIGNOFF PASS with `--release` (30 and 31 passed, record included); both levels rebuilt byte for byte to run spare3; own checks and the spare fault check pass (7 of 7 steps) | 85 minutes from a clean clone, `make handoff` included (`runs/release_run.rst`) |
 
 Releases 1.0 to 1.2 were withdrawn because their RTL clears the crossing's
-held words with each domain's own reset (review table, DR-4). Release 1.3's run took 1 minute for the patched sources, 28 for the layouts, 12 for the partition's sign-off run and 43 for the top's (8 threads), and about a minute for the own checks; the machine's used memory peaked at 13.2 GB.
+held words with each domain's own reset (review table, DR-4). Release 1.3's run took 1 minute for the patched sources, 28 for the layouts, 12 for the partition's sign-off run and 43 for the top's (8 threads), and about a minute for the own checks; the machine's used memory peaked at 12.9 GB.
 CI (`.ci/run`, empty HOME) passed 18 of 18 steps in 12 minutes on a clean clone of `6726424`, beside two sign-off runs.
 
 ## Running
