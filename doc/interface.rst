@@ -108,15 +108,24 @@ Top ports
      - 192
      - dsp
      - delay command, 24 bits per subcarrier (``cmd_delay[24s+23:24s]``),
-       modulo 2^24. Positive timing errors, which the Gardner detector
-       gives for samples taken after the symbol centre, raise it.
+       unsigned. One LSB is 2^-24 of a symbol period, so the command wraps
+       once per symbol. It is the delay that the demultiplexer puts on the
+       subcarrier's signal, so a rise of one LSB moves each sample 2^-24
+       symbol periods earlier in the symbol. Positive timing errors, which
+       the Gardner detector gives for samples taken after the symbol
+       centre, raise it.
    * - ``cmd_freq``
      - out
      - 192
      - dsp
-     - frequency command, 24 bits per subcarrier, signed. Positive
-       frequency errors, which the frequency detector gives when the phase
-       of the samples advances from one symbol to the next, raise it.
+     - frequency command, 24 bits per subcarrier, signed. One LSB is 2^-24
+       of the symbol rate (253.3 Hz at 4.25 GBd), 2^-8 of an LSB of the
+       frequency detector's ``f_err``. It is the frequency offset that the
+       demultiplexer removes, so it rotates the subcarrier's samples by
+       -2 pi ``cmd_freq`` / 2^24 radians from one symbol to the next.
+       Positive frequency errors, which the frequency detector gives when
+       the phase of the samples advances from one symbol to the next,
+       raise it.
    * - ``crx_lock``
      - out
      - 8
@@ -128,8 +137,8 @@ Top ports
      - 152
      - dsp
      - frequency for carrier recovery, 19 bits per subcarrier, signed. It
-       is bits 23:5 of the subcarrier's ``cmd_freq``, so one LSB is 32 LSBs
-       of ``cmd_freq`` and the sign is the same.
+       is bits 23:5 of the subcarrier's ``cmd_freq``, so one LSB is 2^-19
+       of the symbol rate and the sign is the same.
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
        ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in

@@ -142,10 +142,15 @@ Open:
   has the list's 16 (400 and 96).
 - The spare check reads the DEF's net lists, not the routed shapes, and
   does not check that a group's cells form one cluster.
-- The interface gives the sign of `cmd_delay`, `cmd_freq` and `crx_freq`
-  and the scale of `crx_freq` against `cmd_freq`, but no physical unit for
-  an LSB of `cmd_delay` or `cmd_freq`: the design does not define one, and
-  the scale must be agreed with the demultiplexer.
+- The units of the commands in the interface (an LSB of `cmd_delay` is
+  2^-24 of a symbol period, of `cmd_freq` 2^-24 of the symbol rate) follow
+  from the frequency detector's angle unit and the NCO's wrap. No closed
+  loop with a demultiplexer model has been run to them.
+- The reference model holds a subcarrier's command from the edge at which
+  its gate leaves ON, while the design (and the interface) lets it change
+  until the samples already in the partition have drained, up to 9 edges
+  later. The bench masks a subcarrier's commands while its gate is not ON,
+  so the difference is not compared.
 - The bench sees the AHB slave's request only through its effects at the
   ports (sign-off's design check fails a bench that reaches inside the
   design), so `crossing_resets` checks that a cut write is performed with
