@@ -16,6 +16,7 @@ SC := tracker_sc
 TOP := tracker_top
 SC_DIR := $(BUILD)/$(SC)
 TOP_DIR := $(BUILD)/$(TOP)
+comma := ,
 
 PKG_RTL = $(wildcard rtl/pkg/*.sv)
 LIB_RTL = $(wildcard rtl/lib/*.sv)
@@ -251,6 +252,18 @@ $(eval $(call layout_stage,$(TOP),port_hold,flow/top_port_swap_stage.tcl,$(TOP_D
 TOP_FINAL_IN = port_hold
 else
 TOP_FINAL_IN = eco_shift
+endif
+# A speed grade may take back hold buffers that the routed top does not need
+# (TOP_HOLD_TRIM_ENV, see the trim stage): hold is measured at FF in each
+# mode, and the trim stage removes buffers and routes again. Release 1.0
+# has none.
+TOP_HOLD_TRIM_ENV ?=
+ifneq ($(TOP_HOLD_TRIM_ENV),)
+TRIM_FROM := $(TOP_FINAL_IN)
+$(eval $(call layout_stage,$(TOP),trim_func,flow/top_hold_trim_stage.tcl,$(TOP_DIR)/$(TRIM_FROM)/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) STEP=measure IN=$(TOP_DIR)/$(TRIM_FROM)/$(TOP),.slacks))
+$(eval $(call layout_stage,$(TOP),trim_shift,flow/top_hold_trim_stage.tcl,$(TOP_DIR)/$(TRIM_FROM)/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SHIFT_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) STEP=measure SDC=$(TOP_SHIFT_SDC) IN=$(TOP_DIR)/$(TRIM_FROM)/$(TOP),.slacks))
+$(eval $(call layout_stage,$(TOP),trim,flow/top_hold_trim_stage.tcl,tools/trim_hooks.tcl $(TOP_DIR)/$(TRIM_FROM)/$(TOP).odb $(TOP_DIR)/trim_func/$(TOP).slacks $(TOP_DIR)/trim_shift/$(TOP).slacks $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) STEP=trim $(TOP_HOLD_TRIM_ENV) TRIM_MEASURES=$(TOP_DIR)/trim_func/$(TOP).slacks$(comma)$(TOP_DIR)/trim_shift/$(TOP).slacks IN=$(TOP_DIR)/$(TRIM_FROM)/$(TOP)))
+TOP_FINAL_IN := trim
 endif
 $(eval $(call layout_stage,$(TOP),final,flow/final_stage.tcl,$(TOP_DIR)/$(TOP_FINAL_IN)/$(TOP).odb $(SC_ROUTED_VIEWS) $(TOP_SDC),$(TOP_SETUP),$(TOP_CLOCK_ENV) IN=$(TOP_DIR)/$(TOP_FINAL_IN)/$(TOP),.odb .def .v .spef))
 route-global-top: $(TOP_DIR)/route_global/$(TOP).odb

@@ -38,6 +38,17 @@ FAST_SHIFT_HOLD_ENV := SHIFT_HOLD_REGISTERS=u_ahb_regs.u_slave.* SHIFT_HOLD_UNCE
 # setup at SS take their SLVT twin while FF hold keeps 5 ps (DR-24, run
 # fast6)
 FAST_PORT_SWAP := u_ctx_manager.mark_*,u_ctx_manager.table_mark_*
+# Hold buffers that the routed top does not need at FF are taken back (run
+# fast11). Marker registers short of setup at SS give up hold buffers, and
+# their ports' input buffers take SLVT, down to 2 ps of hold at FF in the
+# flow's timing, which lacks sign-off's reconvergence credit on the port's
+# reference, as the flat check does. The AHB side's cones, whose test clock
+# sign-off reads later than the flow, keep theirs. The launch of sc_enable
+# into the slot table and the driver of the master SRAM's read clock take
+# SLVT, and setup is repaired to 10 ps outside those cones.
+FAST_HOLD_TRIM_ENV := TRIM_FLOOR=18 TRIM_PORT_FLOOR=2 TRIM_PORT_SETUP=3 TRIM_SETUP_MARGIN=10 \
+  TRIM_KEEP=u_ahb_regs.* TRIM_PORT_REGISTERS=u_ctx_manager.mark_*,u_ctx_manager.table_mark_* \
+  TRIM_SLVT=u_ahb_regs.u_reg_file.sc_enable* TRIM_SLVT_DRIVERS=u_master_loop.u_master_sram.u_macro/rclk
 FAST_BUILD := $(BUILD)/fast
 RELEASE_SDC := $(addprefix constraints/,$(SC).sdc $(SC)_shift.sdc $(TOP).sdc $(TOP)_shift.sdc)
 FAST_SDC := $(addprefix constraints/fast/,$(notdir $(RELEASE_SDC)))
@@ -51,7 +62,8 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) GRADE=fast \
   TOP_SDC=constraints/fast/$(TOP).sdc TOP_SHIFT_SDC=constraints/fast/$(TOP)_shift.sdc \
   SC_VTS="RVT LVT SLVT" GRADE_PATCHES="$(FAST_PATCHES)" \
   TOP_RTL="$(FAST_TOP_RTL)" TOP_INCLUDE_DIRS=$(FAST_SRC)/rtl/pkg TOP_GRADE_ENV="$(FAST_TOP_ENV)" \
-  TOP_PORT_SWAP="$(FAST_PORT_SWAP)" TOP_SHIFT_HOLD_ENV="$(FAST_SHIFT_HOLD_ENV)"
+  TOP_PORT_SWAP="$(FAST_PORT_SWAP)" TOP_SHIFT_HOLD_ENV="$(FAST_SHIFT_HOLD_ENV)" \
+  TOP_HOLD_TRIM_ENV="$(FAST_HOLD_TRIM_ENV)"
 
 .PHONY: fast fast-constraints fast-constraints-check signoff-fast-sc signoff-fast-top fast-checks fast-early-sc fast-early-top
 
