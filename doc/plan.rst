@@ -1438,6 +1438,25 @@ top gcell row along the north edge beside the AHB side's cells, where a
 quarter held left 78 tracks of overflow (fast7) and 22% none (fast8). The
 detailed router starts only on routes without overflow, as in release 1.0.
 
+The hold repair on the global routes reads the top's tree about 70 ps late
+at FF against the extracted routes, and the partitions' clock pins about
+30 ps late, so it buffers the paths from the partitions into the top for
+skew that the routed tree does not have. Built again from the mended
+sources, the top carried 5,676 hold buffers and missed utilization, skew
+across the hierarchy and flat setup (fast10). On the routed top the grade
+therefore measures each hold buffer's slack at FF in both modes and takes
+back the slowest buffers of each chain while its paths keep 18 ps of hold,
+timing the functional mode after each removal (fast11). The AHB side's
+cones and the SRAM inputs keep theirs, since sign-off reads the AHB side's
+test clock later than the flow. A marker register short of 3 ps of setup
+at SS gives up buffers down to 2 ps of hold at FF, and its port's input
+buffer takes SLVT where hold allows, which uses the window above. The
+``sc_enable`` flops and the master SRAM's read clock driver, the latest
+sink, take SLVT, and setup is repaired to 10 ps on the routes outside those
+cones. The trim's routes may reach the detailed router with gcell edges
+over the pin reserve where the global router reports free tracks, and
+must end without a violation.
+
 The AHB side's 85 registers take their test clock in shift mode over the
 278 um wire from the ``scan_clk`` pin to the hclk mux. The flow's
 extraction reads that wire about 31 ps faster at FF than sign-off's

@@ -538,6 +538,16 @@ its blocks and SRAM, fill and decaps.
      - 0
      - 4,205
      - 52.4%; mended RTL; own checks fail on utilization, skew across the hierarchy (101.5 ps) and flat setup (-25.6 ps); SIGNOFF FAIL (slack, and levels since the partition's own run was not made in that build)
+   * - fast11
+     - top, grade fast
+     - routed, hold trim, own checks and whole sign-off run
+     - +9.3
+     - 0
+     - +0.5
+     - 0 overflow before the trim; 8 tracks over the pin reserve on edges with free tracks in the trim's routes
+     - 0
+     - 3,906
+     - 49.0%; fast10 with 3,631 hold buffers taken back, marker input buffers in SLVT; every own check passes; SIGNOFF PASS at both levels; hold in shift at FF +0.5 ps on a marker input
 
 The records of the runs that decided something are ``placement_closure.rst``
 (baseline, run1 and run2), ``density_congestion.rst`` (run3),
@@ -569,6 +579,9 @@ from the working build. ``crossing.rst`` records the runs of the AHB
 crossing mend: the bench run ``crossing_resets``, the base's top spare3
 (release 1.3), with its routed top in ``spare3_top_routed.png`` and its
 spare groups in ``spare3_top_spares.png``, and the grade's top fast10.
+``fast.rst`` also records fast11, the grade's top with the hold trim, whose
+routed top is in ``fast11_top_routed.png`` (``make fast-image-top
+RUN=fast11``) and whose sums are in ``fast11.sha256``.
 ``spare3.sha256`` and ``fast10.sha256`` hold the SHA-256 sums of their final
 DEF and GDS of both levels and of the partition views, written by
 ``sha256sum`` from the working build; ``make signoff`` compares

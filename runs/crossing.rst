@@ -206,4 +206,5 @@ inputs into the context manager miss the flat check at SS (12 endpoints,
 worst ``mrk_leaf[13]`` to ``u_ctx_manager.mark_leaf[1][6]``), and repair
 left 10,863 buffers, against the base's 6,737. The grade's bench, with
 ``crossing_resets`` at 888 ps, passed in that run (17 of 17). The grade is
-not in release 1.3 and stays open.
+not in release 1.3. Its mend, fast11, is in the speed grade's run record,
+section Hold buffers taken back on the routed top.

@@ -383,3 +383,117 @@ Sign-off is the reference, so the grade's 35 ps of shift hold uncertainty
 on the AHB side (``TOP_SHIFT_HOLD_ENV``) stays as fast9 has it. A repeater
 halfway along the wire would shorten each piece and both readings; it is
 not in release 1.2, whose layouts are fast9's.
+
+Hold buffers taken back on the routed top (fast11)
+--------------------------------------------------
+
+The grade's top rebuilt from the mended sources (fast10, run record of the
+AHB crossing mend) missed three own checks: utilization 52.4% of 52%, skew
+across the hierarchy 101.5 ps and flat setup -25.6 ps at marker inputs. It
+held 5,676 hold buffers, where the base has 1,980. Most of them came from
+the hold repair on the global routes, which found 705 endpoints short
+(worst -32.2 ps) and added 3,964 buffers. On those routes the flow reads
+the top's tree about 70 ps later at FF than it does on the extracted
+routes, and the partitions' clock pins about 30 ps later, so paths from a
+partition into the status rows, the error combiner and the command builder
+were buffered for skew that the routed tree does not have:
+
+.. code-block:: text
+
+   u_sc3/err_timing[5] -> u_err_combiner.acc_timing[3][5], hold at FF
+                      launch clock   capture clock   slack
+   global routes         149.7 ps       361.7 ps      -0.4 ps
+   extracted routes      121.8 ps       292.2 ps     +33.6 ps (sign-off +30.5 ps)
+
+Timed one corner a session on fast10's final database, about 4,400 of the
+buffers stood on paths with more than 12 ps of hold to spare at FF in both
+modes, and SS was nowhere the tighter corner.
+
+The grade now takes them back on the routed top, in stages after the port
+threshold swap. ``trim_func`` and ``trim_shift`` measure each hold buffer's
+hold slack and early delay at FF, and ``trim`` removes the slowest buffers
+of each chain of single-load hold buffers while its paths keep 18 ps of
+hold. The stage times the functional mode and follows each removal, so
+that two chains on one path do not both spend its slack: a first try that
+budgeted each chain alone left 18 endpoints up to -22.0 ps short (a
+status row input with six buffers before its AND-OR gate and three after
+it). Chains in the cones into the AHB side's registers and into an SRAM
+keep every buffer. A second try left those cones open to the setup
+repair and to chains ending at their logic, and sign-off's slack check
+then failed shift hold into the AHB slave by 4.5 ps at TT and 1.6 ps at FF,
+since sign-off reads that side's test clock about 30 ps later than the flow
+(Cause of the test clock's extraction difference, above).
+
+The marker inputs need a different rule. The flow times an input against
+its reference pin without the clock reconvergence credit that sign-off
+gives (the common tree down to the reference is about 37 ps of the setup
+window at SS on ``mrk_leaf[13]``), and the flat check times them as the
+flow does. A marker register short of 3 ps of setup at SS therefore gives
+up hold buffers on its worst path while its chain keeps 2 ps of hold at FF,
+and after routing its port's input buffer takes SLVT where hold allows
+(it drives the wire from the pin and gained 20 to 25 ps at SS for about
+5 ps at FF). The eight ``sc_enable`` flops (the launch of fast10's
+failing setup path into ``slot_leaf``) and the driver of the master SRAM's
+read clock, the latest sink, take SLVT in the same footprint, and setup is
+repaired to 10 ps before and after the routes, outside the port and AHB
+cones. The global routes of the removed buffers' nets end with 8 tracks
+over the capacity that the global router holds back for pin access, on
+gcell edges that still have free tracks, and the stage lets the detailed
+router start only then and requires its routes to end without a violation.
+
+.. list-table:: Grade's top, fast10 and fast11 (own checks on the final layouts)
+   :header-rows: 1
+
+   * - Figure
+     - fast10
+     - fast11
+   * - Hold buffers
+     - 5,676
+     - 2,054
+   * - Utilization (limit 52%), SLVT share
+     - 52.4%, 23.5%
+     - 49.0%, 26.4%
+   * - Skew across the hierarchy (limit 100 ps), latest sink
+     - 101.5 ps, master SRAM's rclk at 470.8 ps
+     - 97.2 ps, 466.6 ps
+   * - Skew of the top's tree, gate spread
+     - 60.2 ps, 1.6 ps
+     - 55.9 ps, 1.6 ps
+   * - Flat setup at SS (func)
+     - -25.6 ps
+     - +1.5 ps
+   * - Flat hold at FF (func, shift)
+     - +7.4 ps, +6.8 ps
+     - +1.8 ps, +1.4 ps
+   * - Scan shift, four-state check
+     - 1,855 and 58,264 bits, none wrong; no unknown
+     - the same
+
+The flat hold margins at FF are thin on purpose: they are the marker
+inputs, at the 2 ps that the trim keeps in the flow's timing, where sign-off
+credits the common clock path besides.
+
+The whole sign-off runs on fast11's layouts (``--record``, 7 threads for
+the top) gave SIGNOFF PASS for ``tracker_sc-fast`` (29 passed, fast9's
+partition) and ``tracker_top-fast`` (30 passed; drc took 41 minutes):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 325 s
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  drc          3 of 3 items passed, 2482 s
+   PASS  faults       5 of 5 items passed, 217 s
+   figures: ... cell_area_um2=3905.8 wire_length_um=6.1372e+05 power_mw=138.04 period_ns=0.888 setup_slack_ns=0.009269 hold_slack_ns=0.000463 ...
+   SIGNOFF PASS tracker_top-fast: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Setup is +9.3 ps at SS (func, ``sum_delay``), hold +8.1 ps at FF in func
+and +0.5 ps in shift, at ``mark_leaf[5][6]`` from ``mrk_leaf[41]``. In
+shift, sign-off reads the marker inputs' hold 0.5 to 2.9 ps above zero at
+FF on seven registers, less than the flow's 2 ps floor would suggest, so
+these margins are thin; the AHB side's shift hold is +14.1 ps. The static
+drop is 1.71% on the worse rail, and the block draws 138.0 mW on the
+workload at TT. The own checks passed as tabled above.
+
+Not checked: the grade has not been rebuilt from a clean clone with the
+trim (see the README for the state of that run), so fast11's sums are the
+working build's, and no hand-off views of it have been written.

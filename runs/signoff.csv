@@ -70,19 +70,19 @@ tracker_top-eco,timed_endpoints,19488
 tracker_top-eco,wire_length_um,623165
 tracker_top-fast,bench_cycles,1600
 tracker_top-fast,bench_symbols_per_clock,4
-tracker_top-fast,cell_area_um2,4043.88
+tracker_top-fast,cell_area_um2,3905.84
 tracker_top-fast,core_area_um2,51160.1
 tracker_top-fast,die_area_um2,51659.9
 tracker_top-fast,excepted_endpoints,158
 tracker_top-fast,exceptions,12
-tracker_top-fast,hold_slack_ns,0.005237
+tracker_top-fast,hold_slack_ns,0.000463
 tracker_top-fast,max_delays_ns,0.888
 tracker_top-fast,period_ns,0.888
-tracker_top-fast,power_mw,137.741
-tracker_top-fast,setup_slack_ns,0.014461
-tracker_top-fast,synth_cells,19863
+tracker_top-fast,power_mw,138.041
+tracker_top-fast,setup_slack_ns,0.009269
+tracker_top-fast,synth_cells,19753
 tracker_top-fast,timed_endpoints,19488
-tracker_top-fast,wire_length_um,601490
+tracker_top-fast,wire_length_um,613719
 tracker_top-spare,bench_cycles,1600
 tracker_top-spare,bench_symbols_per_clock,4
 tracker_top-spare,cell_area_um2,3881.06

@@ -18,9 +18,12 @@ carries the AHB crossing mend: the words that one clock domain holds for the
 other (the request's address, direction and data, and the read data) have no
 reset, so a read cut by a dsp reset no longer ends OKAY with data 0 and a
 request cut by an hclk reset is no longer performed as a read of address 0.
-Releases 1.0, 1.1 and 1.2 carry that fault and are withdrawn. The speed grade
-`fast` (1.125 GHz) has no current release: its top built again with the
-mend misses three of the project's own checks (see Status).
+Releases 1.0, 1.1 and 1.2 carry that fault and are withdrawn. The speed
+grade `fast` (1.125 GHz) has no current release. Its top, built again with
+the mend and rid of the hold buffers that the routed top does not need (run
+fast11), gives SIGNOFF PASS at both levels on the working build, and every
+own check passes, but no release run from a clean clone has signed it off
+yet (see Status).
 
 ![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
@@ -113,14 +116,18 @@ Closed:
   manifest (see the integration notes, section Hand-off views).
 
 Open:
-- The speed grade has no current release. Release 1.2 carries the crossing
-  fault, and the grade's top built again from the mended sources (run
-  fast10, `runs/crossing.rst`) misses utilization (52.4% of 52%), skew
-  across the hierarchy (101.5 of 100 ps) and flat setup at SS (-25.6 ps,
-  marker inputs into the context manager) in the own checks, and sign-off's
-  setup by 0.9 ps at one endpoint (func, SS). Its partition is fast9's, byte
-  for byte. The grade's targets (`make fast` and the rest) stay for that
-  work.
+- The speed grade has no current release. Its top fast11 (`runs/fast.rst`,
+  section Hold buffers taken back on the routed top; sums in
+  `runs/fast11.sha256`, commit `10bbfec`) takes back 3,631 of fast10's 5,676
+  hold buffers on the routed top, and `tracker_sc-fast` (29 passed) and
+  `tracker_top-fast` (30 passed) give SIGNOFF PASS with `--record` on the
+  working build: setup +9.3 ps (func, SS), hold +0.5 ps (shift, FF, a
+  marker input), utilization 49.0%, skew across the hierarchy 97.2 ps,
+  flat setup +1.5 ps and flat hold +1.4 ps. The marker inputs keep thin
+  margins, since the trim spends their hold down to 2 ps in the flow's
+  timing. A rebuild of the grade from a clean clone has not yet been
+  compared with those sums, and no release run or hand-off of the grade
+  has been made.
 - Releases 1.0 to 1.2 are withdrawn, since they carry the crossing fault.
   Their layouts rebuild only at their tags: `make` at `HEAD` builds release
   1.0's flow from the mended `rtl/`, and release 1.1's ECO scripts
