@@ -494,6 +494,8 @@ these margins are thin; the AHB side's shift hold is +14.1 ps. The static
 drop is 1.71% on the worse rail, and the block draws 138.0 mW on the
 workload at TT. The own checks passed as tabled above.
 
-Not checked: the grade has not been rebuilt from a clean clone with the
-trim (see the README for the state of that run), so fast11's sums are the
-working build's, and no hand-off views of it have been written.
+``make fast`` from a clean clone of commit ``10bbfec``, at 8 threads
+beside the top's sign-off run, took 34 minutes and rebuilt fast11's final
+DEF and GDS of both levels and the partition's four views byte for byte
+(``sha256sum --strict -c fast11.sha256``). Not done: a release run of the
+grade with sign-off's release bars, and its hand-off views.

@@ -22,8 +22,7 @@ Releases 1.0, 1.1 and 1.2 carry that fault and are withdrawn. The speed
 grade `fast` (1.125 GHz) has no current release. Its top, built again with
 the mend and rid of the hold buffers that the routed top does not need (run
 fast11), gives SIGNOFF PASS at both levels on the working build, and every
-own check passes, but no release run from a clean clone has signed it off
-yet (see Status).
+own check passes, but no release run has signed it off yet (see Status).
 
 ![Floorplan of the routed top (run 46): partitions with their orientation, spine, strips, both SRAMs, the clock trunk and gates, and the pin sides](doc/floorplan.png)
 
@@ -125,9 +124,11 @@ Open:
   marker input), utilization 49.0%, skew across the hierarchy 97.2 ps,
   flat setup +1.5 ps and flat hold +1.4 ps. The marker inputs keep thin
   margins, since the trim spends their hold down to 2 ps in the flow's
-  timing. A rebuild of the grade from a clean clone has not yet been
-  compared with those sums, and no release run or hand-off of the grade
-  has been made.
+  timing. `make fast` from a clean clone of `10bbfec` (34 minutes at 8
+  threads) rebuilt both levels and the partition views to those sums byte
+  for byte. No release run or hand-off of the grade has been made, so the
+  grade's sign-off has not been repeated on a clean build with the release
+  bars.
 - Releases 1.0 to 1.2 are withdrawn, since they carry the crossing fault.
   Their layouts rebuild only at their tags: `make` at `HEAD` builds release
   1.0's flow from the mended `rtl/`, and release 1.1's ECO scripts
