@@ -236,9 +236,11 @@ Release 1.1's patched sources: `make eco-src` (the patched sources and
 generated cases under `build/eco/src`), which the base and the grade read.
 
 The speed grade (open): `make fast` (both levels to GDS under `build/fast`,
+the top ending with the stages that take back surplus hold buffers,
 with the grade's constraints, threshold sets and the top's sources from
 release 1.1's patches), `make signoff-fast-sc signoff-fast-top`, `make
-fast-checks`, `make fast-early-sc fast-early-top`, `make fast-handoff`,
+fast-checks`, `make fast-early-sc fast-early-top`, `make fast-handoff` (its manifest
+still names release 1.2, which is withdrawn),
 `make fast-constraints` (writes `constraints/fast` again from release 1.0's
 constraints), `make fast-faults` (writes `fast/faults` from `eco/faults`)
 and `make fast-TARGET` for any other target in the grade's build.
