@@ -138,7 +138,7 @@ read of address 0.
      - Release 1.3
    * - ports, pins, outlines, power pins, function, registers and cycles
      - as released
-     - unchanged
+     - unchanged, but for the AHB crossing (below)
    * - layout
      - release 1.0's layout with an ECO at the top
      - both levels built afresh with release 1.0's scripts and margins;

@@ -8,10 +8,12 @@ is free. Arithmetic is two's complement throughout. ``asr(x, n)`` is an
 arithmetic right shift (floor division by 2^n), ``sat<N>(x)`` clamps to the
 range of an N-bit signed number and ``wrap<N>(x)`` keeps the low N bits.
 
-It describes release 1.1. Release 1.1 changes one output, ``crx_lock``, and
-adds one register, LOCK_LOST at offset 0x024 (section "Lock indication of the
-live leaf"). Where a rule differs between the releases, both are given and
-marked; every other rule holds for release 1.0 and release 1.1 alike.
+It describes release 1.3, which is release 1.1's design with the AHB
+crossing's held words unreset. Release 1.1 changes one output, ``crx_lock``,
+and adds one register, LOCK_LOST at offset 0x024 (section "Lock indication of
+the live leaf"). Where a rule of release 1.0's design differs, both are given
+and marked; every other rule holds for both. The withdrawn releases 1.0 to 1.2
+do not meet the reset rules of section "AHB-Lite slave and crossings".
 
 Speed grades
 ------------
